@@ -1,0 +1,54 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# fakeram_256x64 ships a typical view only, so it gets twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+set outside [at_mean_arrival core_clk]
+
+# reset and scan enable from the top's registers
+set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+
+# transmit samples: the die's port budget plus the wire across the history region
+set_input_delay {*}$outside -max 560 [get_ports {tx_valid tx_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports tx_ready]
+set_output_delay {*}$outside -min 0 [get_ports tx_ready]
+
+# basis terms
+set_output_delay {*}$outside -max 500 [get_ports {bt_valid bt_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {bt_valid bt_data[*]}]
+set_input_delay {*}$outside -max 500 [get_ports bt_ready]
+set_input_delay {*}$outside -min 0 [get_ports bt_ready]
+
+# broadcast vector from the channel registers
+set_input_delay {*}$outside -max 250 [get_ports {bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last}]
+set_input_delay {*}$outside -min 0 [get_ports {bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last}]
+set_output_delay {*}$outside -max 400 [get_ports bv_credit]
+set_output_delay {*}$outside -min 0 [get_ports bv_credit]
+
+# solver port
+set_input_delay {*}$outside -max 250 [get_ports {sv_read sv_bank sv_addr[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {sv_read sv_bank sv_addr[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {sv_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {sv_rdata[*]}]
+
+# scan chains
+set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,2 @@
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]

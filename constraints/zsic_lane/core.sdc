@@ -1,0 +1,52 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# fakeram7_128x64 ships a typical view only, so it gets twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+
+set outside [at_mean_arrival core_clk]
+
+# reset and scan enable from the top's registers
+set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+
+# lane tones from the channel registers
+set_input_delay {*}$outside -max 300 [get_ports {y_valid y_data[*] y_group[*] y_coef_bank y_apply}]
+set_input_delay {*}$outside -min 0 [get_ports {y_valid y_data[*] y_group[*] y_coef_bank y_apply}]
+
+# broadcast vector from the channel registers
+set_input_delay {*}$outside -max 300 [get_ports {bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last}]
+set_input_delay {*}$outside -min 0 [get_ports {bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last}]
+set_output_delay {*}$outside -max 400 [get_ports bv_credit]
+set_output_delay {*}$outside -min 0 [get_ports bv_credit]
+
+# cleaned tones: the die's port budget plus the wire across the south lane
+set_output_delay {*}$outside -max 700 [get_ports {cl_valid cl_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cl_valid cl_data[*]}]
+set_input_delay {*}$outside -max 650 [get_ports cl_ready]
+set_input_delay {*}$outside -min 0 [get_ports cl_ready]
+
+# solver port
+set_input_delay {*}$outside -max 250 [get_ports {sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {sv_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {sv_rdata[*]}]
+
+# scan chains
+set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,23 @@
+# Zealandia-SIC antenna lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000   # twice the planned 19,000
+
+[limits]
+ir_drop_pct = 1.0                  # its share of the 3% core-rail budget
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
