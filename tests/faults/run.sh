@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Plants every fault and expects each to be caught. FAULT_SOURCE_LEVEL (for example
+# FAULT_SOURCE_zsic_lane) names the database to damage, by default build/LEVEL/place.odb.
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+caught=0
+missed=0
+for fault in "$here"/*.py; do
+  name=$(basename "$fault" .py)
+  [ "$name" = plant ] && continue
+  if (cd "$here" && openroad -python -no_splash -exit "$fault" 2>&1 | grep -v ORD-0039); then
+    caught=$((caught + 1))
+  else
+    missed=$((missed + 1))
+  fi
+done
+if "$here/fourstate_valid_unreset.sh"; then
+  caught=$((caught + 1))
+else
+  missed=$((missed + 1))
+fi
+echo "faults: $caught passed, $missed failed"
+[ "$missed" -eq 0 ]
