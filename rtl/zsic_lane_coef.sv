@@ -42,7 +42,7 @@ module zsic_lane_coef
   logic [6:0] fetch_addr;
   logic [63:0] mem_rdata [2];
   logic [63:0] fetch_word;
-  logic [1:0][TERMS-1:0][31:0] coef_set;
+  logic [2*TERMS*32-1:0] coef_set;
   logic [LANE_MULS*32-1:0] next_coef;
 
   // fetch on a change of group or coefficient bank
@@ -116,14 +116,15 @@ module zsic_lane_coef
   // coefficient register sets
   assign fetch_word = second_fetch ? mem_rdata[second_bank] : mem_rdata[third_bank];
 
+  // coefficient k of set s sits at bit 32 * (TERMS * s + k)
   always_ff @(posedge clk) begin
     if (second_fetch) begin
-      coef_set[second_set][0] <= fetch_word[63:32];
-      coef_set[second_set][1] <= fetch_word[31:0];
+      coef_set[32*(TERMS*second_set) +: 32] <= fetch_word[63:32];
+      coef_set[32*(TERMS*second_set+1) +: 32] <= fetch_word[31:0];
     end
     if (third_fetch) begin
-      coef_set[third_set][2] <= fetch_word[63:32];
-      coef_set[third_set][3] <= fetch_word[31:0];
+      coef_set[32*(TERMS*third_set+2) +: 32] <= fetch_word[63:32];
+      coef_set[32*(TERMS*third_set+3) +: 32] <= fetch_word[31:0];
     end
   end
 
@@ -133,13 +134,13 @@ module zsic_lane_coef
     next_coef = '0;
     if (first_pass) begin
       for (int k = 0; k < LANE_MULS; k++) begin
-        next_coef[32*k +: 32] = coef_set[first_set][k];
+        next_coef[32*k +: 32] = coef_set[32*(TERMS*first_set+k) +: 32];
       end
     end else begin
       for (int p = 0; p < PASSES - 1; p++) begin
         for (int k = 0; k < LANE_MULS; k++) begin
           if (pass[p] && (p + 1) * LANE_MULS + k < TERMS) begin
-            next_coef[32*k +: 32] = next_coef[32*k +: 32] | coef_set[use_set][(p + 1) * LANE_MULS + k];
+            next_coef[32*k +: 32] = next_coef[32*k +: 32] | coef_set[32*(TERMS*use_set+(p+1)*LANE_MULS+k) +: 32];
           end
         end
       end

@@ -77,11 +77,13 @@ module zsic_lane_xcorr
   logic [1:0] written [GROUPS];
 
   logic [1:0] hold_clk;
-  logic [1:0][TERMS-1:0][63:0] hold_data;
-  logic [1:0][5:0] hold_target;
+  logic [TERMS*64-1:0] hold_data [2];
+  logic [5:0] hold_target [2];
   logic [1:0] hold_add;
   logic hold_write_ptr;
   logic hold_read_ptr;
+  logic [TERMS*64-1:0] flush_data;
+  logic [5:0] flush_target;
   logic [1:0] hold_count;
   logic active;
   logic [3:0] step;
@@ -256,7 +258,7 @@ module zsic_lane_xcorr
       .gclk(hold_clk[e])
     );
 
-    logic [TERMS-1:0][63:0] data;
+    logic [TERMS*64-1:0] data;
     logic [5:0] target;
     logic add;
 
@@ -299,28 +301,31 @@ module zsic_lane_xcorr
     end
   end
 
+  assign flush_data = hold_data[hold_read_ptr];
+  assign flush_target = hold_target[hold_read_ptr];
+
   always_ff @(posedge clk) begin
     if (active & step[0]) begin
-      read_data <= hold_add[hold_read_ptr] ? mem_rdata[hold_target[hold_read_ptr][5]] : '0;
+      read_data <= hold_add[hold_read_ptr] ? mem_rdata[flush_target[5]] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (active & !step[0]) begin
-      flush_wdata[63:32] <= hold_data[hold_read_ptr][step_word][63:32] + read_data[63:32];
-      flush_wdata[31:0] <= hold_data[hold_read_ptr][step_word][31:0] + read_data[31:0];
+      flush_wdata[63:32] <= flush_data[64*step_word+32 +: 32] + read_data[63:32];
+      flush_wdata[31:0] <= flush_data[64*step_word +: 32] + read_data[31:0];
     end
   end
 
   assign flush_read = active & !step[0] & (step <= 4'd6) & hold_add[hold_read_ptr];
   assign flush_write = active & step[0] & (step >= 4'd3);
-  assign flush_addr = {hold_target[hold_read_ptr][4:0], flush_write ? step_word : step[2:1]};
+  assign flush_addr = {flush_target[4:0], flush_write ? step_word : step[2:1]};
 
   // The solver reads only the bank that is not being accumulated, so its access never meets a flush.
   for (genvar m = 0; m < 2; m++) begin : g_bank
     assign mem_solver[m] = sv_read & (sv_bank == 1'(m));
-    assign mem_flush[m] = (flush_read | flush_write) & (hold_target[hold_read_ptr][5] == 1'(m));
-    assign mem_write[m] = flush_write & (hold_target[hold_read_ptr][5] == 1'(m));
+    assign mem_flush[m] = (flush_read | flush_write) & (flush_target[5] == 1'(m));
+    assign mem_write[m] = flush_write & (flush_target[5] == 1'(m));
   end
 
   zsic_sram_128x64 u_xcorr_a (
