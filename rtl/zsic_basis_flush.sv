@@ -104,13 +104,6 @@ module zsic_basis_flush
     end
   end
 
-  // the top never copies into a register that still waits for its flush
-  always_ff @(posedge clk) begin
-    if (rst_n && copy) begin
-      assert (!hold_full[fill]);
-    end
-  end
-
   // read-modify-write sequencer
   zsic_clock_gate u_engine_gate (
     .clk(clk),

@@ -1,0 +1,69 @@
+include = "signoff/zsic.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/zsic/synth.v"
+odb = "build/zsic/final.odb"
+gds = "build/zsic/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zsic/core.sdc", "constraints/zsic/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zsic/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "zsic_pll"
+lef = "macros/zsic_pll/zsic_pll.lef"
+lib = { slow = "macros/zsic_pll/zsic_pll_ss.lib", typical = "macros/zsic_pll/zsic_pll_tt.lib", fast = "macros/zsic_pll/zsic_pll_ff.lib" }
+model = ["macros/models/zsic_pll.sv"]
+
+[[macro]]
+name = "zsic_basis"
+lef = "build/zsic_basis/views/zsic_basis.lef"
+gds = "build/zsic_basis/final.gds"
+lib = { slow = "build/zsic_basis/views/zsic_basis_ss.lib", typical = "build/zsic_basis/views/zsic_basis_tt.lib", fast = "build/zsic_basis/views/zsic_basis_ff.lib" }
+
+[[macro]]
+name = "zsic_lane"
+lef = "build/zsic_lane/views/zsic_lane.lef"
+gds = "build/zsic_lane/final.gds"
+lib = { slow = "build/zsic_lane/views/zsic_lane_ss.lib", typical = "build/zsic_lane/views/zsic_lane_tt.lib", fast = "build/zsic_lane/views/zsic_lane_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties the top's own scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own zsic_sync reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control*"]
+reason = "lock, request, acknowledge and core-reset status cross between the register clock and the core clock through zsic_sync"
+
+[power]
+macro_mw.fakeram7_2048x39 = 4.0
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_128x64 = 1.0
+macro_mw.zsic_pll = 6.0

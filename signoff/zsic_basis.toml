@@ -1,0 +1,87 @@
+include = "signoff/zsic_basis.limits.toml"
+design = "designs/zsic_basis.json"
+
+[files]
+synth = "build/zsic_basis/synth.v"
+odb = "build/zsic_basis/final.odb"
+gds = "build/zsic_basis/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zsic_basis/core.sdc", "constraints/zsic_basis/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zsic_basis/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# port budgets, derived from the top-level floorplan in the specification
+[[timing.port]]
+name = ["tx_valid", "tx_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["tx_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["bt_valid", "bt_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["bt_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["bv_valid", "bv_data*", "bv_group*", "bv_bank", "bv_accumulate", "bv_slot_first", "bv_slot_last"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["bv_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["sv_read", "sv_bank", "sv_addr*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["sv_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

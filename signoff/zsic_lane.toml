@@ -1,0 +1,82 @@
+include = "signoff/zsic_lane.limits.toml"
+design = "designs/zsic_lane.json"
+
+[files]
+synth = "build/zsic_lane/synth.v"
+odb = "build/zsic_lane/final.odb"
+gds = "build/zsic_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zsic_lane/core.sdc", "constraints/zsic_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zsic_lane/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# port budgets, derived from the top-level floorplan in the specification
+[[timing.port]]
+name = ["y_valid", "y_data*", "y_group*", "y_coef_bank", "y_apply"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["bv_valid", "bv_data*", "bv_group*", "bv_bank", "bv_accumulate", "bv_slot_first", "bv_slot_last"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["bv_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["cl_valid", "cl_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["cl_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["sv_read", "sv_write", "sv_bank", "sv_coef_bank", "sv_addr*", "sv_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["sv_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

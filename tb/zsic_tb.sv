@@ -1,0 +1,829 @@
+module zsic_tb;
+  import zsic_pkg::*;
+  import zsic_tb_pkg::*;
+
+  logic tx_valid = 1'b0;
+  logic tx_ready;
+  logic [31:0] tx_data = '0;
+  logic bt_valid;
+  logic bt_ready = 1'b0;
+  logic [127:0] bt_data;
+  logic pb_valid = 1'b0;
+  logic pb_ready;
+  logic [95:0] pb_data = '0;
+  logic pb_first = 1'b0;
+  logic [3:0] pb_symbol = '0;
+  logic rx_valid = 1'b0;
+  logic rx_ready;
+  logic [127:0] rx_data = '0;
+  logic [9:0] rx_tone = '0;
+  logic rx_first = 1'b0;
+  logic [3:0] rx_symbol = '0;
+  logic cl_valid;
+  logic cl_ready = 1'b0;
+  logic [127:0] cl_data;
+  logic csr_req = 1'b0;
+  logic csr_we = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic ref_clk = 1'b0;
+  logic core_clk_out;
+  logic rst_n = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic test_mode = 1'b0;
+
+  zsic dut (.*);
+
+  // clocks
+  real ref_period_ns = 26.042;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", ref_period_ns));
+    forever #(ref_period_ns / 2.0) ref_clk = ~ref_clk;
+  end
+
+  initial forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+
+  initial forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+
+  longint cycle = 0;
+
+  always @(posedge core_clk_out) cycle <= cycle + 1;
+
+  // run selection and data
+  string test = "workload";
+  string traffic = "base";
+  string expected_name = "base";
+  int seed = 1;
+  int errors = 0;
+  bit monitors_on = 1'b0;
+
+  logic [162:0] rx_words [RX_MAX];
+  logic [100:0] pb_words [PB_MAX];
+  logic [127:0] cl_expected [RX_MAX];
+  logic [31:0] tx_words [TX_MAX];
+  logic [127:0] bt_expected [TX_MAX];
+  logic [127:0] bt_expected_after_reset [TX_MAX];
+  logic [127:0] checkpoints [CHECK_MAX];
+  logic [31:0] settings [SETTING_WORDS];
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR at %0t ns, core cycle %0d: %s", $time, cycle, message);
+  endtask
+
+  function automatic bit offer(input int percent);
+    return percent >= 100 || int'($urandom_range(99)) < percent;
+  endfunction
+
+  // transmit samples and basis terms
+  int tx_count = 0;
+  int tx_sent = 0;
+  int tx_percent = 100;
+  bit tx_enable = 1'b0;
+  bit tx_paced = 1'b0;
+  int tx_pace = 0;
+  bit tx_fire = 1'b0;
+  bit tx_after_reset = 1'b1;
+  int bt_percent = 100;
+  int bt_count = 0;
+
+  typedef struct {
+    int index;
+    bit after_reset;
+  } sample_t;
+
+  sample_t bt_queue [$];
+
+  always @(negedge core_clk_out) begin
+    if (tx_fire) begin
+      bt_queue.push_back('{tx_sent, tx_after_reset});
+      tx_after_reset = 1'b0;
+      tx_sent++;
+      tx_valid = 1'b0;
+    end
+
+    if (tx_paced && tx_pace < 200000)
+      tx_pace += 12288;
+
+    if (!tx_valid && tx_enable && tx_sent < tx_count) begin
+      if (tx_paced ? tx_pace >= 100000 : offer(tx_percent)) begin
+        if (tx_paced)
+          tx_pace -= 100000;
+        tx_valid = 1'b1;
+        tx_data = tx_words[tx_sent];
+      end
+    end
+    tx_fire = tx_valid && tx_ready;
+  end
+
+  always @(negedge core_clk_out) begin
+    sample_t sample;
+    logic [127:0] expected;
+
+    bt_ready = offer(bt_percent);
+    if (monitors_on && bt_valid && bt_ready) begin
+      if (bt_queue.size() == 0) begin
+        fail("bt_ word with no transmit sample");
+      end else begin
+        sample = bt_queue.pop_front();
+        expected = sample.after_reset ? bt_expected_after_reset[sample.index] : bt_expected[sample.index];
+        if (bt_data !== expected)
+          fail($sformatf("bt_data of sample %0d is %h, expected %h", sample.index, bt_data, expected));
+        bt_count++;
+      end
+    end
+  end
+
+  // per-tone basis vectors
+  int pb_count = 0;
+  int pb_sent = 0;
+  int pb_percent = 100;
+  bit pb_enable = 1'b0;
+  bit pb_fire = 1'b0;
+  int pb_blocked = 0;
+
+  always @(negedge core_clk_out) begin
+    if (pb_fire) begin
+      pb_sent++;
+      pb_valid = 1'b0;
+    end
+
+    if (!pb_valid && pb_enable && pb_sent < pb_count && offer(pb_percent)) begin
+      pb_valid = 1'b1;
+      {pb_first, pb_symbol, pb_data} = pb_words[pb_sent];
+    end
+    pb_fire = pb_valid && pb_ready;
+    pb_blocked = (pb_valid && !pb_ready) ? pb_blocked + 1 : 0;
+  end
+
+  // received tones
+  int rx_count = 0;
+  int rx_sent = 0;
+  int rx_limit = 0;
+  int rx_percent = 100;
+  bit rx_enable = 1'b0;
+  bit rx_fire = 1'b0;
+
+  typedef struct {
+    int position;
+    longint accepted;
+    bit seen;
+  } tone_t;
+
+  tone_t cl_queue [$];
+
+  always @(negedge core_clk_out) begin
+    if (rx_fire) begin
+      cl_queue.push_back('{rx_sent, cycle + 1, 1'b0});
+      rx_sent++;
+      rx_valid = 1'b0;
+    end
+
+    if (!rx_valid && rx_enable && rx_sent < rx_count && rx_sent < rx_limit
+        && pb_sent >= int'(rx_words[rx_sent][162:143]) && offer(rx_percent)) begin
+      rx_valid = 1'b1;
+      {rx_first, rx_symbol, rx_tone, rx_data} = rx_words[rx_sent][142:0];
+    end
+    rx_fire = rx_valid && rx_ready;
+  end
+
+  // cleaned tones
+  int cl_percent = 100;
+  bit cl_hold = 1'b0;
+  int cl_count = 0;
+  int latency_max = 0;
+  int steady_from = 0;
+  longint steady_first = 0;
+  longint steady_last = 0;
+  int steady_tones = 0;
+  longint progress = 0;
+
+  always @(negedge core_clk_out) begin
+    int latency;
+    tone_t tone;
+
+    cl_ready = !cl_hold && offer(cl_percent);
+    if (monitors_on && cl_valid) begin
+      if (cl_queue.size() == 0) begin
+        fail("cl_valid with no received tone in flight");
+      end else begin
+        if (!cl_queue[0].seen) begin
+          cl_queue[0].seen = 1'b1;
+          latency = int'(cycle - cl_queue[0].accepted);
+          if (cl_queue[0].position >= steady_from && latency > latency_max)
+            latency_max = latency;
+        end
+        if (cl_ready) begin
+          tone = cl_queue.pop_front();
+          if (cl_data !== cl_expected[tone.position])
+            fail($sformatf("cl_data of tone %0d (symbol %0d, tone index %0d) is %h, expected %h",
+                           tone.position, rx_words[tone.position][141:138], rx_words[tone.position][137:128],
+                           cl_data, cl_expected[tone.position]));
+          if (tone.position == steady_from)
+            steady_first = cycle + 1;
+          if (tone.position > steady_from) begin
+            steady_last = cycle + 1;
+            steady_tones = tone.position - steady_from;
+          end
+          cl_count++;
+          progress = cycle;
+        end
+      end
+    end
+  end
+
+  // core reset epochs
+  int reset_age = 0;
+
+  always @(posedge rst_n) begin
+    cl_queue.delete();
+    bt_queue.delete();
+    tx_after_reset = 1'b1;
+  end
+
+  always @(negedge core_clk_out) begin
+    reset_age = rst_n ? 0 : reset_age + 1;
+    if (monitors_on && reset_age > CORE_RESET_QUIET_CYCLES
+        && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid))
+      fail($sformatf("stream port active %0d cycles into the core reset", reset_age));
+  end
+
+  // register port protocol
+  logic req_at_edge = 1'b0;
+  logic ack_last = 1'b0;
+  logic [31:0] rdata_last = '0;
+
+  always @(posedge reg_clk) req_at_edge <= csr_req;
+
+  always @(negedge reg_clk) begin
+    if (monitors_on && reg_rst_n) begin
+      if (csr_ack && !ack_last && !req_at_edge)
+        fail("csr_ack rose with no request");
+      if (!csr_ack && ack_last && req_at_edge)
+        fail("csr_ack fell while csr_req was high");
+      if (csr_ack && ack_last && csr_rdata !== rdata_last)
+        fail("csr_rdata changed while csr_ack was high");
+    end
+    ack_last = csr_ack;
+    rdata_last = csr_rdata;
+  end
+
+  bit csr_busy = 1'b0;
+
+  // an access starts at once when called on a falling reg_clk edge with now set, so that it can
+  // begin in the first cycle after a reset.
+  task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done, input bit now = 1'b0);
+    int waited;
+
+    while (csr_busy)
+      @(negedge reg_clk);
+    csr_busy = 1'b1;
+    done = 1'b0;
+    rdata = '0;
+    if (!now)
+      @(negedge reg_clk);
+    if (reg_rst_n && csr_ack)
+      fail($sformatf("csr_ack high before the request to %h", address));
+
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = wdata;
+    csr_req = 1'b1;
+    waited = 0;
+    while (reg_rst_n) begin
+      @(negedge reg_clk);
+      if (!reg_rst_n)
+        break;
+      if (csr_ack) begin
+        rdata = csr_rdata;
+        done = 1'b1;
+        break;
+      end
+      if (++waited > CSR_TIMEOUT_CYCLES) begin
+        fail($sformatf("no csr_ack for the access to %h", address));
+        break;
+      end
+    end
+    csr_req = 1'b0;
+
+    waited = 0;
+    while (done && reg_rst_n && csr_ack) begin
+      @(negedge reg_clk);
+      if (++waited > CSR_TIMEOUT_CYCLES) begin
+        fail($sformatf("csr_ack stuck high after the access to %h", address));
+        break;
+      end
+    end
+    csr_busy = 1'b0;
+  endtask
+
+  task automatic csr_read(input logic [15:0] address, output logic [31:0] rdata);
+    bit done;
+    csr_access(1'b0, address, '0, rdata, done);
+    if (!done)
+      fail($sformatf("read of %h not completed", address));
+  endtask
+
+  task automatic csr_write(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] unused;
+    bit done;
+    csr_access(1'b1, address, wdata, unused, done);
+    if (!done)
+      fail($sformatf("write of %h not completed", address));
+  endtask
+
+  task automatic csr_check(input logic [15:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    csr_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value,
+                     expected, mask));
+  endtask
+
+  task automatic wait_core_up(input string what);
+    logic [31:0] value;
+    int polls;
+
+    polls = 0;
+    do begin
+      csr_read(REG_PLL_STATUS, value);
+      polls++;
+    end while ((value & (PLL_LOCK | PLL_CORE_RESET)) != PLL_LOCK && polls < 2000);
+    if (polls >= 2000)
+      fail($sformatf("core domain not out of reset after %s", what));
+    repeat (4)
+      @(negedge core_clk_out);
+  endtask
+
+  task automatic wait_lock_lost(input string what);
+    logic [31:0] value;
+    int polls;
+
+    polls = 0;
+    do begin
+      csr_read(REG_PLL_STATUS, value);
+      polls++;
+    end while (!(value & PLL_LOCK_LOST) && polls < 20);
+    if (polls >= 20)
+      fail($sformatf("LOCK_LOST not set after %s", what));
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(input real length_ns);
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset_pulse(CORE_RESET_MIN_NS);
+      reg_reset_pulse(REG_RESET_MIN_NS);
+    join
+  endtask
+
+  task automatic wait_pb_settled();
+    int waited;
+    waited = 0;
+    while (pb_blocked < 32 && pb_sent < pb_count && waited < 20000) begin
+      @(negedge core_clk_out);
+      waited++;
+    end
+  endtask
+
+  // the first access after a core reset may meet the core still in reset, where a write has no
+  // effect and a read returns zero, so either outcome of this write is accepted.
+  task automatic first_access_after_core_reset(input string what);
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit done;
+
+    @(negedge reg_clk);
+    csr_access(1'b1, REG_DIAG_LOAD, 32'h0000_0123, unused, done, 1'b1);
+    if (!done)
+      fail($sformatf("first access after %s not completed", what));
+    wait_core_up(what);
+    csr_read(REG_DIAG_LOAD, value);
+    if (value != 32'h0000_0123 && value != DIAG_LOAD_RESET)
+      fail($sformatf("DIAG_LOAD reads %h after %s and a write of 123", value, what));
+    csr_write(REG_DIAG_LOAD, DIAG_LOAD_RESET);
+    csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, what);
+  endtask
+
+  // the first access after a register reset alone goes through the crossing to a core register
+  // whose value is known, and must return it.
+  task automatic reg_reset_with_access(input logic [31:0] diag_load, input string what);
+    logic [31:0] value;
+    bit done;
+
+    reg_reset_pulse(REG_RESET_MIN_NS);
+    @(negedge reg_clk);
+    csr_access(1'b0, REG_DIAG_LOAD, '0, value, done, 1'b1);
+    if (!done || value !== diag_load)
+      fail($sformatf("first read after %s returns %h (done %0d), expected %h", what, value, done, diag_load));
+    csr_check(REG_PLL_CTRL, 32'h0000_1A01, '1, what);
+    csr_check(REG_PLL_STATUS, PLL_LOCK, PLL_LOCK | PLL_LOCK_LOST | PLL_CORE_RESET, what);
+  endtask
+
+  // sweeps of resets and lock loss over a register access
+  localparam int SWEEP_CYCLES = 8;
+  localparam int SWEEP_PHASES = 3;
+
+  typedef enum int {SWEEP_REG, SWEEP_BOTH, SWEEP_CORE, SWEEP_LOCK} sweep_t;
+
+  task automatic disturb(input sweep_t kind, input int offset, input int phase);
+    repeat (offset)
+      @(negedge reg_clk);
+    case (kind)
+      SWEEP_LOCK: begin
+        // the glitch is placed across a rising reg_clk edge, where the lock input is sampled.
+        #(REG_PERIOD_NS / 2.0 - LOCK_GLITCH_NS * (phase + 1) / (SWEEP_PHASES + 1));
+        pll_force_unlock = 1'b1;
+        #(LOCK_GLITCH_NS);
+        pll_force_unlock = 1'b0;
+      end
+      default: begin
+        #(REG_PERIOD_NS * phase / SWEEP_PHASES);
+        case (kind)
+          SWEEP_REG: reg_reset_pulse(REG_RESET_MIN_NS);
+          SWEEP_CORE: core_reset_pulse(CORE_RESET_MIN_NS);
+          default: both_resets();
+        endcase
+      end
+    endcase
+  endtask
+
+  task automatic sweep(input sweep_t kind);
+    logic [31:0] initial_value;
+    logic [31:0] value;
+    logic [31:0] again;
+    logic [31:0] wdata;
+    bit write;
+    bit done;
+    string what;
+
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+        what = $sformatf("%s at reg_clk cycle %0d phase %0d of an access", kind.name(), offset, phase);
+        initial_value = 32'h0000_0300 + offset * SWEEP_PHASES + phase;
+        wdata = 32'h0000_0500 + offset * SWEEP_PHASES + phase;
+        write = phase[0] ^ offset[0];
+        csr_write(REG_DIAG_LOAD, initial_value);
+        csr_check(REG_DIAG_LOAD, initial_value, '1, {what, ", set up"});
+
+        @(negedge reg_clk);
+        fork
+          csr_access(write, write ? REG_DIAG_LOAD : REG_ID, wdata, value, done, 1'b1);
+          disturb(kind, offset, phase);
+        join
+
+        if (kind == SWEEP_CORE || kind == SWEEP_LOCK) begin
+          if (!done)
+            fail({what, ": access not acknowledged"});
+          if (!write && done && value != ID_VALUE && value != 0)
+            fail($sformatf("%s: ID reads %h", what, value));
+        end
+
+        if (kind == SWEEP_REG) begin
+          @(negedge reg_clk);
+          csr_access(1'b0, REG_DIAG_LOAD, '0, value, done, 1'b1);
+          if (!done)
+            fail({what, ": first access after the reset not completed"});
+          if (value != initial_value && !(write && value == wdata))
+            fail($sformatf("%s: DIAG_LOAD reads %h, expected %h or the interrupted write", what, value, initial_value));
+          csr_read(REG_DIAG_LOAD, again);
+          if (again != value)
+            fail($sformatf("%s: DIAG_LOAD changed from %h to %h after the reset", what, value, again));
+        end else begin
+          if (kind == SWEEP_BOTH) begin
+            @(negedge reg_clk);
+            csr_access(1'b0, REG_DIAG_LOAD, '0, value, done, 1'b1);
+            if (!done || (value != DIAG_LOAD_RESET && value != 0))
+              fail($sformatf("%s: first read after the resets returns %h (done %0d)", what, value, done));
+          end
+          if (kind == SWEEP_LOCK)
+            wait_lock_lost(what);
+          wait_core_up(what);
+          if (kind == SWEEP_LOCK) begin
+            csr_write(REG_PLL_STATUS, PLL_LOCK_LOST);
+            csr_check(REG_PLL_STATUS, 0, PLL_LOCK_LOST, {what, ", LOCK_LOST cleared"});
+          end
+          csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, {what, ", DIAG_LOAD after the core reset"});
+        end
+
+        csr_write(REG_DIAG_LOAD, wdata ^ 32'h0000_0800);
+        csr_check(REG_DIAG_LOAD, wdata ^ 32'h0000_0800, '1, {what, ", later write"});
+      end
+    end
+    csr_write(REG_DIAG_LOAD, DIAG_LOAD_RESET);
+  endtask
+
+  // checkpoints
+  int checkpoint_count = 0;
+
+  task automatic drain(input int position);
+    rx_limit = position;
+    while (rx_sent < position || rx_valid || cl_queue.size() != 0)
+      @(negedge core_clk_out);
+  endtask
+
+  // lock loss resets the core with no edge on rst_n, so the transmit stream is stopped and drained
+  // first, and its next sample is taken as the first after a reset.
+  task automatic sweeps();
+    tx_enable = 1'b0;
+    while (tx_valid || bt_queue.size() != 0)
+      @(negedge core_clk_out);
+    case (test)
+      "reset_min": begin
+        sweep(SWEEP_REG);
+        sweep(SWEEP_BOTH);
+      end
+      "pll": begin
+        sweep(SWEEP_LOCK);
+        sweep(SWEEP_CORE);
+      end
+      default: fail($sformatf("no sweep in test %s", test));
+    endcase
+    tx_after_reset = 1'b1;
+    tx_enable = 1'b1;
+  endtask
+
+  task automatic checkpoint(input logic [127:0] step);
+    int position;
+    int op;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+
+    position = int'(step[127:96]);
+    op = int'(step[95:80]);
+    address = step[79:64];
+    data = step[63:32];
+    mask = step[31:0];
+    drain(position);
+    case (op)
+      OP_READ: csr_check(address, data, mask, $sformatf("checkpoint at tone %0d", position));
+      OP_WRITE: csr_write(address, data);
+      OP_CORE_RESET: begin
+        wait_pb_settled();
+        core_reset_pulse(CORE_RESET_MIN_NS);
+        first_access_after_core_reset($sformatf("the core reset at tone %0d", position));
+      end
+      OP_REG_RESET: begin
+        csr_read(REG_DIAG_LOAD, data);
+        reg_reset_with_access(data, $sformatf("the register reset at tone %0d", position));
+      end
+      OP_BOTH_RESETS: begin
+        wait_pb_settled();
+        repeat (200)
+          @(negedge core_clk_out);
+        both_resets();
+        first_access_after_core_reset($sformatf("both resets at tone %0d", position));
+        csr_check(REG_PLL_CTRL, 32'h0000_1A01, '1, "PLL_CTRL after both resets");
+      end
+      OP_SWEEP: sweeps();
+      default: fail($sformatf("unknown checkpoint operation %0d", op));
+    endcase
+  endtask
+
+  // traffic shapes
+  task automatic random_phases();
+    int choices [5] = '{100, 90, 60, 25, 5};
+    forever begin
+      repeat (1000 + $urandom_range(2000))
+        @(negedge core_clk_out);
+      tx_percent = choices[$urandom_range(4)];
+      bt_percent = choices[$urandom_range(4)];
+      pb_percent = choices[$urandom_range(4)];
+      rx_percent = choices[$urandom_range(4)];
+      cl_percent = choices[$urandom_range(4)];
+    end
+  endtask
+
+  task automatic background_reads();
+    forever begin
+      repeat (200 + $urandom_range(800))
+        @(negedge reg_clk);
+      case ($urandom_range(2))
+        0: csr_check(REG_ID, ID_VALUE, '1, "background read");
+        1: csr_check(REG_CONTROL, CONTROL_RESET, '1, "background read");
+        default: csr_check(REG_PLL_FRAC, 32'h0000_0AAB, '1, "background read");
+      endcase
+    end
+  endtask
+
+  task automatic flow_shape();
+    wait (rx_enable);
+    wait (rx_sent >= 12 * TONES + 500);
+    cl_hold = 1'b1;
+    repeat (2 * TONES * TONE_CYCLES)
+      @(negedge core_clk_out);
+    if (rx_sent > 12 * TONES + 600)
+      fail($sformatf("%0d tones accepted while cl_ready was low", rx_sent - 12 * TONES - 500));
+    cl_hold = 1'b0;
+    wait (rx_sent >= 16 * TONES);
+    pb_percent = 15;
+    wait (rx_sent >= 20 * TONES);
+    pb_percent = 100;
+  endtask
+
+  task automatic mid_traffic_resets();
+    logic [31:0] diag_load;
+    logic [31:0] value;
+    bit done;
+
+    wait (rx_sent >= int'(settings[SETTING_RESET_AT]) && pb_sent >= int'(settings[SETTING_RESET_PB_AT]));
+    @(negedge core_clk_out);
+    core_reset_pulse(CORE_RESET_MIN_NS);
+    first_access_after_core_reset("the core reset in mid-traffic");
+
+    wait (rx_sent >= int'(settings[SETTING_REG_RESET_AT]));
+    csr_read(REG_DIAG_LOAD, diag_load);
+    @(negedge reg_clk);
+    fork
+      csr_access(1'b0, REG_ID, '0, value, done, 1'b1);
+      begin
+        repeat (2)
+          @(negedge reg_clk);
+        reg_reset_with_access(diag_load, "the register reset in mid-access");
+      end
+    join
+  endtask
+
+  // watchdog
+  real timeout_ns = 1.0e6;
+
+  initial begin
+    #1;
+    #(timeout_ns);
+    $display("BENCH FAIL watchdog at %0t ns in test %s: %0d of %0d tones received, %0d cleaned", $time,
+             test, rx_sent, rx_count, cl_count);
+    $finish;
+  end
+
+  always @(negedge core_clk_out) begin
+    if (monitors_on && cl_queue.size() != 0 && !cl_hold && cycle - progress > 40000) begin
+      fail("no cleaned tone for 40000 cycles");
+      progress = cycle;
+    end
+    if (cl_queue.size() == 0)
+      progress = cycle;
+  end
+
+  // main sequence
+  longint start_cycle;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    case (test)
+      "order": begin
+        traffic = "order";
+        expected_name = "order";
+      end
+      "pivot": begin
+        traffic = "pivot";
+        expected_name = "pivot";
+      end
+      "resets": expected_name = "resets";
+      "control": expected_name = "control";
+      default: ;
+    endcase
+
+    $readmemh({"tests/cases/tb_", traffic, "_rx.hex"}, rx_words);
+    $readmemh({"tests/cases/tb_", traffic, "_pb.hex"}, pb_words);
+    $readmemh({"tests/cases/tb_", expected_name, "_cl.hex"}, cl_expected);
+    $readmemh("tests/cases/tb_samples_tx.hex", tx_words);
+    $readmemh("tests/cases/tb_samples_bt.hex", bt_expected);
+    $readmemh("tests/cases/tb_samples_bt_reset.hex", bt_expected_after_reset);
+    for (int n = 0; n < CHECK_MAX; n++)
+      checkpoints[n] = '0;
+    $readmemh({"tests/cases/tb_", test, "_checks.hex"}, checkpoints);
+    $readmemh({"tests/cases/tb_", test, "_settings.hex"}, settings);
+    rx_count = int'(settings[SETTING_TONES]);
+    pb_count = int'(settings[SETTING_VECTORS]);
+    tx_count = TX_MAX;
+    while (checkpoint_count < CHECK_MAX && checkpoints[checkpoint_count][95:80] != 0)
+      checkpoint_count++;
+    $display("test %s seed %0d: %0d tones, %0d vectors, %0d checkpoints", test, seed, rx_count, pb_count,
+             checkpoint_count);
+
+    // traffic shape before reset
+    case (test)
+      "workload": begin
+        tx_paced = 1'b1;
+        steady_from = int'(settings[SETTING_STEADY_FROM]);
+        timeout_ns = 200.0e3;
+      end
+      "stalls": timeout_ns = 400.0e3;
+      "flow": begin
+        pb_enable = 1'b1;
+        tx_percent = 30;
+        timeout_ns = 250.0e3;
+      end
+      "resets": begin
+        tx_percent = 50;
+        rx_percent = 90;
+        cl_percent = 80;
+        timeout_ns = 250.0e3;
+      end
+      "order": timeout_ns = 200.0e3;
+      "pivot": begin
+        cl_percent = 70;
+        tx_percent = 20;
+        timeout_ns = 200.0e3;
+      end
+      default: timeout_ns = 200.0e3;
+    endcase
+
+    // power-up resets at their minimum length, then the PLL locks
+    fork
+      #(CORE_RESET_MIN_NS) rst_n = 1'b1;
+      #(REG_RESET_MIN_NS) reg_rst_n = 1'b1;
+    join
+    monitors_on = 1'b1;
+    wait_core_up("power-up");
+    start_cycle = cycle;
+
+    tx_enable = 1'b1;
+    pb_enable = 1'b1;
+    case (test)
+      "stalls": fork
+        random_phases();
+        background_reads();
+      join_none
+      "flow": fork
+        flow_shape();
+        begin
+          repeat (4 * TONES * TONE_CYCLES)
+            @(negedge core_clk_out);
+          if (pb_sent != 2 * TONES || pb_ready)
+            fail($sformatf("pb_ accepted %0d vectors with no tone received, expected %0d", pb_sent, 2 * TONES));
+          rx_enable = 1'b1;
+        end
+      join_none
+      "resets": fork
+        mid_traffic_resets();
+      join_none
+      default: ;
+    endcase
+    if (test != "flow")
+      rx_enable = 1'b1;
+
+    for (int n = 0; n < checkpoint_count; n++)
+      checkpoint(checkpoints[n]);
+    drain(rx_count);
+
+    repeat (200)
+      @(negedge core_clk_out);
+    tx_enable = 1'b0;
+    bt_percent = 100;
+    repeat (200)
+      @(negedge core_clk_out);
+    if (bt_queue.size() != 0)
+      fail($sformatf("%0d basis-term words missing", bt_queue.size()));
+    if (cl_count == 0 || bt_count == 0)
+      fail("no traffic checked");
+
+    $display("tones cleaned %0d, basis-term words %0d, largest latency %0d cycles", cl_count, bt_count,
+             latency_max);
+    if (test == "workload") begin
+      if (steady_tones == 0)
+        fail("no steady window");
+      else
+        $display("FIGURE tone_interval_cycles %0.3f", real'(steady_last - steady_first) / steady_tones);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_max > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
+      if (steady_tones != 0 && real'(steady_last - steady_first) / steady_tones > TONE_CYCLES + 0.01)
+        fail("tone interval over the target");
+    end
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule
