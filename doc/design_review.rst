@@ -1,0 +1,112 @@
+Zealandia-SIC design review
+===========================
+
+The plan was reviewed against the requirements before any design work. Each finding below
+carries its failing case, its severity, the fix taken into the specification (or the reason for
+none), and the test or run that covers it. Bench runs are named by their plusargs in
+``design.json``; flow runs by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Solving R c = p with R = sum b b^H gives the conjugate problem. With b1 = (1, 1), b2 = (1, j)
+       and y equal to the first term, the solve returns (2+j, -2j) and the residual rises to 12.
+     - high
+     - R = sum conj(b) b^T and p = sum conj(b) y, the normal equations of y = c^T b
+       (specification, Number formats and Solver arithmetic).
+     - ``python3 model/test_solver.py``: the review's case solves to exactly (1, 0) with zero
+       residual, and random groups with complex cross terms match a floating-point least-squares fit
+       within 3.63 LSB of Q5.11. A conjugate solve fails 41 of 44 checks.
+   * - 2
+     - Admission that depends on the waiting tone cannot be registered. Stride order waits 7 cycles a
+       tone and latency reaches 19.
+     - high
+     - ``rx_ready`` is registered and depends on state only. Two flush holding registers per
+       partition. Group-contiguous order is the full-rate contract; other orders are flagged and run
+       slower. Latency counts from the ``rx_`` handshake.
+     - Bench ``+test=workload`` (ascending, full rate, ``FIGURE latency_cycles``) and
+       ``+test=order`` (stride, random and shuffled-group symbols, ORDER flag).
+   * - 3
+     - Nothing throttled ``pb_``. With ``cl_ready`` low for 3,000 cycles, or ``pb_valid`` high from
+       reset, ``pb_`` laps the history. A lagging ``pb_`` was read from a stale count.
+     - high
+     - History banks are free, filling or full and tagged with their symbol. ``pb_ready`` is low
+       while no bank is free. A bank is freed after its 1,024th read.
+     - Bench ``+test=flow``: ``pb_valid`` high from reset (``pb_`` stops at two symbols ahead),
+       ``cl_ready`` low for 6,144 cycles, and a slow ``pb_`` that lags the received stream.
+   * - 4
+     - A core reset alone in mid-traffic restarted the history count while the transform engine was
+       at tone 500, so every later tone read the wrong vector.
+     - high
+     - Both tone streams carry ``*_first`` and ``*_symbol``. The block realigns at the next first
+       tone, passes unmatched symbols through, and restarts accumulation at symbol 0.
+     - Bench ``+test=resets``: a core reset in mid-traffic on both streams, checked against the model
+       through realignment.
+   * - 5
+     - No coefficient fetch was planned. The first tone of a group reached the lane before its
+       coefficients could be read, so it was cleaned with the previous group's.
+     - high
+     - The group travels on ``y_`` ahead of the vector, two coefficients per word, and two coefficient
+       register sets in each lane.
+     - Bench ``+test=workload``: distinct coefficients in every group and every cleaned tone checked,
+       the first of each group included. ``tests/lane/run.sh`` does the same at the lane's pins.
+   * - 6
+     - Flushes ran only on a change of group, so a slot that ended and the next that began in one group
+       carried sums across the slot boundary. A bank switch inside one group kept the old
+       coefficients.
+     - medium
+     - Flush on a change of slot or group and after a slot's last tone. Refetch on a change of group
+       or coefficient bank.
+     - Bench ``+test=order``: a slot that ends and the next that begins in one group, and a symbol
+       that starts in its predecessor's last group.
+   * - 7
+     - A 3 ns glitch on PLL lock gave a 3-cycle core reset that the register side missed, and an
+       access in flight was repeated or never acknowledged.
+     - medium
+     - Lock is sampled on ``reg_clk``, latched as sticky status and stretched to the core reset's
+       minimum length. The core side accepts a request only after seeing it low since its reset.
+     - Bench ``+test=pll``: a lock glitch, and a core reset, in each cycle of a register access.
+   * - 8
+     - Logic behind a closed clock gate kept its power-up state through a synchronous reset, so the
+       first flush wrote unknown sums.
+     - medium
+     - Every clock gate is held open while its domain's reset is asserted, and the reset's minimum
+       length covers the gate.
+     - Bench ``+test=reset_min`` (both resets at their minimum length from a random start) and
+       ``scripts/fourstate.sh`` (no control output unknown after reset).
+   * - 9
+     - An insertion split of 400 ps in the top and 150 ps in a partition cannot close at SS, since a
+       partition's tree with its pin buffer and clock gate takes 190 to 270 ps.
+     - high
+     - At most 300 ps in the top's tree to a partition's clock pin and at most 280 ps inside a
+       partition, with the top's own sinks delayed to the partitions' mean arrival (specification,
+       Clocking).
+     - Flow runs ``make cts-zsic_basis`` and ``make cts-zsic_lane`` measure insertion inside each
+       partition. The top's share is measured at the first full pass.
+   * - 10
+     - Reserving every third M6 track leaves no room for a partition M6 strap wider than the minimum.
+     - medium
+     - One contiguous band of a third of the tracks in each period of the partitions' M6 strap pitch,
+       with partition origins on that period (specification, Floorplan).
+     - ``scripts/check_floorplan.py`` on each placed partition (reserved tracks blocked and free of
+       partition shapes) and on the partition abstracts.
+   * - 11
+     - The locked cell figures are twice the estimates, and sign-off accepts 1.5 times that.
+     - medium
+     - None. The locked figure is a ceiling, since synthesis settings alone move the count by half.
+       The estimate stays the size target, ``CMACS`` is set to come nearest it, and counts are
+       reported against it.
+     - The first synthesis of each level for each ``CMACS`` tried, in the run record on synthesis.
+   * - 12
+     - The port entries gave one direction per interface, so the ready signals had no budget.
+     - medium
+     - Each interface's entry gives both directions, scan ports get 4 ns in mode ``shift``, and a last
+       entry gives the driver and load of the clock, reset and test ports.
+     - ``signoff run signoff/zsic.toml --early`` in CI (``make ci``).
