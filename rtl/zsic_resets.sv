@@ -1,0 +1,87 @@
+module zsic_resets (
+  input  logic reg_clk,
+  input  logic core_clk,
+  input  logic test_mode,
+  input  logic rst_n,
+  input  logic reg_rst_n,
+  input  logic pll_lock,
+  output logic reg_reset_n,
+  output logic core_rst_n,
+  output logic core_in_reset,
+  output logic lock,
+  output logic lock_drop
+);
+
+  // hold and lead lengths in reg_clk cycles
+  localparam int HOLD_CYCLES = 12;
+  localparam int RELEASE_LEAD = 4;
+
+  logic core_pin_n;
+  logic lock_last;
+  logic hold_request;
+  logic [3:0] hold_count;
+  logic core_run;
+  logic core_ready;
+
+  // input synchronizers
+  zsic_sync u_reg_reset_sync (
+    .clk(reg_clk),
+    .d(reg_rst_n),
+    .q(reg_reset_n)
+  );
+
+  zsic_sync u_core_pin_sync (
+    .clk(reg_clk),
+    .d(rst_n),
+    .q(core_pin_n)
+  );
+
+  zsic_sync u_lock_sync (
+    .clk(reg_clk),
+    .d(pll_lock),
+    .q(lock)
+  );
+
+  // loss of lock
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      lock_last <= 1'b0;
+    end else begin
+      lock_last <= lock;
+    end
+  end
+
+  assign lock_drop = lock_last & ~lock;
+
+  // core reset stretch
+  // lock is ignored in test mode, where the PLL is bypassed
+  assign hold_request = ~core_pin_n | (~lock & ~test_mode);
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      hold_count <= 4'(HOLD_CYCLES);
+      core_run <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      if (hold_request) begin
+        hold_count <= 4'(HOLD_CYCLES);
+      end else if (hold_count != 4'd0) begin
+        hold_count <= hold_count - 4'd1;
+      end
+      core_run <= ~hold_request & (hold_count <= 4'(RELEASE_LEAD));
+      core_ready <= ~hold_request & (hold_count == 4'd0);
+    end
+  end
+
+  // the register side sees the core in reset for RELEASE_LEAD cycles after core_run rises,
+  // so the core has left reset before the next request reaches it
+  assign core_in_reset = ~core_ready;
+
+  // core reset synchronizer
+  zsic_sync u_core_reset_sync (
+    .clk(core_clk),
+    .d(core_run),
+    .q(core_rst_n)
+  );
+
+endmodule
