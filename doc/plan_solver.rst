@@ -121,5 +121,5 @@ times per part, one lane and part per read). The factorization starts once the c
 are in place, and the lane reads complete during the first reciprocal. Coefficient word 1
 ({c2, c3}) is written once c2 is known for every antenna, and word 0 at the end of the group. A
 failing group writes both words as zero and pulses ``pivot_error`` once, after the second write.
-The multiply pipeline issues one real product per cycle. A group takes at most 581 cycles,
+The multiply pipeline issues one real product per cycle. A group takes at most 583 cycles,
 against the budget of ``SOLVE_GROUP_CYCLES`` = 600.

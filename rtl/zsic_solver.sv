@@ -27,6 +27,8 @@ module zsic_solver
 );
 
   localparam int REGS = 48;
+  localparam int UPPER_BASE = 4;
+  localparam int UPPER_REGS = 12;
   localparam int XREG = 16;
   localparam int TAG_DEPTH = READ_LATENCY + 1;
 
@@ -142,13 +144,21 @@ module zsic_solver
   logic [5:0] tag_reg [TAG_DEPTH];
 
   // normalizer stages
+  logic returned_valid;
+  logic [1:0] returned_kind;
+  logic [5:0] returned_reg;
+  logic signed [31:0] returned;
   logic norm_valid;
   logic [1:0] norm_kind;
   logic [5:0] norm_reg;
-  logic signed [33:0] norm_value;
-  logic shift_valid;
-  logic [5:0] shift_reg;
-  logic signed [67:0] shift_value;
+  logic signed [34:0] norm_value;
+  logic [12:0] cov_round;
+  logic [12:0] xcorr_round;
+  logic [33:0] diag_addend;
+  logic norm_write;
+  logic norm_written;
+  logic norm_cov_last;
+  logic norm_xcorr_last;
   logic signed [33:0] peak;
   logic [2:0] peak_count;
   logic block_ready;
@@ -189,10 +199,9 @@ module zsic_solver
   logic op_first;
   logic op_last;
   logic op_negate;
-  logic op_zero;
-  logic op_mu;
-  logic [5:0] op_a;
-  logic [5:0] op_b;
+  logic [UPPER_REGS+TERMS-1:0] op_a_select;
+  logic [REGS-UPPER_BASE-1:0] op_b_select;
+  logic [REGS-1:0] op_start_select;
   logic [5:0] op_dest;
   logic [1:0] op_load;
   logic [1:0] op_mode;
@@ -216,9 +225,14 @@ module zsic_solver
   logic signed [23:0] regs [REGS];
   logic [22:0] mu [TERMS];
   logic [4:0] exponent [TERMS];
+  logic signed [23:0] operand_a;
+  logic signed [23:0] operand_b;
+  logic signed [23:0] operand_start;
   logic signed [23:0] mul_a;
   logic signed [23:0] mul_b;
-  logic signed [47:0] product;
+  logic signed [23:0] mul_start;
+  logic [51:0] product_sum;
+  logic [51:0] product_carry;
   logic [4:0] stage_valid;
   logic stage_first [5];
   logic stage_last [5];
@@ -228,28 +242,35 @@ module zsic_solver
   logic [1:0] stage_mode [5];
   logic [1:0] stage_column [5];
   logic stage_out [5];
+  logic [25:0] acc_low;
+  logic [1:0] acc_carry;
+  logic [25:0] sum_high;
+  logic [25:0] carry_high;
+  logic [25:0] acc_high;
+  logic [25:0] acc_low_q;
   logic signed [51:0] acc;
-  logic signed [51:0] load_value;
-  logic signed [51:0] addend;
-  logic wb_valid;
+  logic [25:0] round_bit;
+  logic acc_keep;
   logic [4:0] wb_shift;
-  logic signed [51:0] wb_shifted;
-  logic signed [51:0] wb_rounded;
+  logic signed [23:0] wb_shifted;
   logic signed [23:0] wb_value;
+  logic signed [23:0] norm_result;
   logic wb_write;
-  logic out_valid;
-  logic [5:0] out_reg;
+  logic acc_positive;
+  logic [REGS-1:0] write_select;
+  logic signed [23:0] write_value;
   logic signed [23:0] out_value;
+  logic [2*TERMS*2-1:0] out_select;
   logic pipe_empty;
 
   logic rsqrt_start;
-  logic rsqrt_started;
   logic rsqrt_busy;
   logic rsqrt_busy_q;
+  logic rsqrt_exponent_valid;
+  logic pivot_pending;
   logic [4:0] rsqrt_exponent;
   logic [22:0] rsqrt_mantissa;
 
-  logic [ANTENNAS*64-1:0] wdata;
   logic write_word;
   logic write_pending;
 
@@ -408,41 +429,46 @@ module zsic_solver
   end
 
   // returned word, loaded diagonal
+
+  // returned word, registered before the load is added
   logic last_valid;
   logic [1:0] last_kind;
-  logic signed [31:0] returned;
 
   assign last_valid = tag_valid[TAG_DEPTH-1];
   assign last_kind = tag_kind[TAG_DEPTH-1];
 
-  always_comb begin
-    if (last_kind == KIND_XCORR) begin
-      returned = lsv_rdata[64*tag_lane[TAG_DEPTH-1] + (tag_part[TAG_DEPTH-1] ? 0 : 32) +: 32];
-    end else if (tag_part[TAG_DEPTH-1]) begin
-      returned = bsv_rdata[31:0];
-    end else begin
-      returned = bsv_rdata[63:32];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      returned_valid <= 1'b0;
       norm_valid <= 1'b0;
-      shift_valid <= 1'b0;
     end else begin
-      norm_valid <= last_valid;
-      shift_valid <= norm_valid && (norm_kind != KIND_PEAK);
+      returned_valid <= last_valid;
+      norm_valid <= returned_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    norm_kind <= last_kind;
-    norm_reg <= tag_reg[TAG_DEPTH-1];
-    if (last_kind == KIND_PEAK || last_kind == KIND_DIAG) begin
-      norm_value <= 34'(returned) + $signed({2'b00, diag_load_q});
+    returned_kind <= last_kind;
+    returned_reg <= tag_reg[TAG_DEPTH-1];
+    if (last_kind == KIND_XCORR) begin
+      returned <= lsv_rdata[64*tag_lane[TAG_DEPTH-1] + (tag_part[TAG_DEPTH-1] ? 0 : 32) +: 32];
+    end else if (tag_part[TAG_DEPTH-1]) begin
+      returned <= bsv_rdata[31:0];
     end else begin
-      norm_value <= 34'(returned);
+      returned <= bsv_rdata[63:32];
     end
+  end
+
+  // loaded diagonal
+  always_ff @(posedge gclk) begin
+    norm_kind <= returned_kind;
+    norm_reg <= returned_reg;
+    case (returned_kind)
+      KIND_PEAK: norm_value <= 35'(returned) + $signed({3'b000, diag_load_q});
+      KIND_DIAG: norm_value <= 35'(returned) + $signed({1'b0, diag_addend});
+      KIND_COV: norm_value <= 35'(returned) + $signed({22'd0, cov_round});
+      default: norm_value <= 35'(returned) + $signed({22'd0, xcorr_round});
+    endcase
   end
 
   // block scale from the largest loaded diagonal
@@ -482,52 +508,67 @@ module zsic_solver
 
   always_ff @(posedge gclk) begin
     if (norm_valid && norm_kind == KIND_PEAK) begin
-      if (peak_count == 3'd0 || norm_value > peak) begin
-        peak <= norm_value;
+      if (peak_count == 3'd0 || 34'(norm_value) > peak) begin
+        peak <= 34'(norm_value);
       end
     end
     if (peak_count == 3'd4) begin
       cov_shift <= 6'd34 - peak_msb;
       xcorr_shift <= 6'd32 - peak_msb;
     end
+    diag_addend <= {2'b00, diag_load_q} + {21'd0, cov_round};
   end
 
-  // value * 2^scale rounded half up, as (value << (scale + 13) + 2^12) >> 13
+  // half a unit of the normalized word, added before the shift
+  always_comb begin
+    cov_round = (cov_shift <= 6'd12) ? 13'd1 << (6'd12 - cov_shift) : 13'd0;
+    xcorr_round = (xcorr_shift <= 6'd12) ? 13'd1 << (6'd12 - xcorr_shift) : 13'd0;
+  end
+
+  // value * 2^(t + 13) / 2^13, floored after the rounding constant
+  logic [5:0] norm_shift;
+  logic signed [55:0] norm_shifted;
+
   always_ff @(posedge gclk) begin
-    shift_reg <= norm_reg;
-    if (norm_kind == KIND_XCORR) begin
-      shift_value <= 68'(norm_value) <<< xcorr_shift;
-    end else begin
-      shift_value <= 68'(norm_value) <<< cov_shift;
-    end
+    norm_shift <= (returned_kind == KIND_XCORR) ? xcorr_shift : cov_shift;
   end
 
-  logic signed [54:0] norm_rounded;
-  logic norm_write;
-
-  assign norm_rounded = 55'((shift_value + 68'sd4096) >>> 13);
-  assign norm_write = shift_valid;
+  always_comb begin
+    norm_shifted = 56'((69'(norm_value) <<< norm_shift) >>> 13);
+    if (&norm_shifted[55:23] || !(|norm_shifted[55:23])) begin
+      norm_result = norm_shifted[23:0];
+    end else begin
+      norm_result = {norm_shifted[55], {23{!norm_shifted[55]}}};
+    end
+    norm_write = norm_valid && (norm_kind != KIND_PEAK);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cov_ready <= 1'b0;
       xcorr_ready <= 1'b0;
+      norm_written <= 1'b0;
+      norm_cov_last <= 1'b0;
+      norm_xcorr_last <= 1'b0;
     end else begin
+      norm_written <= norm_write && !wb_write;
+      norm_cov_last <= norm_write && !wb_write && (norm_reg == 6'd15);
+      norm_xcorr_last <= norm_write && !wb_write && (norm_reg == 6'(REGS - 1));
       if (op_state == OP_NEXT || (start && !busy)) begin
         cov_ready <= 1'b0;
         xcorr_ready <= 1'b0;
-      end else if (norm_write) begin
-        if (shift_reg == 6'd15) begin
+      end else begin
+        if (norm_cov_last) begin
           cov_ready <= 1'b1;
         end
-        if (shift_reg == 6'(REGS - 1)) begin
+        if (norm_xcorr_last) begin
           xcorr_ready <= 1'b1;
         end
       end
     end
   end
 
-  assign read_empty = !(|tag_valid) && !norm_valid && !shift_valid
+  assign read_empty = !(|tag_valid) && !returned_valid && !norm_valid && !norm_written
                       && (read_state == READ_DONE || read_state == READ_IDLE);
 
   // phase sizes
@@ -702,7 +743,7 @@ module zsic_solver
         end
         OP_PIVOT_WAIT: begin
           item <= '0;
-          if (pipe_empty && !rsqrt_start) begin
+          if (pipe_empty && !rsqrt_start && !pivot_pending) begin
             if (fail) begin
               op_state <= OP_FAIL;
             end else if (column != 2'd0 || xcorr_ready) begin
@@ -800,40 +841,76 @@ module zsic_solver
     end
   end
 
+  // operand selects, decoded here to keep the read multiplexers flat; the fields load in every
+  // cycle, since nothing downstream uses them without op_valid
   always_ff @(posedge clk) begin
-    if (issue) begin
-      op_first <= next_first;
-      op_last <= next_last;
-      op_negate <= next_negate;
-      op_zero <= next_zero;
-      op_mu <= next_mu;
-      op_a <= next_a;
-      op_b <= next_b;
-      op_dest <= next_dest;
-      op_load <= next_load;
-      op_mode <= next_mode;
-      op_column <= column;
-      op_out <= next_out;
+    op_first <= next_first;
+    op_last <= next_last;
+    op_negate <= next_negate;
+    op_dest <= next_dest;
+    op_load <= next_load;
+    op_mode <= next_mode;
+    op_column <= column;
+    op_out <= next_out;
+    for (int w = 0; w < UPPER_REGS; w++) begin
+      op_a_select[w] <= !next_zero && !next_mu && (next_a == 6'(UPPER_BASE + w));
+    end
+    for (int c = 0; c < TERMS; c++) begin
+      op_a_select[UPPER_REGS + c] <= !next_zero && next_mu && (column == 2'(c));
+    end
+    for (int w = UPPER_BASE; w < REGS; w++) begin
+      op_b_select[w - UPPER_BASE] <= (next_b == 6'(w));
+    end
+    for (int w = 0; w < REGS; w++) begin
+      op_start_select[w] <= next_first && (next_load != LOAD_NONE) && (next_dest == 6'(w));
     end
   end
 
-  // operands
-  always_ff @(posedge gclk) begin
-    if (op_zero) begin
-      mul_a <= '0;
-    end else if (op_mu) begin
-      mul_a <= $signed({1'b0, mu[op_column]});
-    end else begin
-      mul_a <= regs[op_a];
+  // operands and start value
+  always_comb begin
+    operand_a = '0;
+    for (int w = 0; w < UPPER_REGS; w++) begin
+      operand_a |= regs[UPPER_BASE + w] & {24{op_a_select[w]}};
     end
-    mul_b <= regs[op_b];
+    for (int c = 0; c < TERMS; c++) begin
+      operand_a |= $signed({1'b0, mu[c]}) & {24{op_a_select[UPPER_REGS + c]}};
+    end
+    operand_b = '0;
+    for (int w = UPPER_BASE; w < REGS; w++) begin
+      operand_b |= regs[w] & {24{op_b_select[w - UPPER_BASE]}};
+    end
+    operand_start = '0;
+    for (int w = 0; w < REGS; w++) begin
+      operand_start |= regs[w] & {24{op_start_select[w]}};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    mul_a <= operand_a;
+    mul_b <= operand_b;
+    mul_start <= operand_start;
+  end
+
+  // start shifts: 23 for cross-correlation, 24 for covariance, 25 for back substitution
+  logic [1:0] start_shift;
+
+  always_comb begin
+    case (stage_load[0])
+      LOAD_COV: start_shift = 2'd1;
+      LOAD_FORWARD: start_shift = 2'd2;
+      default: start_shift = 2'd0;
+    endcase
   end
 
   zsic_solver_mul u_mul (
     .clk(gclk),
     .a(mul_a),
     .b(mul_b),
-    .product(product)
+    .negate(stage_negate[0]),
+    .start(mul_start),
+    .start_shift(start_shift),
+    .sum(product_sum),
+    .carry(product_carry)
   );
 
   always_ff @(posedge clk) begin
@@ -865,61 +942,130 @@ module zsic_solver
     end
   end
 
-  // accumulate; the start value is read here because no write can reach it before the sum ends
-  always_comb begin
-    case (stage_load[3])
-      LOAD_COV: load_value = 52'(regs[stage_dest[3]]) <<< 24;
-      LOAD_XCORR: load_value = 52'(regs[stage_dest[3]]) <<< 23;
-      LOAD_FORWARD: load_value = 52'(regs[stage_dest[3]]) <<< 25;
-      default: load_value = '0;
-    endcase
-    addend = stage_negate[3] ? -52'(product) : 52'(product);
-  end
-
+  // half a unit of the result at the first step, so that the write back only truncates
   always_ff @(posedge gclk) begin
-    if (stage_valid[3]) begin
-      acc <= (stage_first[3] ? load_value : acc) + addend;
+    acc_keep <= !stage_first[0];
+    if (!stage_first[0] || stage_mode[0] == MODE_PIVOT) begin
+      round_bit <= '0;
+    end else if (stage_mode[0] == MODE_SCALE) begin
+      round_bit <= 26'd1 << 21;
+    end else begin
+      round_bit <= 26'd1 << (5'd22 - exponent[stage_column[0]]);
     end
   end
 
-  // write back: value = round(acc / 2^(23 - e)), scaled = round(acc / 2^22)
-  always_comb begin
-    wb_valid = stage_valid[4] && stage_last[4];
-    wb_shift = (stage_mode[4] == MODE_SCALE) ? 5'd21 : 5'd22 - exponent[stage_column[4]];
-    wb_shifted = acc >>> wb_shift;
-    wb_rounded = (wb_shifted + 52'sd1) >>> 1;
-    wb_value = saturate24(55'(wb_rounded));
-    wb_write = wb_valid && (stage_mode[4] != MODE_PIVOT);
-    rsqrt_start = wb_valid && (stage_mode[4] == MODE_PIVOT) && (acc > 52'sd0);
+  // accumulate, the upper half one cycle behind the lower
+  logic [25:0] acc_feedback;
+
+  assign acc_feedback = (acc_low & {26{acc_keep}}) | round_bit;
+
+  always_ff @(posedge gclk) begin
+    {acc_carry, acc_low} <= 28'(acc_feedback) + 28'(product_sum[25:0]) + 28'(product_carry[25:0]);
+    sum_high <= product_sum[51:26];
+    carry_high <= product_carry[51:26];
+    acc_high <= (stage_first[2] ? 26'd0 : acc_high) + sum_high + carry_high + 26'(acc_carry);
+    acc_low_q <= acc_low;
   end
 
+  // write back: value = round(acc / 2^(23 - e)), scaled = round(acc / 2^22); the overflow mask
+  // marks the accumulator bits above the result, so saturation is found beside the shift
+  logic [4:0] wb_shift_next;
+  logic [28:0] wb_mask;
+
+  assign wb_shift_next = (stage_mode[2] == MODE_SCALE) ? 5'd22 : 5'd23 - exponent[stage_column[2]];
+
+  always_ff @(posedge gclk) begin
+    wb_shift <= wb_shift_next;
+    wb_mask <= ~29'd0 << wb_shift_next;
+  end
+
+  always_comb begin
+    acc = {acc_high, acc_low_q};
+    wb_shifted = 24'(acc >>> wb_shift);
+    if (|((acc[51:23] ^ {29{acc[51]}}) & wb_mask)) begin
+      wb_value = {acc[51], {23{!acc[51]}}};
+    end else begin
+      wb_value = wb_shifted;
+    end
+    wb_write = stage_valid[3] && stage_last[3] && (stage_mode[3] != MODE_PIVOT);
+    acc_positive = !acc[51] && (|acc);
+    rsqrt_start = stage_valid[3] && stage_last[3] && (stage_mode[3] == MODE_PIVOT) && acc_positive;
+  end
+
+  // one write port, shared by the normalizer and the write back; the coefficients take their
+  // own copy of the value to keep the register file's fan-out off their rounding path
   always_ff @(posedge gclk) begin
     if (wb_write) begin
-      regs[stage_dest[4]] <= wb_value;
-    end else if (norm_write) begin
-      regs[shift_reg] <= saturate24(norm_rounded);
+      write_value <= wb_value;
+    end else begin
+      write_value <= norm_result;
     end
+    out_value <= wb_value;
+  end
+
+  // coefficient field {antenna, term bit 0, part} of a back substitution result
+  logic [2:0] out_antenna;
+
+  assign out_antenna = stage_dest[3][5:3] - 3'(XREG / 8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= '0;
+      out_select <= '0;
+    end else begin
+      for (int w = 0; w < REGS; w++) begin
+        if (wb_write) begin
+          write_select[w] <= (stage_dest[3] == 6'(w));
+        end else begin
+          write_select[w] <= norm_write && (norm_reg == 6'(w));
+        end
+      end
+      for (int f = 0; f < 2 * TERMS * 2; f++) begin
+        out_select[f] <= wb_write && stage_out[3] && (out_antenna == 3'(f / 4)) && (stage_dest[3][1:0] == 2'(f % 4));
+      end
+    end
+  end
+
+  for (genvar w = 0; w < REGS; w++) begin : g_word
+    logic word_clk;
+
+    zsic_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_select[w]),
+      .test_enable(scan_en),
+      .gclk(word_clk)
+    );
+
+    logic signed [23:0] word;
+
+    always_ff @(posedge word_clk) begin
+      word <= write_value;
+    end
+
+    assign regs[w] = word;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail <= 1'b0;
-      out_valid <= 1'b0;
-      rsqrt_started <= 1'b0;
       rsqrt_busy_q <= 1'b0;
+      pivot_pending <= 1'b0;
     end else begin
       if (op_state == OP_NEXT || (start && !busy)) begin
         fail <= 1'b0;
-      end else if (wb_valid && stage_mode[4] == MODE_PIVOT && !rsqrt_start) begin
+      end else if (stage_valid[3] && stage_last[3] && stage_mode[3] == MODE_PIVOT && !acc_positive) begin
         fail <= 1'b1;
       end
-      out_valid <= wb_valid && stage_out[4];
-      rsqrt_started <= rsqrt_start;
       rsqrt_busy_q <= rsqrt_busy;
+      if (rsqrt_start) begin
+        pivot_pending <= 1'b1;
+      end else if (rsqrt_exponent_valid) begin
+        pivot_pending <= 1'b0;
+      end
     end
   end
 
-  assign pipe_empty = !op_valid && !(|stage_valid) && !out_valid;
+  assign pipe_empty = !op_valid && !(|stage_valid) && !(|out_select);
 
   zsic_solver_rsqrt u_rsqrt (
     .clk(gclk),
@@ -927,6 +1073,7 @@ module zsic_solver
     .start(rsqrt_start),
     .pivot(acc[46:0]),
     .exponent(rsqrt_exponent),
+    .exponent_valid(rsqrt_exponent_valid),
     .mantissa(rsqrt_mantissa),
     .busy(rsqrt_busy)
   );
@@ -935,40 +1082,58 @@ module zsic_solver
 
   always_ff @(posedge gclk) begin
     if (rsqrt_start) begin
-      pivot_column <= stage_column[4];
+      pivot_column <= stage_column[3];
     end
-    if (rsqrt_started) begin
+    if (rsqrt_exponent_valid) begin
       exponent[pivot_column] <= rsqrt_exponent;
     end
-    if (rsqrt_busy_q && !rsqrt_busy) begin
-      mu[pivot_column] <= rsqrt_mantissa;
+  end
+
+  for (genvar c = 0; c < TERMS; c++) begin : g_mu
+    logic mu_clk;
+
+    zsic_clock_gate u_gate (
+      .clk(clk),
+      .enable(rsqrt_busy_q && !rsqrt_busy && (pivot_column == 2'(c))),
+      .test_enable(scan_en),
+      .gclk(mu_clk)
+    );
+
+    logic [22:0] mu_word;
+
+    always_ff @(posedge mu_clk) begin
+      mu_word <= rsqrt_mantissa;
     end
+
+    assign mu[c] = mu_word;
   end
 
   // coefficients, c0 and c2 in the upper half of a lane word, I above Q
-  always_ff @(posedge gclk) begin
-    out_reg <= stage_dest[4];
-    out_value <= wb_value;
-  end
-
   logic signed [17:0] coef_rounded;
-  logic [1:0] out_antenna;
-  logic out_even;
-  logic out_part;
+  logic [15:0] coef;
+  logic coef_clear;
 
   assign coef_rounded = 18'((25'(out_value) + 25'sd64) >>> 7);
-  assign out_antenna = 2'((out_reg - 6'(XREG)) >> 3);
-  assign out_even = !out_reg[1];
-  assign out_part = out_reg[0];
+  assign coef_clear = (op_state == OP_FAIL);
+  assign coef = coef_clear ? 16'd0 : saturate16(coef_rounded);
 
-  always_ff @(posedge gclk) begin
-    if (op_state == OP_FAIL) begin
-      wdata <= '0;
-    end else if (out_valid) begin
-      wdata[64*out_antenna + (out_even ? 32 : 0) + (out_part ? 0 : 16) +: 16] <= saturate16(coef_rounded);
+  for (genvar f = 0; f < 2 * TERMS * 2; f++) begin : g_field
+    logic field_clk;
+
+    zsic_clock_gate u_gate (
+      .clk(clk),
+      .enable(out_select[f] | coef_clear),
+      .test_enable(scan_en),
+      .gclk(field_clk)
+    );
+
+    logic [15:0] field;
+
+    always_ff @(posedge field_clk) begin
+      field <= coef;
     end
-  end
 
-  assign lsv_wdata = wdata;
+    assign lsv_wdata[64*(f/4) + 16*(3 - f%4) +: 16] = field;
+  end
 
 endmodule
