@@ -33,17 +33,13 @@ module zsic_broadcast
   output logic bv_slot_last
 );
 
-  typedef struct packed {
-    logic valid;
-    logic matched;
-    logic [4:0] group;
-    logic bank;
-    logic accumulate;
-    logic slot_first;
-    logic slot_last;
-  } tone_flags_t;
-
-  tone_flags_t flags [4];
+  logic flag_valid [4];
+  logic flag_matched [4];
+  logic [4:0] flag_group [4];
+  logic flag_bank [4];
+  logic flag_accumulate [4];
+  logic flag_slot_first [4];
+  logic flag_slot_last [4];
 
   logic y_stage_clk;
   logic [127:0] y_stage_data;
@@ -63,28 +59,28 @@ module zsic_broadcast
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++)
-        flags[s].valid <= 1'b0;
+        flag_valid[s] <= 1'b0;
     end else begin
-      flags[0].valid <= tone_valid;
+      flag_valid[0] <= tone_valid;
       for (int s = 1; s < 4; s++)
-        flags[s].valid <= flags[s-1].valid;
+        flag_valid[s] <= flag_valid[s-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    flags[0].matched <= tone_matched;
-    flags[0].group <= tone_group;
-    flags[0].bank <= tone_bank;
-    flags[0].accumulate <= tone_accumulate;
-    flags[0].slot_first <= tone_slot_first;
-    flags[0].slot_last <= tone_slot_last;
+    flag_matched[0] <= tone_matched;
+    flag_group[0] <= tone_group;
+    flag_bank[0] <= tone_bank;
+    flag_accumulate[0] <= tone_accumulate;
+    flag_slot_first[0] <= tone_slot_first;
+    flag_slot_last[0] <= tone_slot_last;
     for (int s = 1; s < 4; s++) begin
-      flags[s].matched <= flags[s-1].matched;
-      flags[s].group <= flags[s-1].group;
-      flags[s].bank <= flags[s-1].bank;
-      flags[s].accumulate <= flags[s-1].accumulate;
-      flags[s].slot_first <= flags[s-1].slot_first;
-      flags[s].slot_last <= flags[s-1].slot_last;
+      flag_matched[s] <= flag_matched[s-1];
+      flag_group[s] <= flag_group[s-1];
+      flag_bank[s] <= flag_bank[s-1];
+      flag_accumulate[s] <= flag_accumulate[s-1];
+      flag_slot_first[s] <= flag_slot_first[s-1];
+      flag_slot_last[s] <= flag_slot_last[s-1];
     end
   end
 
@@ -137,7 +133,7 @@ module zsic_broadcast
   // history output register
   zsic_clock_gate u_vector_gate (
     .clk(clk),
-    .enable((flags[1].valid & flags[1].matched) | !rst_n),
+    .enable((flag_valid[1] & flag_matched[1]) | !rst_n),
     .test_enable(scan_en),
     .gclk(vector_clk)
   );
@@ -150,18 +146,18 @@ module zsic_broadcast
   // broadcast, two channel registers
   zsic_clock_gate u_bv_stage_gate (
     .clk(clk),
-    .enable(flags[2].valid | !rst_n),
+    .enable(flag_valid[2] | !rst_n),
     .test_enable(scan_en),
     .gclk(bv_stage_clk)
   );
 
   always_ff @(posedge bv_stage_clk) begin
-    bv_stage_data <= flags[2].matched ? vector : 96'd0;
+    bv_stage_data <= flag_matched[2] ? vector : 96'd0;
   end
 
   zsic_clock_gate u_bv_out_gate (
     .clk(clk),
-    .enable(flags[3].valid | !rst_n),
+    .enable(flag_valid[3] | !rst_n),
     .test_enable(scan_en),
     .gclk(bv_out_clk)
   );
@@ -174,15 +170,15 @@ module zsic_broadcast
     if (!rst_n)
       bv_valid <= 1'b0;
     else
-      bv_valid <= flags[3].valid;
+      bv_valid <= flag_valid[3];
   end
 
   always_ff @(posedge clk) begin
-    bv_group <= flags[3].group;
-    bv_bank <= flags[3].bank;
-    bv_accumulate <= flags[3].accumulate;
-    bv_slot_first <= flags[3].slot_first;
-    bv_slot_last <= flags[3].slot_last;
+    bv_group <= flag_group[3];
+    bv_bank <= flag_bank[3];
+    bv_accumulate <= flag_accumulate[3];
+    bv_slot_first <= flag_slot_first[3];
+    bv_slot_last <= flag_slot_last[3];
   end
 
 endmodule

@@ -832,7 +832,12 @@ module zsic_solver
           item <= '0;
           step <= '0;
           write_pending <= 1'b0;
-          op_state <= (group == 5'(GROUPS - 1)) ? OP_IDLE : OP_LOAD;
+          if (group == 5'(GROUPS - 1)) begin
+            op_state <= OP_IDLE;
+          end
+          else begin
+            op_state <= OP_LOAD;
+          end
         end
         default: begin
           op_state <= OP_IDLE;
