@@ -1,10 +1,11 @@
 Zealandia-SIC interface
 =======================
 
-Every stream is valid/ready: a word moves in each cycle in which both are high, and a sender
+Every stream is valid/ready. A word moves in each cycle in which both are high, and a sender
 holds its word and valid until it moves. Every port of the top level is sampled or launched on
-the rising edge of its clock. ``core_clk`` is the PLL output (1.0 GHz), ``reg_clk`` the register
-clock (100 MHz), and in test mode ``scan_clk`` replaces both.
+the rising edge of its clock. ``core_clk`` is the PLL output (1.0 GHz) and ``reg_clk`` the
+register clock (100 MHz). In test mode ``scan_clk`` replaces both. Formats, the register map and
+reset lengths are given in the Zealandia-SIC specification.
 
 Top-level ports
 ---------------
@@ -46,35 +47,76 @@ reg_rst_n           in     1     async       register-clock reset, active low
 scan_clk            in     1     --          scan shift clock, 100 MHz
 scan_en             in     1     scan_clk    scan shift enable
 scan_in             in     12    scan_clk    scan chain inputs
-scan_out            out    12    scan_clk    scan chain outputs
+scan_out            out    12    scan_clk    scan chain outputs, bits 11:10 for the top's chains
 test_mode           in     1     static      selects scan_clk for every clock and bypasses the PLL
 ==================  =====  ====  ==========  ==================================================
 
-Cleaned tones leave in the order in which received tones were accepted, one for each.
+In the RTL ``scan_out[11:10]`` is tied low, and the top's own chains are connected to it at scan
+insertion.
+
+Stream behaviour
+----------------
+
+Cleaned tones leave in the order in which received tones were accepted, one for each. The
+estimate of a tone uses the coefficient bank that was active when the tone was admitted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Interface
+     - Behaviour
+   * - ``tx_``, ``bt_``
+     - Each accepted sample gives one ``bt_`` word, 7 cycles after acceptance while ``bt_ready``
+       is high. At most 2 samples are outstanding, and ``tx_ready`` is low while 2 are. With
+       ``bt_ready`` high a sample can be accepted about every 4 cycles.
+   * - ``pb_``
+     - ``pb_ready`` is high in one cycle of each tone interval, when the input register will be
+       empty and a history bank is free or filling. A ``pb_first`` vector that finds no free bank
+       waits in the input register, which holds ``pb_ready`` low.
+   * - ``rx_``
+     - ``rx_ready`` is high in one cycle of each tone interval, two cycles after the cycle in which
+       ``pb_ready`` can be high, when the input register will be empty and the output FIFOs have
+       room. It never depends on the waiting tone.
+   * - ``cl_``
+     - ``cl_valid`` is high when all four lanes hold a cleaned tone, and the four pop together on
+       ``cl_ready``. ``cl_data`` is driven from registers.
+
+A received symbol n is matched if, in the cycle before its first tone leaves the input register,
+a history bank is filling or full with n. A bank shows as filling from the second cycle after the
+handshake of its ``pb_first`` vector. With both ready signals on the same phase this means that the
+``pb_first`` handshake of symbol n must come no later than the tone interval of the ``rx_first``
+handshake of symbol n. A ``pb_first`` vector that is waiting for a free bank does not count.
+Otherwise the order of traffic on ``tx_``, ``pb_`` and ``rx_`` is free.
+
+``tx_ready``, ``pb_ready``, ``rx_ready``, ``bt_valid`` and ``cl_valid`` are gated with the core
+reset, so no stream port accepts or offers a transfer while the core is in reset, from the first
+cycle of the reset.
 
 Partition ports
 ---------------
 
 Both partitions take ``clk`` (``core_clk`` in mode ``func``, ``scan_clk`` in mode ``shift``), a
 synchronous active-low ``rst_n`` from the top's reset synchronizer, ``scan_en``,
-``scan_in[1:0]`` and ``scan_out[1:0]``.
+``scan_in[1:0]`` and ``scan_out[1:0]``. The basis unit also has the ``tx_`` and ``bt_`` ports of the
+top, and each lane its 32-bit slice of ``cl_``.
 
-Broadcast vector (``bv_``, top to every partition, one word per accepted tone, in order):
+Broadcast vector (``bv_``, top to every partition, one word per admitted tone, in order):
 
 =============  ====  ==================================================================
 Signal         Bits  Meaning
 =============  ====  ==================================================================
-bv_valid       1     a tone's vector; there is no ready, since partitions never stall
-bv_data        96    basis vector, as ``pb_data``; zero for an unmatched tone
+bv_valid       1     a tone's vector, with no ready, since partitions never stall
+bv_data        96    basis vector, as ``pb_data``, and zero for an unmatched tone
 bv_group       5     tone index / 32
 bv_bank        1     accumulation bank of the tone's slot
 bv_accumulate  1     the tone is matched and its slot is open
 bv_slot_first  1     first tone of symbol 0 of an open slot
 bv_slot_last   1     last tone of symbol 13 of an open slot
-bv_credit      1     partition to top: one flush holding register has been released
+bv_credit      1     partition to top, one flush holding register has been released
 =============  ====  ==================================================================
 
-Lane tone (``y_``, top to each lane, one word per accepted tone, in order, 3 to 5 cycles ahead
+Lane tone (``y_``, top to each lane, one word per admitted tone, in order, exactly 3 cycles ahead
 of the same tone's ``bv_`` word):
 
 =============  ====  ==================================================================
@@ -84,70 +126,268 @@ y_valid        1     a received tone for this lane's antenna
 y_data         32    received tone, I upper, Q lower
 y_group        5     tone index / 32, used to prefetch coefficients
 y_coef_bank    1     coefficient bank for this tone
-y_apply        1     the estimate is applied; when low the tone leaves unchanged
+y_apply        1     the estimate is applied, and when low the tone leaves unchanged
 =============  ====  ==================================================================
 
-Cleaned tone (``cl_``, lane to top): ``cl_valid``, ``cl_ready``, ``cl_data[31:0]``. The output
-FIFO holds at least 8 tones, and the top keeps the count of tones in flight within it.
-
 Solver port (``sv_``, top to partition). A read returns ``sv_rdata`` exactly ``SV_LATENCY`` = 3
-cycles after ``sv_read`` is high at the partition's pin.
+cycles after ``sv_read`` is high at the partition's pin. The top registers the port once in each
+direction, so the solver sees 5 cycles.
 
 ============  =================  ========================================================
 Signal        Bits               Meaning
 ============  =================  ========================================================
 sv_read       1                  read the word at sv_addr in accumulation bank sv_bank
-sv_write      1                  lane only: write sv_wdata into coefficient bank sv_coef_bank
+sv_write      1                  lane only, write sv_wdata into coefficient bank sv_coef_bank
 sv_bank       1                  accumulation bank to read
-sv_coef_bank  1                  lane only: coefficient bank to write
-sv_addr       9 basis, 7 lane    basis: {group, entry 0..9}; lane read: {group, entry 0..3};
-                                 lane write: {0, group, word 0..1}
-sv_wdata      64                 lane only: word 0 holds {c0, c1}, word 1 {c2, c3}, each {I, Q}
+sv_coef_bank  1                  lane only, coefficient bank to write
+sv_addr       9 basis, 7 lane    basis {group, entry 0..9}, lane read {group, entry 0..3},
+                                 lane write {0, group, word 0..1}
+sv_wdata      64                 lane only, word 0 holds {c0, c1} and word 1 {c2, c3}, each {I, Q}
 sv_rdata      64                 {I, Q} of the entry
 ============  =================  ========================================================
 
-Memories
---------
+Partition timing:
 
-========  =========  ================  ===========================================================
-Level     Instances  Macro             Organisation
-========  =========  ================  ===========================================================
-Top       3          fakeram7_2048x39  address {history bank, tone}; macro k holds pb_data bits
-                                       [32k+31:32k] in bits 31:0; bits 38:32 are written zero
-Basis     4          fakeram_256x64    bank A macros 0 and 1, bank B macros 2 and 3; entry e of
-                                       group g at macro e / 5 of the bank, word 5g + e mod 5
-Lane      4          fakeram7_128x64   cross-correlation A and B (word 4g + i); coefficients A and
-                                       B (word 2g + w)
-========  =========  ================  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Register map
-------------
+   * - Event
+     - Timing
+   * - Basis unit flush
+     - 11 cycles, with reads at steps 0 to 2 and 6 to 7 and each write three cycles after its
+       read, then one idle cycle. ``bv_credit`` is high for the cycle after the last write.
+   * - Basis holding register
+     - Copied 4 cycles after its tone's ``bv_`` word for a flush before the tone, or
+       ``TONE_CYCLES`` + 3 cycles after it for a flush after the tone.
+   * - Lane flush
+     - 10 cycles, with word i read at step 2i and written at step 2i + 3. ``bv_credit`` pulses
+       once per flush.
+   * - Lane cleaned tone
+     - ``cl_valid`` exactly 6 cycles after the tone's ``bv_`` word at the lane's pin. Every lane
+       input is registered at the pin, samples and vectors are paired through a 4-entry FIFO, and
+       the output FIFO holds 8 tones.
+   * - Lane coefficients
+     - Two register sets, each tagged by group and bank from ``y_``. A bank that has not been
+       written since reset passes the tone unchanged.
+   * - Partition reset
+     - Drops every tone in flight and clears both banks' written bits. A lane's ``cl_valid`` is
+       low from the cycle after.
+
+Register port
+-------------
 
 The register port is a four-phase handshake on ``reg_clk``. ``csr_req`` rises with ``csr_we``,
 ``csr_addr`` and ``csr_wdata`` stable, ``csr_ack`` rises with ``csr_rdata``, ``csr_req`` falls, and
-then ``csr_ack`` falls. Addresses that are not listed read zero and ignore writes, and are
-acknowledged. Registers at 0x0100 and above live in the ``reg_clk`` domain. All others live in the
-core domain and are reached through a four-phase crossing. An access to a core register while the
-core is in reset is acknowledged, reads zero and has no effect.
+then ``csr_ack`` falls. Every access is acknowledged, including one to an address that is not
+listed. ``csr_rdata`` is valid while ``csr_ack`` is high and is zero for a write. Addresses below
+0x0100 are core registers, reached through a four-phase crossing. All others are served in the
+``reg_clk`` domain.
 
-=======  ============  ======  ===========  ==========================================================
-Address  Name          Access  Reset        Fields
-=======  ============  ======  ===========  ==========================================================
-0x0000   ID            RO      0x5A51C001   block identifier
-0x0004   CONTROL       RW      0x00000003   bit 0 CANCEL: estimates are applied; bit 1 SOLVE: open slots are solved
-0x0008   DIAG_LOAD     RW      0x00000100   diagonal load lambda, unsigned, covariance units
-0x000C   STATUS        mixed   0x00000000   bit 0 ORDER (sticky, write 1 to clear); bit 1 PIVOT (sticky, write 1 to
-                                            clear); bit 2 COEF_BANK (RO, active coefficient bank); bit 3 SOLVING (RO);
-                                            bit 4 SLOT_OPEN (RO)
-0x0010   UNMATCHED     RO/W    0x00000000   bits 15:0 unmatched symbols, saturating; any write clears
-0x0014   PIVOT_ERRORS  RO/W    0x00000000   bits 15:0 groups with a pivot that is not positive, saturating; any write clears
-0x0018   SLOTS_SOLVED  RO/W    0x00000000   bits 15:0 solves completed, wrapping; any write clears
-0x0100   PLL_CTRL      RW      0x00001A01   bit 0 ENABLE; bits 14:8 DIV_INT
-0x0104   PLL_FRAC      RW      0x00000AAB   bits 15:0 DIV_FRAC; the output is ref_clk x (DIV_INT + DIV_FRAC / 65536)
-0x0108   PLL_STATUS    mixed   0x00000000   bit 0 LOCK (RO, synchronized); bit 1 LOCK_LOST (sticky, write 1 to clear);
-                                            bit 2 CORE_RESET (RO, the core domain is in reset)
-=======  ============  ======  ===========  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
 
-CANCEL is read for each tone as it is admitted. SOLVE and DIAG_LOAD are read once, when a solve
-would start. A slot that ends while SOLVE is low is not solved, and its coefficients do not
-switch.
+   * - Step
+     - ``reg_clk`` cycles
+   * - ``csr_req`` sampled high to ``csr_ack`` high, ``reg_clk`` register
+     - 1
+   * - ``csr_req`` sampled high to ``csr_ack`` high, core register
+     - 3
+   * - ``csr_req`` sampled high to ``csr_ack`` high, core in reset
+     - 1
+   * - ``csr_req`` sampled low to ``csr_ack`` low
+     - 1
+   * - Start of the next core access after ``csr_ack`` falls
+     - 0 or 1
+
+Crossing to the core registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core access is a four-phase level handshake between ``cross_req`` on the register side and
+``cross_ack`` on the core side, each synchronized by a ``zsic_sync``. The address, direction and
+write data are held on the register side and taken by the core only after it sees the request.
+Read data is held on the core side and taken only after the register side sees the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 83
+
+   * - Step
+     - Side
+     - Event
+   * - 1
+     - register
+     - ``csr_req`` at a core address, with ``CORE_RESET`` low and the synchronized acknowledge low.
+       The words are loaded and ``cross_req`` rises.
+   * - 2
+     - core
+     - The synchronized request is seen in the idle state and the words are captured.
+   * - 3
+     - core
+     - The register is read or written, the read data is loaded and ``cross_ack`` rises.
+   * - 4
+     - register
+     - The synchronized acknowledge is seen. ``csr_rdata`` is loaded, ``csr_ack`` rises and
+       ``cross_req`` falls.
+   * - 5
+     - core
+     - The synchronized request is seen low, ``cross_ack`` falls and the core side is idle.
+   * - 6
+     - register
+     - ``csr_req`` falls and ``csr_ack`` falls. The next core access waits for the synchronized
+       acknowledge to be low.
+
+After its own reset the core side waits to see the request low before it goes idle, so a request
+left high by an access that the reset cut short is not taken again.
+
+Accesses at a reset
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Case
+     - ``reg_clk`` register
+     - Core register
+   * - Access starts while ``CORE_RESET`` is 1
+     - Normal
+     - Acknowledged after 1 cycle, reads zero, no effect.
+   * - Core reset starts during a core access (steps 1 to 4)
+     - Not affected
+     - Acknowledged in the next cycle and reads zero. The core may have performed it just before
+       its reset, which removes the effect.
+   * - First access after ``CORE_RESET`` falls
+     - Normal
+     - Normal, performed once.
+   * - ``reg_rst_n`` falls during an access
+     - Abandoned with no acknowledge. ``csr_ack`` may still change in the first 2 cycles.
+     - Abandoned. The core may perform it in the 2 cycles before the reset takes hold, and the
+       core reset that follows removes the effect.
+   * - First access after ``reg_rst_n`` rises
+     - Taken in the first cycle after the register logic leaves reset, and acknowledged once.
+     - Reads zero and has no effect until ``CORE_RESET`` falls.
+
+An access to a core register takes effect when its ``csr_req`` is first sampled high in a cycle in
+which ``PLL_STATUS.CORE_RESET`` reads 0. The requester belongs to the ``reg_rst_n`` domain, so
+``csr_req`` must be low while ``reg_rst_n`` is asserted. A request held high through the reset is
+taken as a new access.
+
+A write to ``PLL_CTRL`` or ``PLL_FRAC`` that changes a setting makes the PLL relock, which is a
+loss of lock. Writing ``ENABLE`` low stops ``core_clk`` and holds the core in reset until the PLL
+is enabled and locked again. Rewriting the current values has no effect.
+
+Reset timing at the ports
+-------------------------
+
+Cycles are of ``reg_clk`` (10 ns) unless marked, with ``core_clk`` at 1.0 GHz. The ranges cover the
+phase of the asynchronous edge against ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Timing
+   * - ``rst_n`` or ``reg_rst_n`` falls, until no stream port accepts a transfer
+     - At most 3 cycles and 2 ``core_clk`` cycles (32 ns)
+   * - ``rst_n`` or ``reg_rst_n`` rises, until stream transfers can resume
+     - 11 to 12 cycles and the 2 ``core_clk`` cycles of the core synchronizer
+   * - ``CORE_RESET`` reads 1
+     - From at most 3 cycles after the fall until 14 to 16 cycles after the rise
+   * - ``reg_rst_n``, register logic in reset
+     - From at most 3 cycles after the fall until 2 to 3 cycles after the rise
+   * - Loss of lock, until ``LOCK_LOST`` reads 1
+     - At most 3 cycles
+   * - Loss of lock, until the core is in reset
+     - At most 3 cycles and 2 ``core_clk`` cycles, and lasting until 11 to 12 cycles after lock
+       returns
+
+For the first two ``core_clk`` cycles after the PLL starts, the core reset shows the power-up
+state of its synchronizer. It is low from then until the release.
+
+Contention
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests that meet
+     - Outcome
+   * - Write to ``CONTROL.SOLVE`` or ``DIAG_LOAD`` against a solve
+     - Both are sampled when the solve would start, once the slot's flushes are complete. A write
+       during a solve takes effect at the next solve. A write between a slot's last tone and its
+       start applies to that slot.
+   * - Write to ``CONTROL.CANCEL`` against tones
+     - Takes effect from the next tone admitted. It must change only between symbols for the
+       reference model to predict the output.
+   * - Slot end against its flushes
+     - The solve starts only when the last flush owed up to the slot's last tone has completed in
+       every partition.
+   * - Next slot against a locked accumulation bank
+     - The first tone of a slot whose bank is still read by a solve waits in the input register
+       until the solve completes.
+   * - Accumulation banks, flushes against solver reads
+     - Flushes write the open slot's bank and the solver reads the other, which lies in other
+       macros, so they never meet.
+   * - History banks, ``pb_`` writes against tone reads
+     - Each macro gets one write and one read per tone interval, in different cycles. A symbol is
+       matched at its first tone, and a matched tone reads only a full bank.
+   * - ``pb_first`` against a bank still filling
+     - The filling bank is closed as full, and the new first vector waits for a free bank.
+   * - Coefficient banks, solver writes against lane fetches
+     - The solver writes only the shadow bank. The switch happens at the first tone of a symbol and
+       never while a solve is pending or running, so a fetch never reads a bank being written.
+   * - Coefficient switch against an unfinished solve
+     - The switching tone waits in the input register until the solve completes.
+   * - A tone that owes two flushes
+     - It waits until every partition has two free holding registers.
+   * - Write to a sticky bit or counter against its event in the same cycle
+     - The event wins. The flag stays set, or the count becomes one. The same holds for
+       ``LOCK_LOST`` against a loss of lock.
+   * - Core register access against a core reset
+     - As in Accesses at a reset.
+
+Test mode
+---------
+
+``test_mode`` is static. When it is high, both clock muxes select ``scan_clk``, and PLL lock no
+longer holds the core in reset. The resets still pass through their synchronizers. In shift, the
+second synchronizer stages are on the scan chains and the first stages (``sync_first``) are not, so
+the reset nets carry shift data. This has no effect because ``scan_en`` selects the scan input of
+every flip-flop and opens every clock gate.
+
+PLL views and model
+-------------------
+
+The abstract, timing views and simulation model of ``zsic_pll`` are written by the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - ``zsic_pll.lef``
+     - 40 x 40 um block. Signal pins on M4 at the west edge, on every tenth M4 track from
+       ``ref_clk`` (north) through ``clk_out``, ``lock``, ``enable``, ``div_int[6:0]`` to
+       ``div_frac[0]`` (south), between y = 14.2 um and 26.7 um. ``VDDA`` and ``VSSA`` as four
+       0.544 um M7 stripes each, alternating at 4.992 um, for vias from the M8 grid above. M1 to
+       M7 obstructed over the whole outline.
+   * - ``zsic_pll_ss.lib``, TT and FF
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), in ns and pF. 6 mW of leakage
+       from ``VDDA`` at every corner. Input pins of 1 fF (``ref_clk`` 2 fF). No timing arcs, since
+       ``core_clk`` is created on ``clk_out``, ``lock`` is asynchronous and the settings are static.
+   * - ``zsic_pll.sv`` (simulation model)
+     - ``clk_out`` with period ``ref_clk`` period / (DIV_INT + DIV_FRAC / 65536) while ``enable``
+       is high. ``lock`` rises once the settings have been stable for 32 reference cycles and is
+       low while ``zsic_tb_pkg::pll_force_unlock`` is high.
+
+The pins lie on the M4 tracks when the PLL origin is placed on a multiple of 0.048 um in y, and the
+stripes lie on the M7 tracks when it is placed on a multiple of 0.064 um in x. The views are
+generated by ``macros/zsic_pll/make_views.py`` and checked by
+``openroad -no_splash -exit macros/zsic_pll/check_views.tcl``, which reads them with the ASAP7
+technology LEF, places the PLL, checks the outline, pin sides, tracks and obstructions, and reads
+each Liberty file in OpenSTA and reports its power.

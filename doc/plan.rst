@@ -26,11 +26,231 @@ Basis unit     zsic_basis  u_basis         24,000
 Antenna lane   zsic_lane   u_lane0..3      19,000 each
 =============  ==========  ==============  =============
 
-The sizing parameter is ``CMACS`` in ``zsic_pkg`` (4; 3 to 5 are accepted). The tone interval is
-``TONE_CYCLES = ceil(10 / CMACS)``, which is 3 at 4. A value of 3 gives an interval of 4 and misses
-the throughput target, so only 4 and 5 are usable. The basis unit has ``CMACS`` complex
-multiply-accumulators (12 x 12 bits). Each lane has ``LANE_MULS = ceil(4 / TONE_CYCLES)``
-cross-correlation and as many estimate multipliers (16 x 12 bits).
+The top holds the history of basis vectors, admission, slot control, the broadcast to the
+partitions, the solver, the register port, the reset logic and the PLL (``u_pll``). The basis unit
+forms the terms and accumulates the covariance. Each lane accumulates its antenna's
+cross-correlation and subtracts the estimate.
+
+The sizing parameter is ``CMACS`` in ``zsic_pkg`` (4, with 3 to 5 accepted). The tone interval is
+``TONE_CYCLES = ceil(10 / CMACS)``. A value of 3 gives an interval of 4 and misses the throughput
+target, so only 4 and 5 are usable. The basis unit has ``CMACS`` complex multiply-accumulators
+(12 x 12 bits). Each lane has ``LANE_MULS = ceil(4 / TONE_CYCLES)`` cross-correlation and as many
+estimate multipliers (16 x 12 bits).
+
+Derived sizes and margins
+-------------------------
+
+Figures are for ``CMACS`` = 4 at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Tone interval
+     - 10 covariance entries on 4 multipliers
+     - 3 cycles
+   * - Symbol
+     - 1,024 tones x 3 cycles
+     - 3,072 cycles
+   * - Slot
+     - 14 symbols x 3,072 cycles
+     - 43,008 cycles
+   * - Solve
+     - 32 groups x 583 cycles (budget ``SOLVE_GROUP_CYCLES`` = 600)
+     - 18,656 cycles, 43% of a slot
+   * - ``SWITCH_SYMBOL``
+     - ceil((32 x 600 + 64) / 3,072)
+     - 7 (10 at ``CMACS`` = 5)
+   * - Tones summed per group and slot
+     - 32 tones x 14 symbols
+     - 448
+   * - Largest accumulated part
+     - 448 x 2^22
+     - 1.88 x 10^9, below 2^31
+   * - Flush
+     - 11 cycles and one idle in the basis unit, 10 in a lane
+     - against 96 cycles per group
+   * - Tones in flight at full rate
+     - 12 cycles from dispatch to the registered FIFO room flag, over 3 cycles
+     - 4
+   * - Lane output FIFO
+     - 4 tones in flight and 4 of backpressure
+     - 8 entries
+   * - Latency, ``rx_`` handshake to ``cl_valid``
+     - see below
+     - 12 cycles, limit 18
+   * - Transmit samples
+     - 122.88 Msps against one sample per 4 cycles with ``bt_ready`` high
+     - 8.1 cycles a sample
+
+The solve of a slot starts after the slot's last flushes, which complete within the allowance of
+64 cycles in ``SWITCH_SYMBOL``, and ends at most 19,264 cycles after the slot's last tone. The new
+coefficients are applied from the first symbol of the next slot that starts after that time.
+At full rate symbol 7 starts 21,504 cycles after the slot's last tone, which leaves 2,240 cycles
+against the budget. The next use of the slot's accumulation bank is two slots later, 43,008 cycles
+after the solve could start.
+
+A covariance part is at most 2 x 2^11 x 2^11 = 2^23 per tone, halved by ``COV_SHIFT``. A
+cross-correlation part is at most 2 x 2^11 x 2^15 = 2^27, divided by 32 by ``XCORR_SHIFT``. Both
+are then 2^22, and 448 of them stay inside a signed 32-bit sum. The shifts are chosen for this and
+no larger, to keep the low bits.
+
+Admission counts every tone from dispatch until it leaves on ``cl_``, and never lets the count
+exceed the depth of a lane's output FIFO, so a FIFO cannot overflow whatever ``cl_ready`` does.
+Because the count covers 12 cycles of pipeline at full rate, 4 entries hold the tones in flight
+and the other 4 absorb ``cl_ready`` low for 4 tone intervals before ``rx_ready`` falls.
+
+=========================================================  ======
+Latency step                                               Cycles
+=========================================================  ======
+North-edge input register, index to the history address    2
+History read, output register                              2
+Broadcast to the partitions (registers in the channels)    2
+Estimate: product, sum of four, scale, subtract, saturate  5
+Lane output FIFO register to the south-edge port           1
+Total, ``rx_`` handshake to ``cl_valid``                   12
+=========================================================  ======
+
+Latency counts the ``core_clk`` edges from the one that completes the ``rx_`` handshake to the
+first that samples ``cl_valid`` high, without backpressure on ``cl_ready``. The smoke test measures
+12 cycles by this count. The testbench workload reports 10 as the largest over its steady window,
+because it counts from the edge after the handshake to the edge before ``cl_valid`` is sampled.
+The coefficient fetch runs during the first three steps and adds no cycle. The limit of 18 cycles
+leaves 6 cycles of margin.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 38
+
+   * - Clock
+     - Source
+     - Frequency
+     - Use
+   * - ``core_clk``
+     - PLL output through a clock mux
+     - 1.0 GHz
+     - All core logic in mode ``func``
+   * - ``reg_clk``
+     - Port, through a second clock mux
+     - 100 MHz
+     - Register port, reset and lock logic
+   * - ``scan_clk``
+     - Port
+     - 100 MHz
+     - Selected by both muxes in test mode (scan shift)
+   * - ``ref_clk``
+     - Port beside the PLL
+     - 38.4 MHz
+     - PLL reference only
+   * - ``core_clk_out``
+     - ``core_clk`` forwarded at the east edge
+     - 1.0 GHz
+     - Neighbouring DSP blocks, which balance to it
+
+``reg_clk`` is asynchronous to ``core_clk``, and every crossing between them goes through a
+``zsic_sync``. The setup uncertainty is 30 ps on ``core_clk`` (PLL jitter included) and 300 ps on
+``reg_clk``, and hold uncertainty is 8 ps. In a partition the clock port is ``clk``, which carries
+``core_clk`` in mode ``func`` and ``scan_clk`` in mode ``shift``.
+
+The PLL multiplies ``ref_clk`` by DIV_INT + DIV_FRAC / 65536. The defaults (26 and 0x0AAB) give
+1.0 GHz from 38.4 MHz. Each clock mux is a kit AO22x2 cell with an INVx2 on its select, because the
+kit has no mux cell and the constraints and the clock tree need one fixed output pin. Clock gates
+(``zsic_clock_gate``, ICGx1 with its test enable on ``scan_en``) stop the solver, idle memory
+logic, pipeline registers and accumulators. Each gate is held open while its reset is asserted,
+because the logic behind it resets synchronously.
+
+Insertion is measured from the PLL output pin at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Clock path
+     - Limit
+   * - PLL output pin to a partition ``clk`` pin (clock mux and the top's tree)
+     - 300 ps
+   * - Partition ``clk`` pin to a sink (pin buffer, tree, clock gate)
+     - 280 ps
+   * - PLL output pin to any sink or to ``core_clk_out``
+     - 595 ps
+   * - Skew between any two sinks, across all levels
+     - 100 ps
+
+Internal insertion is equal in the basis unit and the lanes. The top's own sinks are delayed to
+the partitions' mean arrival, and ``core_clk_out`` is tapped so that its arrival lies within the
+skew window.
+
+Static IR drop of 3% per core rail is shared as 2% for the top and 1% inside a partition. The PLL
+supply (``VDDA``, ``VSSA``, 0.7 V) comes from its own bumps, is never joined to the core grid, and
+is held to 2%.
+
+Floorplan
+---------
+
+The outline is about 375 x 250 um (1.5:1, wide side north) and is recomputed from the first
+synthesis with both partitions at 53% utilization. Channels between partitions are at most 12 um.
+From west to east the regions are:
+
+* The history region (about 85 um), with the three 2048x39 macros side by side, centred north to
+  south. The write path from ``pb_`` runs along the west edge, and the solver, admission and
+  history control sit in the bands above and below the macros.
+* The basis unit at full core height (about 47 um wide), with ``tx_``, ``bt_``, ``bv_`` and ``sv_``
+  pins on its west edge.
+* The four lanes in two rows of two (about 66 x 116 um each), all placed R0 with identical pins.
+  ``y_`` is on the north edge, ``cl_`` on the south edge, and ``bv_``, ``sv_``, clock, reset and
+  scan on the west edge. The received tones of the south lanes and the cleaned tones of the north
+  lanes cross the other row on M7.
+* The east region (about 55 um), with the PLL on the east edge at mid height and its pins facing
+  west, the clock muxes and tree root, the register block, the reset synchronizers and the
+  east-edge ports. ``ref_clk`` enters beside the PLL and routes around it.
+
+No standard cell is placed within 10 um of the PLL, and no signal is routed over it through M7.
+Partitions route on M1 to M6. A third of the M6 tracks over every partition is reserved for the
+top's nets, as one contiguous band in each period of the partition's M6 strap pitch, with band and
+period each a whole number of tracks. Partition origins lie on a multiple of that period, so the
+bands coincide at both levels, and the partition abstract leaves them open. The broadcast, solver
+and clock nets cross the partitions there. The top routes signals up to M7. M8 and M9 carry power,
+fed from a bump array of 25 um pitch, and over the PLL they carry only ``VDDA`` and ``VSSA``. The
+partition grid has M5 and M6 straps with pins on M6, outside the reserved bands.
+
+Memories
+--------
+
+Every macro is single-ported and sits behind a wrapper (``zsic_sram_<depth>x<width>``). Unused
+data bits are written as zero and never read. The power figures are those assumed for IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 52 10
+
+   * - Level
+     - Count
+     - Macro
+     - Organisation
+     - Power
+   * - Top
+     - 3
+     - fakeram7_2048x39
+     - Address {history bank, tone}. Macro k (``u_hist0`` to ``u_hist2``) holds ``pb_data``
+       bits [32k+31:32k] in its bits 31:0, and bits 38:32 are written zero.
+     - 4 mW
+   * - Basis
+     - 4
+     - fakeram_256x64
+     - Bank A in macros 0 and 1, bank B in macros 2 and 3. Entry e of group g is at macro e / 5 of
+       the bank, word 5g + e mod 5, as {I, Q}.
+     - 1.5 mW
+   * - Lane
+     - 4
+     - fakeram7_128x64
+     - Cross-correlation banks A and B (word 4g + i) and coefficient banks A and B (word 2g + w).
+     - 1.0 mW
 
 Number formats
 --------------
@@ -49,7 +269,7 @@ Received tone y    16-bit I/Q, Q1.15           ``rx_data[32a+31:32a]`` antenna a
 Cleaned tone       16-bit I/Q, Q1.15           ``cl_data[32a+31:32a]`` antenna a
 Covariance entry   32-bit I/Q, wraps           basis unit memories, 64-bit word {I, Q}
 Cross-correlation  32-bit I/Q, wraps           lane memories, 64-bit word {I, Q}
-Coefficient c      16-bit I/Q, Q5.11           lane memories, two per 64-bit word
+Coefficient c      16-bit I/Q, Q5.11           lane memories, word 0 {c0, c1}, word 1 {c2, c3}
 Diagonal load      32-bit unsigned             register ``DIAG_LOAD``, covariance units
 =================  ==========================  =========================================
 
@@ -71,15 +291,13 @@ Accumulation
 
 Covariance entries are the upper triangle of R in row order, entry e = 0..9 for (i, j) =
 (0,0) (0,1) (0,2) (0,3) (1,1) (1,2) (1,3) (2,2) (2,3) (3,3). For one tone the contribution to
-entry (i, j) is conj(b_i) b_j, whose parts are
-
-* re = bi_I*bj_I + bi_Q*bj_Q and im = bi_I*bj_Q - bi_Q*bj_I (exact, 25 bits),
-* each shifted by ``COV_SHIFT`` = 1 (arithmetic, floor) before it is added.
+entry (i, j) is conj(b_i) b_j, with re = bi_I*bj_I + bi_Q*bj_Q and im = bi_I*bj_Q - bi_Q*bj_I
+(exact, 25 bits), each shifted by ``COV_SHIFT`` = 1 (arithmetic, floor) before it is added.
 
 For antenna a the contribution to cross-correlation entry i is conj(b_i) y_a, with
 re = bi_I*y_I + bi_Q*y_Q and im = bi_I*y_Q - bi_Q*y_I, each shifted by ``XCORR_SHIFT`` = 5
 (arithmetic, floor). All sums are 32 bits and wrap, so the order of accumulation never changes
-the result. At full scale a slot's 448 tones per group stay inside 31 bits.
+the result.
 
 Estimate and cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,99 +305,364 @@ Estimate and cancellation
 With the active coefficients c_k of the tone's group and antenna, e = sum_k c_k b_k (no
 conjugate) is formed exactly (re = cI*bI - cQ*bQ, im = cI*bQ + cQ*bI, summed over k), then
 scaled as (e + 2^10) >>> 11. The cleaned parts are sat16(y_I - e_I) and sat16(y_Q - e_Q). A tone
-whose estimate is off (zero coefficients, an unmatched symbol, or cancellation disabled) leaves
-unchanged.
+leaves unchanged when its symbol is unmatched, when ``CANCEL`` is low at its admission, or when
+its coefficient bank has not been written by a solve since reset.
 
-Solver
-~~~~~~
+Solver result
+~~~~~~~~~~~~~
 
 Because R is stored at half scale and p at 1/32 scale, the fixed-point solve returns
-c = 2^15 (R + lambda I)^-1 p in the stored units, rounded and saturated to Q5.11. The exact
-sequence of operations, widths and rounding is given in the section on the solver's arithmetic.
-A pivot that is not positive sets all coefficients of that group, on every antenna, to zero and
-counts one pivot error.
+c = 2^15 (R + lambda I)^-1 p in the stored units, rounded and saturated to Q5.11. A pivot that is
+not positive sets all coefficients of that group, on every antenna, to zero and counts one pivot
+error.
+
+Solver arithmetic
+-----------------
+
+The solver factors the loaded matrix A = R + lambda I of each group as A = U^H U, with U upper
+triangular, and solves U^H y = p and then U c = y for every antenna. The Cholesky form is used
+rather than L D L^H because every entry of U is bounded by the square root of a diagonal entry of
+A, so after one block scale per group the factor, the intermediate vector and the coefficients all
+fit fixed 24-bit words for any positive definite input. Only the reciprocal of each pivot's square
+root has a wide range, and it is kept as a mantissa and an exponent. The reference model and the
+RTL perform exactly the operations below.
+
+Notation
+~~~~~~~~
+
+All values are two's-complement integers and every sum of products is exact (52 bits are enough
+for every sum below). ``rnd_k(x)`` is floor((x + 2^(k-1)) / 2^k) for k >= 1 and x for k = 0, so
+halves round up. ``sat_n(x)`` clips x to the n-bit signed range. Complex words are handled as
+separate real and imaginary parts. For the stored upper triangle, A_ij with i < j is the stored
+entry and A_ji is its conjugate.
+
+Block scale
+~~~~~~~~~~~
+
+The loaded diagonal is D_i = re(R_ii) + lambda, formed in 34 bits from the signed 32-bit stored
+part and the unsigned 32-bit load. The imaginary parts of the diagonal entries are ignored. With
+P = max(D_0, ..., D_3), a group with P <= 0 is a pivot error. Otherwise m = floor(log2 P) and the
+block exponent is s = 21 - m, between -11 and 21. A value x is normalized as::
+
+    norm(x, t) = sat_24(floor((x * 2^(t + 13) + 2^12) / 2^13))
+
+This is x * 2^t rounded half up. The solver uses
+
+* A'_ii = norm(D_i, s) and A'_ij = norm(R_ij, s) per part, so the largest diagonal lies in
+  [2^21, 2^22],
+* p'_i = norm(p_i, s - 2) per part and antenna.
+
+The same scale on both sides cancels, so c = 2^15 A'^-1 p' in these units.
+
+=================  =====  ========  ======================================
+Word               Bits   Fraction  Range (real value)
+=================  =====  ========  ======================================
+A', diagonal load  24     22        largest diagonal in [0.5, 1]
+p'                 24     20        [-8, 8)
+U (i < j)          24     23        [-1, 1)
+y                  24     20        [-8, 8)
+c'                 24     22        [-2, 2), coefficients are c' * 2^15
+mu                 23     22        [1, 2), unsigned
+e                  5      --        0 to 22
+Pivot d            47     46        (0, 1]
+=================  =====  ========  ======================================
+
+Pivot reciprocal
+~~~~~~~~~~~~~~~~
+
+For a pivot 0 < d <= 2^46 the exponent is e = max(0, floor((45 - msb(d)) / 2)), where msb is
+the position of the leading one, and u = d * 4^e lies in [2^44, 2^46]. The root
+r = floor(sqrt(u)) is found one bit per cycle (restoring, 24 bits) and the mantissa is::
+
+    mu = floor((2^45 - 1) / r)
+
+The quotient is found one bit per cycle (23 bits). Then 1 / sqrt(d / 2^46) is mu * 2^(e - 22) to within one
+part in 2^22.
+
+Scaled result
+~~~~~~~~~~~~~
+
+A sum x is turned into a word with the reciprocal of pivot j as::
+
+    S(x, j) = sat_24(rnd_22(mu_j * sat_24(rnd_(23 - e_j)(x))))
+
+The exponent is applied in the first rounding, before the product, so that a large reciprocal
+does not multiply a word that has already lost its low bits.
+
+Sequence
+~~~~~~~~
+
+Columns j = 0 to 3, with the forward solve of each antenna a interleaved:
+
+1. d_j = A'_jj * 2^24 - sum over k < j of (re(U_kj)^2 + im(U_kj)^2). If d_j <= 0 the group is a
+   pivot error. Otherwise mu_j and e_j are formed from d_j.
+2. For i > j, U_ji = S(A'_ji * 2^24 - sum over k < j of conj(U_kj) U_ki, j).
+3. For every antenna, y_ja = S(p'_ja * 2^23 - sum over k < j of conj(U_kj) y_ka, j).
+
+Back substitution, i = 3 down to 0, for every antenna:
+
+4. c'_ia = S(y_ia * 2^25 - sum over k > i of U_ik c'_ka, i).
+5. The coefficient is sat_16(rnd_7(c'_ia)) in Q5.11.
+
+A pivot error sets all 16 coefficients of the group to zero. Note that a diagonal entry below
+about 2^-22 of the largest one normalizes to zero and is reported as a pivot error, since the
+diagonal load is meant to keep the matrix far from that.
+
+Error bound
+~~~~~~~~~~~
+
+Each rounding above is at most half a unit of its word. To first order these errors act as a
+perturbation E of A' and f of p' of a few units of 2^-23 per entry, and the computed coefficients
+solve (A' + E) c = p' + f. With ||A'^-1|| = kappa / ||A'|| and ||A'|| at least the largest
+normalized diagonal (at least 1/2), the coefficient error is at most about
+2^15 * 2 kappa (||f|| + ||E|| ||c'||), which gives the bound::
+
+    |c - 2^15 A^-1 p| <= 0.5 + kappa / 16 LSB
+
+in each part of each coefficient, where kappa is the 2-norm condition number of A = R + lambda I.
+The bound holds while no coefficient of the antenna saturates. A coefficient out of range voids it
+for the rest of that antenna, because the saturated value enters every later back substitution.
+Over 5,600 random matrices with kappa from 1 to 10^6 the largest error seen was
+0.5 + 0.044 kappa.
+
+Against a floating-point fit of y = c^T b over the group's tones (with the load as ridge rows of
+sqrt(2 lambda)) the accumulation adds its own error, because every tone's products are floored
+before they are added. Each stored sum moves by less than one unit per tone and part, which bounds
+the extra error by 2^15 N sqrt(2) (2 + 4 ||c'||) / lambda_min(A) LSB for N tones. It is the larger
+term for groups of small basis terms, and it comes mostly from the floor of ``XCORR_SHIFT``. The
+model test checks both bounds on every group. The largest error against the floating-point fit on
+its test groups is 3.63 LSB of Q5.11.
+
+Schedule
+~~~~~~~~
+
+One start solves the 32 groups in order. For each group the four diagonal entries are read first
+and the block exponent is formed. The ten entries are then read (each off-diagonal entry twice,
+once per part) and normalized one part per cycle, followed by 32 lane reads (each entry four
+times per part, one lane and part per read). The factorization starts once the covariance entries
+are in place, and the lane reads complete during the first reciprocal. Coefficient word 1
+({c2, c3}) is written once c2 is known for every antenna, and word 0 at the end of the group. A
+failing group writes both words as zero and pulses ``pivot_error`` once, after the second write.
+The multiply pipeline issues one real product per cycle. A group takes at most 583 cycles,
+against the budget of ``SOLVE_GROUP_CYCLES`` = 600.
 
 Sequencing
 ----------
 
-Symbols and slots
-~~~~~~~~~~~~~~~~~
+Symbols
+~~~~~~~
 
 Both tone streams mark the first tone of a symbol (``pb_first``, ``rx_first``) and carry the
 symbol's number in its slot (``pb_symbol``, ``rx_symbol``, 0 to 13). ``pb_`` delivers the 1,024
-basis vectors of a symbol in tone order. A received symbol carries every tone index once. The
-full-rate contract is group-contiguous order: the 32 tones of each group (tone index / 32) arrive
-together, in any order of groups and of tones inside a group. A tone whose group differs from the
-previous tone's and was already seen in the same symbol sets the sticky ``ORDER`` flag. Such a
-symbol is processed to the same result at a lower rate and without the latency bound.
+basis vectors of a symbol in tone order. A received symbol carries every tone index exactly once.
+The full-rate contract is group-contiguous order: the 32 tones of each group (tone index / 32)
+arrive together, in any order of groups and of tones inside a group. A tone whose group differs
+from the previous tone's and was already seen in the same symbol sets the sticky ``ORDER`` flag.
+This is checked on every symbol, matched or not. Such a symbol is processed to the same result at
+a lower rate and without the latency bound.
+
+Tones received after a core reset and before the first ``rx_first`` count as one unmatched symbol,
+if there are any. They pass unchanged, are never accumulated, and are checked for ``ORDER``
+from their second tone on.
+
+Symbol numbers 14 and 15 are outside the contract. The RTL matches them to history banks by tag
+like any other number, treats them as out of sequence in a slot, and lets them trigger a pending
+coefficient switch, since they exceed ``SWITCH_SYMBOL``.
 
 History banks
 ~~~~~~~~~~~~~
 
 The history holds two banks of 1,024 vectors. Each bank is free, filling with symbol n, or full
-with symbol n. A ``pb_first`` vector starts filling a free bank tagged with ``pb_symbol``.
-``pb_ready`` is low while no bank is free and the current bank is full. Vectors after a reset and
-before the first ``pb_first`` are accepted and dropped. A bank is freed after the 1,024th read of
-its symbol.
+with symbol n. A ``pb_first`` vector starts filling a free bank (bank 0 if both are free), tagged
+with ``pb_symbol``. The bank becomes full after its 1,024th vector, or when the next ``pb_first``
+vector arrives while it is still filling. A ``pb_first`` vector that finds no free bank waits in
+the input register. Vectors after a reset and before the first ``pb_first``, and vectors beyond
+the 1,024th of a symbol, are accepted and dropped.
 
-A received symbol n is matched to the bank tagged n. Its tones wait while that bank is filling.
-A symbol with no such bank, and tones after a reset before the first ``rx_first``, are unmatched:
-they pass with a zero estimate, are left out of the accumulation, and each unmatched symbol adds
-one to ``UNMATCHED``.
+A received symbol is matched once, at its first tone, to a bank that is filling or full with its
+number (bank 0 if both are). A ``pb_first`` vector still waiting for a free bank does not count.
+The tones of a matched symbol wait while their bank is filling. A symbol with no such bank is
+unmatched: its tones pass with a zero estimate, are left out of the accumulation, and the symbol
+adds one to ``UNMATCHED``.
 
-Slots and banks of sums
-~~~~~~~~~~~~~~~~~~~~~~~
+A bank is freed after the 1,024th read of its symbol. At the first tone of received symbol m, a
+full bank tagged neither m nor m+1 (13 wraps to 0) is stale and is freed. This keeps a lagging
+``pb_`` from deadlocking the history and frees a symbol that was cut short.
 
-A slot's accumulation opens at the first tone of a received symbol 0 and runs while the received
-symbol numbers follow 0, 1, ..., 13. A symbol out of that sequence abandons the slot, which is
-not solved, and accumulation waits for the next symbol 0. Matched tones of an open slot are
-accumulated. The covariance and cross-correlation memories hold two banks, and consecutive open
-slots alternate between them (bank A for the first after reset). A slot is solved when its
-symbol 13 has ended and at least one of its symbols was matched.
+Slots and accumulation banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition accumulators flush on a change of group or of bank, at the first tone of a slot, and
-after the last tone of a slot. A flush copies the sums to one of two holding registers and adds
-them into the group's words in the bank by read-modify-write. The first flush of a group in a
-slot writes instead of adding (one bit per group and bank, cleared at the slot's first tone).
+A slot opens at the first tone of a received symbol 0 and runs while the received symbol numbers
+follow 0, 1, ..., 13. A symbol out of that sequence abandons the slot, which is not solved. A
+symbol 0 that breaks the sequence abandons the open slot and opens a new one at once. Unmatched
+symbols still advance the sequence. Matched tones of an open slot are accumulated.
+
+The covariance and cross-correlation memories hold two banks, and every slot that opens takes the
+next bank, abandoned slots included (bank A for the first after reset). The slot's last tone is
+the 1,024th admitted tone of its symbol 13, counted and not taken from the tone index. A slot is
+solvable when that tone has been admitted and at least one of its symbols was matched.
+
+Flushes
+~~~~~~~
+
+Each partition sums a tone's contributions into one accumulator. The accumulator is live while it
+holds sums not yet flushed. A flush is made before a tone if the accumulator is live and the tone
+is the first of a slot (``bv_slot_first``) or accumulates into another group or bank. A flush is
+made after a tone if the tone is the last of a slot (``bv_slot_last``) and the accumulator is then
+live. A flush copies the sums to one of two holding registers and adds them into the group's words
+in the bank by read-modify-write.
+
+The first flush of a group in a slot writes instead of adding. This is tracked by one bit per
+group and bank, and a slot's first tone clears its bank's bits. A flush captured in a
+``bv_slot_first`` cycle belongs to the previous slot and uses that slot's bit before the clear. The
+basis unit, the lanes and the top's count of holding registers all follow this rule.
 
 Solve and coefficient switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The solve of slot k starts once slot k's last flush has completed in every partition. It takes
-at most ``SOLVE_GROUP_CYCLES`` = 600 cycles per group, reads R from the basis unit and p from each
-lane over their ``sv_`` ports, and writes each lane's coefficients into that lane's shadow
-coefficient bank. ``DIAG_LOAD`` and ``CONTROL`` are sampled once, when the solve starts.
+A solvable slot is pending until every flush owed up to its last tone has completed in all five
+partitions and the solver is idle. At that point ``SOLVE`` and ``DIAG_LOAD`` are sampled. With
+``SOLVE`` high the solve starts, reads R from the basis unit and p from each lane over their
+``sv_`` ports, and writes every lane's shadow coefficient bank. With ``SOLVE`` low the slot is not
+solved.
 
-Coefficients from slot k take effect at the first tone of the next received symbol numbered
-``SWITCH_SYMBOL`` or higher (7 at ``CMACS`` = 4, 10 at 5; the package derives it from the solve
-budget). Admission holds that tone until the solve has completed, which at full rate never
-happens. Until the first solve after reset all coefficients are zero. A bank that the solver has
-not written since reset reads as zero coefficients.
+The coefficient switch is armed when a solvable slot ends, and cancelled if ``SOLVE`` is low at
+the start. An armed switch takes effect at the first tone of the next received symbol numbered
+``SWITCH_SYMBOL`` or higher, matched or not. Admission holds that tone until the solve has
+completed, which at full rate never happens. The solver writes only the shadow bank, and the switch
+never occurs while a solve is pending or running. Until the first solve after reset a bank has
+never been written and its tones leave unchanged.
 
-The accumulation bank of slot k is written again only by slot k+2, whose first tone waits until
-the solve of slot k has released the bank.
+The accumulation bank of a solvable slot stays locked until its solve completes (or until the start
+is skipped because ``SOLVE`` is low). The first tone of the next slot that takes that bank waits
+for it.
 
 Admission
----------
+~~~~~~~~~
 
-``rx_ready`` is a register output and depends only on state. An accepted tone waits in the
-north-edge input register until the tone interval has elapsed since the previous tone, its
-history bank is full or it is unmatched, every lane's output FIFO has room for every tone in
-flight, every partition has as many free holding registers as the tone's flushes need, and its
-slot's bank has been released by the solver.
+``rx_ready`` is a register output and depends only on state. It is high in one cycle of each tone
+interval, on a free-running phase, when the input register will be empty and the output FIFOs
+have room. The tone then waits in the north-edge input register until the admit phase, and longer
+if its history bank is still filling, if it opens a slot whose bank is locked, if it would switch
+coefficients before the solve completes, or if a partition lacks a free holding register for the
+flushes the tone causes.
 
-Latency
--------
+Register map
+------------
 
-=========================================================  ======
-Step                                                       Cycles
-=========================================================  ======
-North-edge input register, index to the history address    2
-History read, output register                              2
-Broadcast to the partitions (registers in the channels)    2
-Estimate: product, sum of four, scale, subtract, saturate  5
-Lane output FIFO register to the south-edge port           1
-Total, ``rx_`` handshake to ``cl_valid``                   12
-=========================================================  ======
+Registers are 32 bits at byte addresses. Addresses below 0x0100 are in the core domain and the
+others in the ``reg_clk`` domain. Addresses that are not listed read zero and ignore writes.
 
-The limit is 18 cycles without backpressure on ``cl_ready``.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 9 12 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5A51C001
+     - Block identifier.
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0x00000003
+     - Bit 0 CANCEL, estimates are applied. Bit 1 SOLVE, solvable slots are solved. Other bits
+       read zero.
+   * - 0x0008
+     - DIAG_LOAD
+     - RW
+     - 0x00000100
+     - Diagonal load lambda, unsigned, in covariance units.
+   * - 0x000C
+     - STATUS
+     - mixed
+     - 0x00000000
+     - Bit 0 ORDER and bit 1 PIVOT, sticky, write 1 to clear. Bit 2 COEF_BANK, the active
+       coefficient bank. Bit 3 SOLVING, a solve is pending or running. Bit 4 SLOT_OPEN.
+   * - 0x0010
+     - UNMATCHED
+     - RO, write clears
+     - 0x00000000
+     - Bits 15:0, unmatched symbols, saturating.
+   * - 0x0014
+     - PIVOT_ERRORS
+     - RO, write clears
+     - 0x00000000
+     - Bits 15:0, groups with a pivot that is not positive, saturating.
+   * - 0x0018
+     - SLOTS_SOLVED
+     - RO, write clears
+     - 0x00000000
+     - Bits 15:0, solves completed, wrapping.
+   * - 0x0100
+     - PLL_CTRL
+     - RW
+     - 0x00001A01
+     - Bit 0 ENABLE. Bits 14:8 DIV_INT.
+   * - 0x0104
+     - PLL_FRAC
+     - RW
+     - 0x00000AAB
+     - Bits 15:0 DIV_FRAC. The output is ``ref_clk`` x (DIV_INT + DIV_FRAC / 65536).
+   * - 0x0108
+     - PLL_STATUS
+     - mixed
+     - 0x00000004
+     - Bit 0 LOCK, synchronized, read only (it is also set at reset if the PLL is locked). Bit 1
+       LOCK_LOST, sticky, write 1 to clear. Bit 2 CORE_RESET, the core domain is in reset, read
+       only.
+
+CANCEL is read for each tone as it is admitted. The reference model takes it once per symbol, so
+software changes it only between symbols. SOLVE and DIAG_LOAD are read when a solve would start.
+
+Resets
+------
+
+Every reset enters through a two-stage ``zsic_sync`` on the clock that it resets, and all logic
+behind it resets synchronously. ``rst_n`` and the PLL lock are synchronized on ``reg_clk`` and
+merged there into one signal, ``core_run``, which feeds both the core reset synchronizer and
+``PLL_STATUS.CORE_RESET``. Any ``reg_clk`` cycle in which ``rst_n`` or lock (outside test mode) is
+seen low reloads a counter of 12 cycles. ``core_run`` rises 9 cycles after the last such cycle,
+and ``CORE_RESET`` clears 4 cycles after that, so the core has left reset before the register side
+sends it a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 20 ns
+     - The core domain resets. Core registers return to their reset values, tones in flight are
+       dropped, history and accumulation state is cleared, both coefficient banks count as
+       unwritten, and the stream ports close. The ``reg_clk`` registers keep their values.
+   * - Loss of lock
+     - One ``reg_clk`` period
+     - As ``rst_n``, and ``LOCK_LOST`` is set.
+   * - ``reg_rst_n``
+     - 20 ns
+     - The ``reg_clk`` logic resets. ``PLL_CTRL`` and ``PLL_FRAC`` return to their defaults,
+       ``LOCK_LOST`` clears and the register port goes idle. The core is held in reset as by
+       ``rst_n``.
+
+Whatever its source, the core reset lasts at least 9 ``reg_clk`` cycles (90 ns, 90 ``core_clk``
+cycles) and ``CORE_RESET`` stays high for at least 13. This clears the two-stage synchronizers on
+both sides (2 cycles each), opens every clock gate held open by reset (2 ``core_clk`` cycles),
+clears the crossing acknowledge and lets it reach the register side (1 ``core_clk`` and 2
+``reg_clk`` cycles), and leaves more than 80 cycles for the pipelined copies of the reset in the
+partitions. A pulse shorter than its minimum length may be missed. A loss of lock shorter than one
+``reg_clk`` period may go unseen, and it is then missed by both domains alike, because the core
+reset comes only from the synchronized lock.
+
+``reg_rst_n`` holds the core in reset because it returns the PLL settings to their defaults, which
+changes the clock if they had been reprogrammed, and because the lock monitor is itself reset.
+
+After a core reset each tone stream realigns at its next ``*_first``, accumulation restarts at
+the next received symbol 0, and tones leave unchanged until the first solve completes.
