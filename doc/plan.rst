@@ -116,8 +116,8 @@ Total, ``rx_`` handshake to ``cl_valid``                   12
 
 Latency counts the ``core_clk`` edges from the one that completes the ``rx_`` handshake to the
 first that samples ``cl_valid`` high, without backpressure on ``cl_ready``. The smoke test measures
-12 cycles by this count. The testbench workload reports 10 as the largest over its steady window,
-because it counts from the edge after the handshake to the edge before ``cl_valid`` is sampled.
+12 cycles by this count. The testbench workload reports 11 as the largest over its steady window,
+because it counts to the edge that launches ``cl_valid``, one before the edge that samples it.
 The coefficient fetch runs during the first three steps and adds no cycle. The limit of 18 cycles
 leaves 6 cycles of margin.
 
@@ -639,7 +639,7 @@ sends it a request.
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 20 ns
+     - 50 ns
      - The core domain resets. Core registers return to their reset values, tones in flight are
        dropped, history and accumulation state is cleared, both coefficient banks count as
        unwritten, and the stream ports close. The ``reg_clk`` registers keep their values.
@@ -647,7 +647,7 @@ sends it a request.
      - One ``reg_clk`` period
      - As ``rst_n``, and ``LOCK_LOST`` is set.
    * - ``reg_rst_n``
-     - 20 ns
+     - 50 ns
      - The ``reg_clk`` logic resets. ``PLL_CTRL`` and ``PLL_FRAC`` return to their defaults,
        ``LOCK_LOST`` clears and the register port goes idle. The core is held in reset as by
        ``rst_n``.
@@ -657,7 +657,11 @@ cycles) and ``CORE_RESET`` stays high for at least 13. This clears the two-stage
 both sides (2 cycles each), opens every clock gate held open by reset (2 ``core_clk`` cycles),
 clears the crossing acknowledge and lets it reach the register side (1 ``core_clk`` and 2
 ``reg_clk`` cycles), and leaves more than 80 cycles for the pipelined copies of the reset in the
-partitions. A pulse shorter than its minimum length may be missed. A loss of lock shorter than one
+partitions. The minimum length of ``rst_n`` and ``reg_rst_n`` is 5 ``reg_clk`` cycles, so that the
+register-clock logic has entered reset (at most 3 cycles after the fall) before the pin rises again.
+A request raised after the rise is then served only once that logic has left reset. An access in
+flight at the fall may still be acknowledged within those 3 cycles. A pulse shorter than its minimum
+length may be missed. A loss of lock shorter than one
 ``reg_clk`` period may go unseen, and it is then missed by both domains alike, because the core
 reset comes only from the synchronized lock.
 

@@ -33,6 +33,7 @@ SETTING_RESET_AT = 2
 SETTING_RESET_PB_AT = 3
 SETTING_REG_RESET_AT = 4
 SETTING_STEADY_FROM = 5
+SETTING_REG_RESET_PB_AT = 6
 SETTING_WORDS = 8
 
 ALL = 0xFFFFFFFF
@@ -165,38 +166,52 @@ def base():
     return scenario, traffic, cleaned
 
 
-def resets(scenario, traffic, base_cleaned):
-    # core reset in symbol 5 of the first slot, register reset in mid-access later on
-    reset_at = 5 * TONES + 300
-    reset_pb_at = traffic.pb_start[6] + 1
-    reg_reset_at = 20 * TONES + 100
+def resets():
+    # Core reset in symbol 5 of the first slot, register reset in mid-access in symbol 2 of the
+    # second. Each resets the whole core and abandons its slot, so the third slot is the first
+    # solved, and its coefficients clean symbols 7 and 8 of the fourth.
+    numbers = SLOT + SLOT + SLOT + list(range(9))
+    scenario = zm.leakage_scenario(4, numbers=numbers)
     symbols = scenario.symbols
+    traffic = Traffic()
+    for symbol in symbols:
+        traffic.add_vectors(symbol.number, symbol.vectors)
+    gated(traffic, [(symbol, n) for n, symbol in enumerate(symbols)])
+    traffic.save("resets")
+    rx = [w & ((1 << 128) - 1) for w in traffic.rx]
+
     model = zm.Zsic()
     script = Script()
     reset_values(script, 0, model)
+    cleaned = []
+    for reset_symbol, reset_at in ((5, 5 * TONES + 300), (16, 16 * TONES + 100)):
+        begin = len(cleaned) // TONES
+        run(model, [(s, s.vectors) for s in symbols[begin:reset_symbol + 1]], cleaned=cleaned)
+        # the words from the reset point on may leave before the reset, be lost, or arrive after
+        # it, so the expected word has to be the same in every case.
+        assert cleaned[reset_at:] == rx[reset_at:(reset_symbol + 1) * TONES]
+        del cleaned[reset_at:]
 
-    cleaned = run(model, [(s, s.vectors) for s in symbols[:6]])
-    # the words from the reset point on may leave before the reset, be lost, or arrive after it,
-    # so the expected word has to be the same in every case.
-    assert cleaned[reset_at:] == [w & ((1 << 128) - 1) for w in traffic.rx[reset_at:6 * TONES]]
-    cleaned = cleaned[:reset_at]
+        # the vectors of the next symbol were taken before the reset and are dropped
+        model.reset()
+        cleaned += model.unaligned(symbols[reset_symbol].rx[reset_at - reset_symbol * TONES:])
+        after = symbols[reset_symbol + 1]
+        cleaned += model.symbol(after.number, after.tones, after.rx, None)
+        script.counters(len(cleaned), model)
 
-    model.reset()
-    cleaned += model.unaligned(symbols[5].rx[reset_at - 5 * TONES:])
-    cleaned += model.symbol(symbols[6].number, symbols[6].tones, symbols[6].rx, None)
-    run(model, [(s, s.vectors) for s in symbols[7:16]], cleaned=cleaned)
-    script.counters(16 * TONES, model)
-    script.write(16 * TONES, model, zm.REG_DIAG_LOAD, 0x180)
-    run(model, [(s, s.vectors) for s in symbols[16:]], cleaned=cleaned)
-    script.read(len(cleaned), model, zm.REG_DIAG_LOAD, note="kept through the register reset")
+    run(model, [(s, s.vectors) for s in symbols[len(cleaned) // TONES:]], cleaned=cleaned)
+    script.read(len(cleaned), model, zm.REG_DIAG_LOAD, note="reset value")
     script.counters(len(cleaned), model)
     assert len(cleaned) == len(traffic.rx)
-    assert cleaned[35 * TONES:] != base_cleaned[35 * TONES:]
+    assert cleaned[:49 * TONES] == rx[:49 * TONES]
+    assert cleaned[49 * TONES:] != rx[49 * TONES:]
 
     write_hex("tb_resets_cl.hex", 32, cleaned)
     script.save("resets")
-    save_settings("resets", {SETTING_TONES: len(traffic.rx), SETTING_VECTORS: len(traffic.pb), SETTING_RESET_AT: reset_at,
-                               SETTING_RESET_PB_AT: reset_pb_at, SETTING_REG_RESET_AT: reg_reset_at})
+    save_settings("resets", {SETTING_TONES: len(traffic.rx), SETTING_VECTORS: len(traffic.pb),
+                             SETTING_RESET_AT: 5 * TONES + 300, SETTING_RESET_PB_AT: traffic.pb_start[6] + 1,
+                             SETTING_REG_RESET_AT: 16 * TONES + 100,
+                             SETTING_REG_RESET_PB_AT: traffic.pb_start[17] + 1})
 
 
 def control(scenario, traffic, base_cleaned):
@@ -261,11 +276,13 @@ def short_runs(scenario, traffic, base_cleaned):
     run(model, [(s, s.vectors) for s in symbols[:2]])
     script.counters(2 * TONES, model)
     script.add(2 * TONES, SWEEP, note="lock loss and core reset in each cycle of an access")
+    # a loss of lock in mid-traffic in symbol 3, where every tone passes whether it is lost or not
     model.reset()
-    run(model, [(s, None) for s in symbols[2:4]])
+    cleaned = run(model, [(s, None) for s in symbols[2:4]])
+    assert cleaned == rx[2 * TONES:4 * TONES]
     script.counters(4 * TONES, model, unmatched=False)
     script.save("pll")
-    save_settings("pll", {SETTING_TONES: 4 * TONES, SETTING_VECTORS: len(traffic.pb)})
+    save_settings("pll", {SETTING_TONES: 4 * TONES, SETTING_VECTORS: len(traffic.pb), SETTING_RESET_AT: 3 * TONES + 200})
 
 
 def chained_order(rng, first_group):
@@ -401,7 +418,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     samples()
     scenario, traffic, cleaned = base()
-    resets(scenario, traffic, cleaned)
+    resets()
     control(scenario, traffic, cleaned)
     short_runs(scenario, traffic, cleaned)
     order()

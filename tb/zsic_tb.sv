@@ -77,7 +77,7 @@ module zsic_tb;
   task automatic fail(input string message);
     errors++;
     if (errors <= 60)
-      $display("ERROR at %0t ns, core cycle %0d: %s", $time, cycle, message);
+      $display("ERROR at %t, core cycle %0d: %s", $realtime, cycle, message);
   endtask
 
   function automatic bit offer(input int percent);
@@ -182,8 +182,9 @@ module zsic_tb;
   tone_t cl_queue [$];
 
   always @(negedge core_clk_out) begin
+    // the handshake edge has already been counted in cycle by this falling edge
     if (rx_fire) begin
-      cl_queue.push_back('{rx_sent, cycle + 1, 1'b0});
+      cl_queue.push_back('{rx_sent, cycle, 1'b0});
       rx_sent++;
       rx_valid = 1'b0;
     end
@@ -241,20 +242,44 @@ module zsic_tb;
     end
   end
 
-  // core reset epochs
-  int reset_age = 0;
+  // core reset windows
+  logic reset_source;
+  realtime reset_from = 0.0;
+  realtime reset_until = 0.0;
+  realtime reset_released = 0.0;
+  realtime reset_fell = 0.0;
 
-  always @(posedge rst_n) begin
-    cl_queue.delete();
-    bt_queue.delete();
-    tx_after_reset = 1'b1;
+  assign reset_source = !rst_n || !reg_rst_n || pll_force_unlock;
+
+  // called by the reset tasks just before they drive a source low or high
+  function automatic void source_falls();
+    if (!reset_source) begin
+      reset_fell = $realtime;
+      reset_from = $realtime + CORE_RESET_ENTRY_NS;
+    end
+  endfunction
+
+  function automatic void source_rises();
+    reset_released = $realtime;
+    reset_until = $realtime + CORE_RESET_EXIT_NS;
+  endfunction
+
+  always @(posedge reg_clk) begin
+    if (pll_force_unlock)
+      source_rises();
   end
 
+  // Tones and samples still in flight when the core is surely in reset are lost, so the queues
+  // are emptied in every cycle of that window.
   always @(negedge core_clk_out) begin
-    reset_age = rst_n ? 0 : reset_age + 1;
-    if (monitors_on && reset_age > CORE_RESET_QUIET_CYCLES
-        && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid))
-      fail($sformatf("stream port active %0d cycles into the core reset", reset_age));
+    if ($realtime >= reset_from && (reset_source || $realtime < reset_until)) begin
+      cl_queue.delete();
+      bt_queue.delete();
+      tx_after_reset = 1'b1;
+      if (monitors_on && cycle > 3 && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid))
+        fail($sformatf("stream port active %0.1f ns after a core reset source fell (tx_ready %b pb_ready %b rx_ready %b bt_valid %b cl_valid %b)",
+                       $realtime - reset_from + CORE_RESET_ENTRY_NS, tx_ready, pb_ready, rx_ready, bt_valid, cl_valid));
+    end
   end
 
   // register port protocol
@@ -278,9 +303,10 @@ module zsic_tb;
   end
 
   bit csr_busy = 1'b0;
+  int ack_cycles = 0;
+  realtime request_sampled = 0.0;
 
-  // an access starts at once when called on a falling reg_clk edge with now set, so that it can
-  // begin in the first cycle after a reset.
+  // with now set the request rises at once, so that an access can begin in the first cycle after a reset
   task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done, input bit now = 1'b0);
     int waited;
@@ -299,6 +325,7 @@ module zsic_tb;
     csr_addr = address;
     csr_wdata = wdata;
     csr_req = 1'b1;
+    request_sampled = REG_PERIOD_NS * ($floor($realtime / REG_PERIOD_NS - 0.5) + 1.5);
     waited = 0;
     while (reg_rst_n) begin
       @(negedge reg_clk);
@@ -307,6 +334,7 @@ module zsic_tb;
       if (csr_ack) begin
         rdata = csr_rdata;
         done = 1'b1;
+        ack_cycles = waited + 1;
         break;
       end
       if (++waited > CSR_TIMEOUT_CYCLES) begin
@@ -381,15 +409,19 @@ module zsic_tb;
 
   // resets
   task automatic core_reset_pulse(input real length_ns);
+    source_falls();
     rst_n = 1'b0;
     #(length_ns);
+    source_rises();
     rst_n = 1'b1;
   endtask
 
   task automatic reg_reset_pulse(input real length_ns);
+    source_falls();
     reg_rst_n = 1'b0;
     csr_req = 1'b0;
     #(length_ns);
+    source_rises();
     reg_rst_n = 1'b1;
   endtask
 
@@ -409,38 +441,86 @@ module zsic_tb;
     end
   endtask
 
-  // the first access after a core reset may meet the core still in reset, where a write has no
-  // effect and a read returns zero, so either outcome of this write is accepted.
-  task automatic first_access_after_core_reset(input string what);
+  // Polls PLL_STATUS and ID until the core is up. CORE_RESET must be set for every read sampled
+  // from 40 ns after the fall to 120 ns after the release, and clear for every read sampled after
+  // 160 ns, which allows a cycle for the read data. An ID read while it is set is acknowledged in
+  // one cycle and reads zero.
+  task automatic core_reset_release(input string what);
     logic [31:0] value;
+    realtime since;
+    bit status_set;
+    bit done;
+    bit id_turn;
+    int polls;
+
+    id_turn = 1'b0;
+    polls = 0;
+    forever begin
+      @(negedge reg_clk);
+      csr_access(1'b0, id_turn ? REG_ID : REG_PLL_STATUS, '0, value, done, 1'b1);
+      since = request_sampled - reset_released;
+      status_set = request_sampled - reset_fell >= CORE_RESET_STATUS_ENTRY_NS && since <= CORE_RESET_STATUS_SET_NS;
+      if (!done) begin
+        fail($sformatf("%s: access %0.1f ns after the release not completed", what, since));
+      end else if (id_turn) begin
+        if (status_set && (value != 0 || ack_cycles != 1))
+          fail($sformatf("%s: ID read %0.1f ns after the release, with CORE_RESET set, returns %h after %0d cycles",
+                         what, since, value, ack_cycles));
+        if (since > CORE_RESET_STATUS_CLEAR_NS && value != ID_VALUE)
+          fail($sformatf("%s: ID read %0.1f ns after the release returns %h", what, since, value));
+      end else begin
+        if (status_set && !(value & PLL_CORE_RESET))
+          fail($sformatf("%s: CORE_RESET clear %0.1f ns after the release", what, since));
+        if (since > CORE_RESET_STATUS_CLEAR_NS && (value & PLL_CORE_RESET))
+          fail($sformatf("%s: CORE_RESET still set %0.1f ns after the release", what, since));
+        if ((value & (PLL_LOCK | PLL_CORE_RESET)) == PLL_LOCK && request_sampled - reset_fell >= CORE_RESET_STATUS_ENTRY_NS)
+          break;
+      end
+      id_turn = !id_turn;
+      if (++polls > 200) begin
+        fail($sformatf("core domain not out of reset after %s", what));
+        break;
+      end
+    end
+    repeat (4)
+      @(negedge core_clk_out);
+  endtask
+
+  // called as the resets rise, so that the write is sampled in the first cycle after them
+  task automatic first_access_after_core_reset(input string what);
     logic [31:0] unused;
     bit done;
 
-    @(negedge reg_clk);
     csr_access(1'b1, REG_DIAG_LOAD, 32'h0000_0123, unused, done, 1'b1);
     if (!done)
       fail($sformatf("first access after %s not completed", what));
-    wait_core_up(what);
-    csr_read(REG_DIAG_LOAD, value);
-    if (value != 32'h0000_0123 && value != DIAG_LOAD_RESET)
-      fail($sformatf("DIAG_LOAD reads %h after %s and a write of 123", value, what));
+    core_reset_release(what);
+    csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, {what, ", write while CORE_RESET was set"});
+    csr_write(REG_DIAG_LOAD, 32'h0000_0123);
+    csr_check(REG_DIAG_LOAD, 32'h0000_0123, '1, {what, ", first write with the core up"});
     csr_write(REG_DIAG_LOAD, DIAG_LOAD_RESET);
-    csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, what);
   endtask
 
-  // the first access after a register reset alone goes through the crossing to a core register
-  // whose value is known, and must return it.
-  task automatic reg_reset_with_access(input logic [31:0] diag_load, input string what);
+  // reg_rst_n also resets the core, so the read in the first cycle after it returns zero
+  task automatic reg_reset_with_access(input string what);
     logic [31:0] value;
     bit done;
 
     reg_reset_pulse(REG_RESET_MIN_NS);
-    @(negedge reg_clk);
     csr_access(1'b0, REG_DIAG_LOAD, '0, value, done, 1'b1);
-    if (!done || value !== diag_load)
-      fail($sformatf("first read after %s returns %h (done %0d), expected %h", what, value, done, diag_load));
+    if (!done || value !== 0)
+      fail($sformatf("first read after %s returns %h (done %0d), expected zero", what, value, done));
+    core_reset_release(what);
+    csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, {what, ", DIAG_LOAD after the core reset"});
     csr_check(REG_PLL_CTRL, 32'h0000_1A01, '1, what);
     csr_check(REG_PLL_STATUS, PLL_LOCK, PLL_LOCK | PLL_LOCK_LOST | PLL_CORE_RESET, what);
+  endtask
+
+  task automatic lock_loss_pulse(input real length_ns);
+    source_falls();
+    pll_force_unlock = 1'b1;
+    #(length_ns);
+    pll_force_unlock = 1'b0;
   endtask
 
   // sweeps of resets and lock loss over a register access
@@ -452,29 +532,18 @@ module zsic_tb;
   task automatic disturb(input sweep_t kind, input int offset, input int phase);
     repeat (offset)
       @(negedge reg_clk);
+    #(REG_PERIOD_NS * phase / SWEEP_PHASES);
     case (kind)
-      SWEEP_LOCK: begin
-        // the glitch is placed across a rising reg_clk edge, where the lock input is sampled.
-        #(REG_PERIOD_NS / 2.0 - LOCK_GLITCH_NS * (phase + 1) / (SWEEP_PHASES + 1));
-        pll_force_unlock = 1'b1;
-        #(LOCK_GLITCH_NS);
-        pll_force_unlock = 1'b0;
-      end
-      default: begin
-        #(REG_PERIOD_NS * phase / SWEEP_PHASES);
-        case (kind)
-          SWEEP_REG: reg_reset_pulse(REG_RESET_MIN_NS);
-          SWEEP_CORE: core_reset_pulse(CORE_RESET_MIN_NS);
-          default: both_resets();
-        endcase
-      end
+      SWEEP_REG: reg_reset_pulse(REG_RESET_MIN_NS);
+      SWEEP_CORE: core_reset_pulse(CORE_RESET_MIN_NS);
+      SWEEP_LOCK: lock_loss_pulse(LOCK_LOSS_MIN_NS);
+      default: both_resets();
     endcase
   endtask
 
   task automatic sweep(input sweep_t kind);
     logic [31:0] initial_value;
     logic [31:0] value;
-    logic [31:0] again;
     logic [31:0] wdata;
     bit write;
     bit done;
@@ -500,34 +569,20 @@ module zsic_tb;
             fail({what, ": access not acknowledged"});
           if (!write && done && value != ID_VALUE && value != 0)
             fail($sformatf("%s: ID reads %h", what, value));
+        end else begin
+          csr_access(1'b0, REG_DIAG_LOAD, '0, value, done, 1'b1);
+          if (!done || value != 0)
+            fail($sformatf("%s: first read after the reset returns %h (done %0d), expected zero", what, value, done));
         end
 
-        if (kind == SWEEP_REG) begin
-          @(negedge reg_clk);
-          csr_access(1'b0, REG_DIAG_LOAD, '0, value, done, 1'b1);
-          if (!done)
-            fail({what, ": first access after the reset not completed"});
-          if (value != initial_value && !(write && value == wdata))
-            fail($sformatf("%s: DIAG_LOAD reads %h, expected %h or the interrupted write", what, value, initial_value));
-          csr_read(REG_DIAG_LOAD, again);
-          if (again != value)
-            fail($sformatf("%s: DIAG_LOAD changed from %h to %h after the reset", what, value, again));
-        end else begin
-          if (kind == SWEEP_BOTH) begin
-            @(negedge reg_clk);
-            csr_access(1'b0, REG_DIAG_LOAD, '0, value, done, 1'b1);
-            if (!done || (value != DIAG_LOAD_RESET && value != 0))
-              fail($sformatf("%s: first read after the resets returns %h (done %0d)", what, value, done));
-          end
-          if (kind == SWEEP_LOCK)
-            wait_lock_lost(what);
-          wait_core_up(what);
-          if (kind == SWEEP_LOCK) begin
-            csr_write(REG_PLL_STATUS, PLL_LOCK_LOST);
-            csr_check(REG_PLL_STATUS, 0, PLL_LOCK_LOST, {what, ", LOCK_LOST cleared"});
-          end
-          csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, {what, ", DIAG_LOAD after the core reset"});
+        if (kind == SWEEP_LOCK)
+          wait_lock_lost(what);
+        core_reset_release(what);
+        if (kind == SWEEP_LOCK) begin
+          csr_write(REG_PLL_STATUS, PLL_LOCK_LOST);
+          csr_check(REG_PLL_STATUS, 0, PLL_LOCK_LOST, {what, ", LOCK_LOST cleared"});
         end
+        csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, {what, ", DIAG_LOAD after the core reset"});
 
         csr_write(REG_DIAG_LOAD, wdata ^ 32'h0000_0800);
         csr_check(REG_DIAG_LOAD, wdata ^ 32'h0000_0800, '1, {what, ", later write"});
@@ -545,8 +600,7 @@ module zsic_tb;
       @(negedge core_clk_out);
   endtask
 
-  // lock loss resets the core with no edge on rst_n, so the transmit stream is stopped and drained
-  // first, and its next sample is taken as the first after a reset.
+  // the transmit stream is stopped and drained over the sweeps and restarts as after a reset
   task automatic sweeps();
     tx_enable = 1'b0;
     while (tx_valid || bt_queue.size() != 0)
@@ -587,10 +641,7 @@ module zsic_tb;
         core_reset_pulse(CORE_RESET_MIN_NS);
         first_access_after_core_reset($sformatf("the core reset at tone %0d", position));
       end
-      OP_REG_RESET: begin
-        csr_read(REG_DIAG_LOAD, data);
-        reg_reset_with_access(data, $sformatf("the register reset at tone %0d", position));
-      end
+      OP_REG_RESET: reg_reset_with_access($sformatf("the register reset at tone %0d", position));
       OP_BOTH_RESETS: begin
         wait_pb_settled();
         repeat (200)
@@ -646,7 +697,6 @@ module zsic_tb;
   endtask
 
   task automatic mid_traffic_resets();
-    logic [31:0] diag_load;
     logic [31:0] value;
     bit done;
 
@@ -655,17 +705,27 @@ module zsic_tb;
     core_reset_pulse(CORE_RESET_MIN_NS);
     first_access_after_core_reset("the core reset in mid-traffic");
 
-    wait (rx_sent >= int'(settings[SETTING_REG_RESET_AT]));
-    csr_read(REG_DIAG_LOAD, diag_load);
+    wait (rx_sent >= int'(settings[SETTING_REG_RESET_AT]) && pb_sent >= int'(settings[SETTING_REG_RESET_PB_AT]));
     @(negedge reg_clk);
     fork
       csr_access(1'b0, REG_ID, '0, value, done, 1'b1);
       begin
         repeat (2)
           @(negedge reg_clk);
-        reg_reset_with_access(diag_load, "the register reset in mid-access");
+        reg_reset_with_access("the register reset in mid-access");
       end
     join
+  endtask
+
+  task automatic mid_traffic_lock_loss();
+    wait (rx_sent >= int'(settings[SETTING_RESET_AT]));
+    @(negedge core_clk_out);
+    lock_loss_pulse(LOCK_LOSS_MIN_NS);
+    wait_lock_lost("the loss of lock in mid-traffic");
+    core_reset_release("the loss of lock in mid-traffic");
+    csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, "the loss of lock in mid-traffic");
+    csr_write(REG_PLL_STATUS, PLL_LOCK_LOST);
+    csr_check(REG_PLL_STATUS, PLL_LOCK, '1, "the loss of lock in mid-traffic, LOCK_LOST cleared");
   endtask
 
   // watchdog
@@ -674,7 +734,7 @@ module zsic_tb;
   initial begin
     #1;
     #(timeout_ns);
-    $display("BENCH FAIL watchdog at %0t ns in test %s: %0d of %0d tones received, %0d cleaned", $time,
+    $display("BENCH FAIL watchdog at %t in test %s: %0d of %0d tones received, %0d cleaned", $realtime,
              test, rx_sent, rx_count, cl_count);
     $finish;
   end
@@ -692,6 +752,7 @@ module zsic_tb;
   longint start_cycle;
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -705,7 +766,10 @@ module zsic_tb;
         traffic = "pivot";
         expected_name = "pivot";
       end
-      "resets": expected_name = "resets";
+      "resets": begin
+        traffic = "resets";
+        expected_name = "resets";
+      end
       "control": expected_name = "control";
       default: ;
     endcase
@@ -745,7 +809,7 @@ module zsic_tb;
         tx_percent = 50;
         rx_percent = 90;
         cl_percent = 80;
-        timeout_ns = 250.0e3;
+        timeout_ns = 350.0e3;
       end
       "order": timeout_ns = 200.0e3;
       "pivot": begin
@@ -761,6 +825,7 @@ module zsic_tb;
       #(CORE_RESET_MIN_NS) rst_n = 1'b1;
       #(REG_RESET_MIN_NS) reg_rst_n = 1'b1;
     join
+    source_rises();
     monitors_on = 1'b1;
     wait_core_up("power-up");
     start_cycle = cycle;
@@ -784,6 +849,9 @@ module zsic_tb;
       join_none
       "resets": fork
         mid_traffic_resets();
+      join_none
+      "pll": fork
+        mid_traffic_lock_loss();
       join_none
       default: ;
     endcase

@@ -6,11 +6,20 @@ package zsic_tb_pkg;
   localparam real REG_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
 
-  // reset lengths and settling
-  localparam real CORE_RESET_MIN_NS = 100.0;
-  localparam real REG_RESET_MIN_NS = 100.0;
-  localparam int CORE_RESET_QUIET_CYCLES = 8;
-  localparam real LOCK_GLITCH_NS = 3.0;
+  // reset lengths at source
+  localparam real CORE_RESET_MIN_NS = 50.0;
+  localparam real REG_RESET_MIN_NS = 50.0;
+  localparam real LOCK_LOSS_MIN_NS = 10.0;
+
+  // The core is in reset at most 3 reg_clk and 2 core_clk cycles after a source falls, and its
+  // registered handshake outputs are low one core_clk cycle later.
+  localparam real CORE_RESET_ENTRY_NS = 3 * REG_PERIOD_NS + 3 * 1.0;
+
+  // core reset release, from the rise of rst_n or reg_rst_n or the last edge that saw lock low
+  localparam real CORE_RESET_EXIT_NS = 100.0;
+  localparam real CORE_RESET_STATUS_ENTRY_NS = 40.0;
+  localparam real CORE_RESET_STATUS_SET_NS = 120.0;
+  localparam real CORE_RESET_STATUS_CLEAR_NS = 160.0;
 
   // limits of the specification
   localparam int LATENCY_LIMIT = 18;
@@ -37,6 +46,7 @@ package zsic_tb_pkg;
   localparam int SETTING_RESET_PB_AT = 3;
   localparam int SETTING_REG_RESET_AT = 4;
   localparam int SETTING_STEADY_FROM = 5;
+  localparam int SETTING_REG_RESET_PB_AT = 6;
   localparam int SETTING_WORDS = 8;
 
   // register fields
