@@ -1,0 +1,135 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+NUM_CORES ?= 4
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+PYTHON := $(or $(PYTHON_EXE),python3)
+
+PARTITIONS := zsic_basis zsic_lane
+LEVELS := $(PARTITIONS) zsic
+STAGES := synth floorplan tap pdn scan gplace place
+
+RTL_FILES ?= rtl/zsic_pkg.sv $(filter-out rtl/zsic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PLL_VIEWS ?= macros/zsic_pll
+
+# platform list plus DFFHQx4, which has no scan twin; it must be given here because the platform sets the list
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export PLATFORM_DIR PLL_VIEWS
+
+# save_image runs without a display
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all place-all views-all FORCE
+all: place-all
+place-all: $(addprefix place-,$(LEVELS))
+views-all: $(addprefix views-,$(PARTITIONS))
+FORCE:
+
+# A stage runs again only when the hash of its inputs changes. Each stage's hash
+# includes the hash of the stage before it, so a change upstream ripples down.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+STAGE_ENV = LEVEL=$(1) LEVEL_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) FUNC_SDC="$(FUNC_SDC_$(1))" \
+  NUM_CORES=$(NUM_CORES) PART_VIEWS=$(BUILD)
+
+define level
+FUNC_SDC_$(1) ?= constraints/$(1)/func.sdc constraints/$(1)/core.sdc
+
+.PHONY: $(foreach stage,$(STAGES),$(stage)-$(1))
+
+$(BUILD)/$(1)/synth.sha: FORCE flow/synth.mk flow/$(1)/config.mk flow/scripts/strip_block_parameters.py $$(RTL_FILES)
+	$$(call stamp,$$(DONT_USE))
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sha
+	$$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$$(NUM_CORES) \
+	  VERILOG_FILES="$$(abspath $$(RTL_FILES))" SDC_FILE=$$(abspath $$(lastword $$(FUNC_SDC_$(1)))) \
+	  DONT_USE_CELLS="$$(DONT_USE)" do-yosys-canonicalize do-yosys > $(BUILD)/$(1)/synth.log 2>&1
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth.v
+	$$(PYTHON) flow/scripts/strip_block_parameters.py $(BUILD)/$(1)/synth.v $$(PARTITIONS)
+	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt
+	touch $$@
+
+$(BUILD)/$(1)/floorplan.sha: FORCE $(BUILD)/$(1)/synth.sha flow/scripts/load.tcl flow/scripts/floorplan.tcl \
+  flow/$(1)/floorplan.tcl $$(FLOORPLAN_INPUTS_$(1)) $$(FUNC_SDC_$(1))
+	$$(call stamp)
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sha | $(BUILD)/$(1)/synth.done
+	$$(call run,$(1),floorplan)
+	touch $$@
+
+$(BUILD)/$(1)/tap.sha: FORCE $(BUILD)/$(1)/floorplan.sha flow/scripts/tapcell.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/tap.done: $(BUILD)/$(1)/tap.sha | $(BUILD)/$(1)/floorplan.done
+	$$(call run,$(1),tapcell)
+	touch $$@
+
+$(BUILD)/$(1)/pdn.sha: FORCE $(BUILD)/$(1)/tap.sha flow/scripts/$$(PDN_$(1)).tcl
+	$$(call stamp)
+$(BUILD)/$(1)/pdn.done: $(BUILD)/$(1)/pdn.sha | $(BUILD)/$(1)/tap.done
+	$$(call run,$(1),$$(PDN_$(1)))
+	touch $$@
+
+$(BUILD)/$(1)/scan.sha: FORCE $(BUILD)/$(1)/pdn.sha flow/scripts/scan_replace.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/scan.done: $(BUILD)/$(1)/scan.sha | $(BUILD)/$(1)/pdn.done
+	$$(call run,$(1),scan_replace)
+	touch $$@
+
+$(BUILD)/$(1)/gplace.sha: FORCE $(BUILD)/$(1)/scan.sha flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/gplace.done: $(BUILD)/$(1)/gplace.sha | $(BUILD)/$(1)/scan.done
+	$$(call run,$(1),global_place)
+	touch $$@
+
+$(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/gplace.sha flow/scripts/detail_place.tcl flow/scripts/report.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.sha | $(BUILD)/$(1)/gplace.done
+	$$(call run,$(1),detail_place)
+	touch $$@
+endef
+
+# one openroad session per stage, logged beside its database
+define run
+	env $(call STAGE_ENV,$(1)) /usr/bin/time -f 'elapsed %e s, peak %M kB' \
+	  $(OPENROAD) flow/scripts/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/$(2).log
+endef
+
+PDN_zsic_basis := pdn_partition
+PDN_zsic_lane := pdn_partition
+PDN_zsic := pdn_top
+
+FLOORPLAN_INPUTS_zsic_basis := flow/scripts/partition.tcl
+FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl
+FLOORPLAN_INPUTS_zsic := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sha $(BUILD)/$(part)/views.done) \
+  $(PLL_VIEWS)/zsic_pll.lef $(PLL_VIEWS)/zsic_pll_ss.lib $(PLL_VIEWS)/zsic_pll_ff.lib
+
+$(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+$(foreach name,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(name): $(BUILD)/$(name)/$(stage).done)))
+
+# abstract and timing views of a placed partition, one corner a session
+define views
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views.done
+$(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/abstract.tcl flow/scripts/abstract_bands.py \
+  flow/scripts/timing_view.tcl $$(FUNC_SDC_$(1))
+	$$(call stamp)
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/place.done
+	$$(call run,$(1),abstract)
+	$$(PYTHON) flow/scripts/abstract_bands.py $(BUILD)/$(1)/abstract_raw.lef $(BUILD)/$(1)/bands.txt $(BUILD)/$(1)/$(1).lef
+	$$(call run_view,$(1),slow)
+	$$(call run_view,$(1),fast)
+	touch $$@
+endef
+run_view = env CORNER=$(2) $(call STAGE_ENV,$(1)) $(OPENROAD) flow/scripts/timing_view.tcl > $(BUILD)/$(1)/timing_view_$(2).log 2>&1
+
+$(foreach part,$(PARTITIONS),$(eval $(call views,$(part))))
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*
