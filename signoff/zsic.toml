@@ -67,3 +67,15 @@ macro_mw.fakeram7_2048x39 = 4.0
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_128x64 = 1.0
 macro_mw.zsic_pll = 6.0
+
+# scan inputs in functional mode and the forwarded clock in shift mode carry no specified budget;
+# they are held to the scan ports' 4 ns
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["core_clk_out"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]

@@ -54,3 +54,8 @@ set_output_delay {*}$outside -min 0 [get_ports {csr_ack csr_rdata[*]}]
 # resets stay asynchronous pins into reset synchronizers in shift mode too
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# core_clk_out carries scan_clk through the core clock mux in test mode; it is held to the scan
+# output budget like a data output, since the neighbouring blocks are not clocked from it in shift
+set_output_delay {*}$outside -max 4000 [get_ports core_clk_out]
+set_output_delay {*}$outside -min 0 [get_ports core_clk_out]
