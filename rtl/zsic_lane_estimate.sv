@@ -29,6 +29,9 @@ module zsic_lane_estimate
   logic signed [PRODUCT_W-1:0] product_q [LANE_MULS];
   logic [PASSES-1:0] partial_pass;
   logic [PASSES-1:0] product_pass;
+  logic [PASSES-1:0] sum_pass;
+  logic signed [SUM_W-1:0] product_sum_i;
+  logic signed [SUM_W-1:0] product_sum_q;
   logic signed [SUM_W-1:0] pass_i;
   logic signed [SUM_W-1:0] pass_q;
   logic signed [SUM_W-1:0] early_i;
@@ -69,17 +72,20 @@ module zsic_lane_estimate
     if (!rst_n) begin
       partial_pass <= '0;
       product_pass <= '0;
+      sum_pass <= '0;
       clean_valid <= 1'b0;
     end else begin
       partial_pass <= pass;
       product_pass <= partial_pass;
-      clean_valid <= product_pass[PASSES-1];
+      sum_pass <= product_pass;
+      clean_valid <= sum_pass[PASSES-1];
     end
   end
 
-  // received tone, taken in the last pass
+  // The tone is taken a cycle after its first pass. Taken earlier or later, it would not last from
+  // the first pass sum to the last when tones arrive every other cycle.
   always_ff @(posedge clk) begin
-    if (pass[PASSES-1]) begin
+    if (partial_pass[0]) begin
       held_data <= tone_data;
       held_apply <= tone_apply;
     end
@@ -89,34 +95,40 @@ module zsic_lane_estimate
   assign start_i = (SUM_W'($signed(held_data[31:16])) <<< 11) + SUM_W'(1023);
   assign start_q = (SUM_W'($signed(held_data[15:0])) <<< 11) + SUM_W'(1023);
 
+  // sum of one pass, zero for a tone that is not cancelled
   always_comb begin
-    pass_i = '0;
-    pass_q = '0;
+    product_sum_i = '0;
+    product_sum_q = '0;
     for (int k = 0; k < LANE_MULS; k++) begin
-      pass_i = pass_i + SUM_W'(product_i[k]);
-      pass_q = pass_q + SUM_W'(product_q[k]);
+      product_sum_i = product_sum_i + SUM_W'(product_i[k]);
+      product_sum_q = product_sum_q + SUM_W'(product_q[k]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_pass[0]) begin
+    pass_i <= held_apply ? product_sum_i : '0;
+    pass_q <= held_apply ? product_sum_q : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_pass[0]) begin
       early_i <= start_i - pass_i;
       early_q <= start_q - pass_q;
     end
     for (int p = 1; p < PASSES - 1; p++) begin
-      if (product_pass[p]) begin
+      if (sum_pass[p]) begin
         early_i <= early_i - pass_i;
         early_q <= early_q - pass_q;
       end
     end
-    if (product_pass[PASSES-1]) begin
+    if (sum_pass[PASSES-1]) begin
       total_i <= last_i[SUM_W-1:11];
       total_q <= last_q[SUM_W-1:11];
     end
   end
 
-  assign last_i = held_apply ? early_i - pass_i : start_i;
-  assign last_q = held_apply ? early_q - pass_q : start_q;
+  assign last_i = early_i - pass_i;
+  assign last_q = early_q - pass_q;
 
   // the output FIFO registers the saturated tone
   zsic_lane_saturate #(

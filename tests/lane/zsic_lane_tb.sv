@@ -8,7 +8,7 @@ module zsic_lane_tb;
   localparam int MAX_OPS = 4096;
   localparam int FIFO_TONES = 8;
   localparam int HOLDING = 2;
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
   localparam int STALL_CYCLES = 40;
   localparam int TIMEOUT = 200000;
   localparam int RESET_DELAY = 2;
