@@ -117,14 +117,18 @@ module zsic_lane_coef
   assign fetch_word = second_fetch ? mem_rdata[second_bank] : mem_rdata[third_bank];
 
   // coefficient k of set s sits at bit 32 * (TERMS * s + k)
+  // Each set is written at constant offsets. Yosys turns a write at a variable offset into a
+  // part-select with a negative base, which Verilator reads as zero in the emitted netlist.
   always_ff @(posedge clk) begin
-    if (second_fetch) begin
-      coef_set[32*(TERMS*second_set) +: 32] <= fetch_word[63:32];
-      coef_set[32*(TERMS*second_set+1) +: 32] <= fetch_word[31:0];
-    end
-    if (third_fetch) begin
-      coef_set[32*(TERMS*third_set+2) +: 32] <= fetch_word[63:32];
-      coef_set[32*(TERMS*third_set+3) +: 32] <= fetch_word[31:0];
+    for (int s = 0; s < 2; s++) begin
+      if (second_fetch && second_set == 1'(s)) begin
+        coef_set[32*(TERMS*s) +: 32] <= fetch_word[63:32];
+        coef_set[32*(TERMS*s+1) +: 32] <= fetch_word[31:0];
+      end
+      if (third_fetch && third_set == 1'(s)) begin
+        coef_set[32*(TERMS*s+2) +: 32] <= fetch_word[63:32];
+        coef_set[32*(TERMS*s+3) +: 32] <= fetch_word[31:0];
+      end
     end
   end
 
