@@ -100,7 +100,7 @@ no larger, to keep the low bits.
 
 Admission counts every tone from dispatch until it leaves on ``cl_``, and never lets the count
 exceed the depth of a lane's output FIFO, so a FIFO cannot overflow whatever ``cl_ready`` does.
-Because the count covers 12 cycles of pipeline at full rate, 4 entries hold the tones in flight
+Because the count covers 13 cycles of pipeline at full rate, 4 entries hold the tones in flight
 and the other 4 absorb ``cl_ready`` low for 4 tone intervals before ``rx_ready`` falls.
 
 =========================================================  ======
@@ -109,17 +109,17 @@ Latency step                                               Cycles
 North-edge input register, index to the history address    2
 History read, output register                              2
 Broadcast to the partitions (registers in the channels)    2
-Estimate: product, sum of four, scale, subtract, saturate  5
+Estimate: product, pass sum, accumulate, scale, saturate   6
 Lane output FIFO register to the south-edge port           1
-Total, ``rx_`` handshake to ``cl_valid``                   12
+Total, ``rx_`` handshake to ``cl_valid``                   13
 =========================================================  ======
 
 Latency counts the ``core_clk`` edges from the one that completes the ``rx_`` handshake to the
 first that samples ``cl_valid`` high, without backpressure on ``cl_ready``. The smoke test measures
-12 cycles by this count. The testbench workload reports 11 as the largest over its steady window,
+13 cycles by this count. The testbench workload reports 12 as the largest over its steady window,
 because it counts to the edge that launches ``cl_valid``, one before the edge that samples it.
 The coefficient fetch runs during the first three steps and adds no cycle. The limit of 18 cycles
-leaves 6 cycles of margin.
+leaves 5 cycles of margin.
 
 Clocking
 --------
