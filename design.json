@@ -79,7 +79,9 @@
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=pll",
-      "+test=pivot"
+      "+test=pivot",
+      "+test=scan",
+      "+test=solver"
     ],
     "timescale": "1ns/1ps"
   },

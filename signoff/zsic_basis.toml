@@ -18,6 +18,19 @@ sdc = ["constraints/zsic_basis/shift.sdc"]
 name = "fakeram_256x64"
 model = ["macros/models/fakeram_256x64.sv"]
 
+# the rest of the top, which the testbench needs around this partition
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "zsic_pll"
+model = ["macros/models/zsic_pll.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -62,10 +62,10 @@ class Traffic:
         for tone, vector in enumerate(vectors):
             self.pb.append((int(tone == 0) << 100) | (number << 96) | vector)
 
-    def add_tones(self, number, tones, rx, gate):
+    def add_tones(self, number, tones, rx, gate, first=True):
         self.symbols.append((len(self.rx), number, tones, rx))
         for n, (tone, word) in enumerate(zip(tones, rx)):
-            self.rx.append((gate << 143) | (int(n == 0) << 142) | (number << 138) | (tone << 128) | word)
+            self.rx.append((gate << 143) | (int(first and n == 0) << 142) | (number << 138) | (tone << 128) | word)
 
     def save(self, name):
         write_hex(f"tb_{name}_pb.hex", 26, self.pb)
@@ -106,14 +106,17 @@ def save_settings(name, values):
     write_hex(f"tb_{name}_settings.hex", 8, words)
 
 
-def reset_values(script, position, model):
+def reset_values(script, position, model, locked=True):
     for address in (zm.REG_ID, zm.REG_CONTROL, zm.REG_DIAG_LOAD):
         script.read(position, model, address)
     script.counters(position, model)
     script.add(position, READ, 0x001C, 0, ALL, "unlisted core address")
     script.add(position, READ, zm.REG_PLL_CTRL, 0x00001A01, ALL, "PLL_CTRL reset value")
     script.add(position, READ, zm.REG_PLL_FRAC, 0x00000AAB, ALL, "PLL_FRAC reset value")
-    script.add(position, READ, zm.REG_PLL_STATUS, 0x1, 0x7, "locked, no loss, core running")
+    if locked:
+        script.add(position, READ, zm.REG_PLL_STATUS, 0x1, 0x7, "locked, no loss, core running")
+    else:
+        script.add(position, READ, zm.REG_PLL_STATUS, 0x0, 0x5, "unlocked, core running")
 
 
 def run(model, symbols, cleaned=None):
@@ -285,6 +288,20 @@ def short_runs(scenario, traffic, base_cleaned):
     save_settings("pll", {SETTING_TONES: 4 * TONES, SETTING_VECTORS: len(traffic.pb), SETTING_RESET_AT: 3 * TONES + 200})
 
 
+def scan(scenario, traffic, base_cleaned):
+    # test mode from reset with the PLL held unlocked, two symbols of the base traffic on scan_clk
+    model = zm.Zsic()
+    script = Script()
+    reset_values(script, 0, model, locked=False)
+    script.write(0, model, zm.REG_DIAG_LOAD, 0x00012345)
+    script.read(0, model, zm.REG_DIAG_LOAD)
+    cleaned = run(model, [(s, s.vectors) for s in scenario.symbols[:2]])
+    assert cleaned == base_cleaned[:2 * TONES]
+    script.counters(2 * TONES, model)
+    script.save("scan")
+    save_settings("scan", {SETTING_TONES: 2 * TONES, SETTING_VECTORS: 2 * TONES})
+
+
 def chained_order(rng, first_group):
     # group-contiguous order, groups shuffled, beginning with first_group; tones shuffled inside each
     groups = [g for g in range(zm.GROUPS) if g != first_group]
@@ -297,31 +314,64 @@ def chained_order(rng, first_group):
     return order
 
 
+def first_apart(rng, first_group):
+    # the first tone alone, its group's other tones last, so that only the first tone's group returns
+    order = chained_order(rng, first_group)
+    return order[:1] + order[zm.GROUP_TONES:] + order[1:zm.GROUP_TONES]
+
+
+def last_apart(rng, first_group):
+    # one tone of the second group moved to the end, which is the only tone out of order
+    order = chained_order(rng, first_group)
+    moved = order.pop(zm.GROUP_TONES)
+    return order + [moved]
+
+
 def reorder(symbol, order):
     by_tone = dict(zip(symbol.tones, symbol.rx))
     return zm.Symbol(symbol.number, order, [by_tone[t] for t in order], symbol.vectors)
 
 
 def order():
-    # shuffled groups chained across symbols and slots, with stride and random symbols in between
+    # Shuffled groups chained across symbols and slots, with symbols out of order in between. ORDER is
+    # read and cleared after every symbol, so each symbol is checked on its own.
     numbers = SLOT + list(range(9))
     scenario = zm.leakage_scenario(2, numbers=numbers)
     rng = random.Random(5)
-    kinds = {4: "stride", 5: "random", 21: "stride"}
+    kinds = {2: "fresh", 3: "first", 4: "stride", 5: "random", 7: "last", 10: "first", 12: "fresh",
+             21: "stride"}
     symbols = []
     last_group = rng.randrange(zm.GROUPS)
     for n, symbol in enumerate(scenario.symbols):
-        if n in kinds:
-            tones = zm.tone_order(kinds[n], rng)
+        kind = kinds.get(n, "chained")
+        if kind in ("stride", "random"):
+            tones = zm.tone_order(kind, rng)
+        elif kind == "fresh":
+            tones = chained_order(rng, (last_group + 1 + rng.randrange(zm.GROUPS - 1)) % zm.GROUPS)
+        elif kind == "first":
+            tones = first_apart(rng, last_group)
+        elif kind == "last":
+            tones = last_apart(rng, last_group)
         else:
             tones = chained_order(rng, last_group)
         last_group = tones[-1] // zm.GROUP_TONES
         symbols.append(reorder(symbol, tones))
 
+    # After a drained core reset, tones with no rx_first are checked from their second tone on. The
+    # first set keeps group order and must leave ORDER clear, and the second returns to the group
+    # of its first tone. Neither visits group 0 or the last group before the reset first.
+    before = last_group
+    unaligned = []
+    for k, arrange in enumerate((chained_order, first_apart)):
+        start = rng.choice([g for g in range(1, zm.GROUPS) if g != before])
+        unaligned.append(reorder(scenario.symbols[k], arrange(rng, start)))
+
     traffic = Traffic()
     for symbol in symbols:
         traffic.add_vectors(symbol.number, symbol.vectors)
     gated(traffic, [(symbol, n) for n, symbol in enumerate(symbols)])
+    for symbol in unaligned:
+        traffic.add_tones(symbol.number, symbol.tones, symbol.rx, 0, first=False)
     traffic.save("order")
 
     model = zm.Zsic()
@@ -329,19 +379,39 @@ def order():
     reset_values(script, 0, model)
     cleaned = []
     for n, symbol in enumerate(symbols):
-        position = n * TONES
-        if n in (4, 5, 6, 21):
-            script.read(position, model, zm.REG_STATUS, zm.STATUS_ORDER, note=f"ORDER before symbol {n}")
-            if model.read(zm.REG_STATUS) & zm.STATUS_ORDER:
-                script.write(position, model, zm.REG_STATUS, zm.STATUS_ORDER, note="clear ORDER")
-                script.read(position, model, zm.REG_STATUS, zm.STATUS_ORDER, note="ORDER cleared")
         cleaned += model.symbol(symbol.number, symbol.tones, symbol.rx, symbol.vectors)
-    script.read(len(cleaned), model, zm.REG_STATUS, zm.STATUS_ORDER, note="ORDER after the last stride symbol")
+        position = len(cleaned)
+        script.read(position, model, zm.REG_STATUS, zm.STATUS_ORDER, note=f"ORDER after symbol {n}")
+        if model.read(zm.REG_STATUS) & zm.STATUS_ORDER:
+            script.write(position, model, zm.REG_STATUS, zm.STATUS_ORDER, note="clear ORDER")
     script.counters(len(cleaned), model)
-    assert model.read(zm.REG_STATUS) & zm.STATUS_ORDER
+
+    # the model leaves ORDER out for unaligned tones, so it is found here by the rule of the specification
+    for symbol in unaligned:
+        script.add(len(cleaned), CORE_RESET, note="core reset before unaligned tones")
+        model.reset()
+        reset_values(script, len(cleaned), model)
+        cleaned += model.unaligned(symbol.rx)
+        expected = zm.STATUS_ORDER if out_of_order(symbol.tones) else 0
+        script.add(len(cleaned), READ, zm.REG_STATUS, expected, zm.STATUS_ORDER, "ORDER after unaligned tones")
+        script.read(len(cleaned), model, zm.REG_UNMATCHED)
+    assert [out_of_order(symbol.tones) for symbol in unaligned] == [False, True]
+
     write_hex("tb_order_cl.hex", 32, cleaned)
     script.save("order")
     save_settings("order", {SETTING_TONES: len(traffic.rx), SETTING_VECTORS: len(traffic.pb)})
+
+
+def out_of_order(tones):
+    seen = set()
+    previous = None
+    for tone in tones:
+        group = tone // zm.GROUP_TONES
+        if previous is not None and group != previous and group in seen:
+            return True
+        seen.add(group)
+        previous = group
+    return False
 
 
 def pivot():
@@ -414,6 +484,77 @@ def pivot():
     save_settings("pivot", {SETTING_TONES: len(traffic.rx), SETTING_VECTORS: len(traffic.pb)})
 
 
+SPREADS = (0, 0.03, 0.1, 0.3)
+LOAD = 1
+
+
+def solver():
+    # One slot of strong, varied basis terms, so that every accumulated product reaches the
+    # coefficients. Groups of nearly collinear terms have small pivots, whose large exponents bring
+    # the low bits of the solver's products into the reciprocals. Stride symbols flush at every tone,
+    # and the last tone of the slot owes two flushes. Symbols 7 and 8 then apply the coefficients.
+    rng = random.Random(9)
+    numbers = SLOT + [zm.SWITCH_SYMBOL, zm.SWITCH_SYMBOL + 1]
+    stride = {0, 5, 6, 12, 13}
+    scales = [rng.choice((2047, 1500, 700, 300, 90)) for _ in range(zm.GROUPS)]
+    spreads = [rng.choice(SPREADS) for _ in range(zm.GROUPS)]
+    mixes = [[rng.uniform(-0.7, 0.7) for _ in range(zm.TERMS)] for _ in range(zm.GROUPS)]
+    noise = [2 if spreads[g] else 3000 for g in range(zm.GROUPS)]
+    c_true = [[[(rng.randint(-4000, 4000), rng.randint(-4000, 4000)) for _ in range(zm.TERMS)]
+               for _ in range(zm.ANTENNAS)] for _ in range(zm.GROUPS)]
+
+    def part(value):
+        return max(-2048, min(2047, int(round(value))))
+
+    symbols = []
+    for position, number in enumerate(numbers):
+        vectors = []
+        for tone in range(TONES):
+            group = tone // zm.GROUP_TONES
+            scale = 2047 if position >= zm.SYMBOLS else scales[group]
+            free = [(rng.uniform(-1, 1) * scale, rng.uniform(-1, 1) * scale) for _ in range(zm.TERMS)]
+            terms = [free[0]]
+            for k in range(1, zm.TERMS):
+                mix = mixes[group][k]
+                spread = spreads[group]
+                if spread and k == zm.TERMS - 1:
+                    nudge = rng.random() < spread
+                    terms.append((terms[k - 1][0] + nudge * rng.choice((-1, 1)), terms[k - 1][1]))
+                else:
+                    terms.append((mix * terms[k - 1][0] + (1 - abs(mix)) * free[k][0],
+                                  mix * terms[k - 1][1] + (1 - abs(mix)) * free[k][1]))
+            vectors.append(zm.pack_pb([(part(i), part(q)) for i, q in terms]))
+        tones = zm.tone_order("stride" if position in stride else "ascending", rng)
+        rx = []
+        for tone in tones:
+            vector = zm.unpack_pb(vectors[tone])
+            parts = []
+            for antenna in range(zm.ANTENNAS):
+                e_i, e_q = zm.estimate(c_true[tone // zm.GROUP_TONES][antenna], vector)
+                spread = noise[tone // zm.GROUP_TONES]
+                parts.append((zm.sat16(e_i + rng.randint(-spread, spread)), zm.sat16(e_q + rng.randint(-spread, spread))))
+            rx.append(zm.pack_rx(parts))
+        symbols.append(zm.Symbol(number, tones, rx, vectors))
+
+    traffic = Traffic()
+    for symbol in symbols:
+        traffic.add_vectors(symbol.number, symbol.vectors)
+    gated(traffic, [(symbol, n) for n, symbol in enumerate(symbols)])
+    traffic.save("solver")
+
+    model = zm.Zsic()
+    script = Script()
+    reset_values(script, 0, model)
+    script.write(0, model, zm.REG_DIAG_LOAD, LOAD)
+    cleaned = run(model, [(s, s.vectors) for s in symbols])
+    script.counters(len(cleaned), model)
+    assert model.read(zm.REG_SLOTS_SOLVED) == 1
+    assert cleaned[zm.SYMBOLS * TONES:] != [w & ((1 << 128) - 1) for w in traffic.rx[zm.SYMBOLS * TONES:]]
+    write_hex("tb_solver_cl.hex", 32, cleaned)
+    script.save("solver")
+    save_settings("solver", {SETTING_TONES: len(traffic.rx), SETTING_VECTORS: len(traffic.pb)})
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     samples()
@@ -421,8 +562,10 @@ def main():
     resets()
     control(scenario, traffic, cleaned)
     short_runs(scenario, traffic, cleaned)
+    scan(scenario, traffic, cleaned)
     order()
     pivot()
+    solver()
 
 
 if __name__ == "__main__":

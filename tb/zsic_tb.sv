@@ -41,21 +41,55 @@ module zsic_tb;
 
   zsic dut (.*);
 
+  // the register port runs on scan_clk in test mode
+  logic port_clk;
+
+  assign port_clk = test_mode ? scan_clk : reg_clk;
+
   // clocks
+  // +period_ns is not read: the bench also runs for each partition, whose first clock is its own
+  // 1.0 ns clk, and that clock comes from the PLL at the 38.4 MHz reference given here
   real ref_period_ns = 26.042;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", ref_period_ns));
     forever #(ref_period_ns / 2.0) ref_clk = ~ref_clk;
   end
 
-  initial forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  // reg_clk is held low in test mode, so that the register port can only work on scan_clk
+  initial forever #(REG_PERIOD_NS / 2.0) reg_clk = !reg_clk && !test_mode;
 
   initial forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
 
   longint cycle = 0;
 
   always @(posedge core_clk_out) cycle <= cycle + 1;
+
+  // core clock period, from the PLL_CTRL and PLL_FRAC defaults, or scan_clk in test mode
+  real core_period_ns = 1.0;
+  realtime core_edge = 0.0;
+  int core_periods = 0;
+
+  always @(posedge core_clk_out) begin
+    realtime period;
+
+    period = $realtime - core_edge;
+    if (monitors_on && core_edge > 0.0) begin
+      if (period < core_period_ns * (1.0 - PERIOD_TOLERANCE) || period > core_period_ns * (1.0 + PERIOD_TOLERANCE))
+        fail($sformatf("core_clk_out period %0.4f ns, expected %0.4f ns", period, core_period_ns));
+      if (test_mode && scan_clk !== 1'b1)
+        fail("core_clk_out rose apart from scan_clk in test mode");
+      core_periods++;
+    end
+    core_edge = $realtime;
+  end
+
+  // the PLL output starts before lock, which takes 32 reference cycles
+  always @(posedge port_clk) begin
+    if (monitors_on && $realtime - (core_edge > 0.0 ? core_edge : 1000.0) > 4 * core_period_ns + REG_PERIOD_NS) begin
+      fail($sformatf("no core_clk_out edge since %t", core_edge));
+      core_edge = $realtime;
+    end
+  end
 
   // run selection and data
   string test = "workload";
@@ -249,7 +283,7 @@ module zsic_tb;
   realtime reset_released = 0.0;
   realtime reset_fell = 0.0;
 
-  assign reset_source = !rst_n || !reg_rst_n || pll_force_unlock;
+  assign reset_source = !rst_n || !reg_rst_n || (pll_force_unlock && !test_mode);
 
   // called by the reset tasks just before they drive a source low or high
   function automatic void source_falls();
@@ -264,8 +298,8 @@ module zsic_tb;
     reset_until = $realtime + CORE_RESET_EXIT_NS;
   endfunction
 
-  always @(posedge reg_clk) begin
-    if (pll_force_unlock)
+  always @(posedge port_clk) begin
+    if (pll_force_unlock && !test_mode)
       source_rises();
   end
 
@@ -287,9 +321,9 @@ module zsic_tb;
   logic ack_last = 1'b0;
   logic [31:0] rdata_last = '0;
 
-  always @(posedge reg_clk) req_at_edge <= csr_req;
+  always @(posedge port_clk) req_at_edge <= csr_req;
 
-  always @(negedge reg_clk) begin
+  always @(negedge port_clk) begin
     if (monitors_on && reg_rst_n) begin
       if (csr_ack && !ack_last && !req_at_edge)
         fail("csr_ack rose with no request");
@@ -312,12 +346,12 @@ module zsic_tb;
     int waited;
 
     while (csr_busy)
-      @(negedge reg_clk);
+      @(negedge port_clk);
     csr_busy = 1'b1;
     done = 1'b0;
     rdata = '0;
     if (!now)
-      @(negedge reg_clk);
+      @(negedge port_clk);
     if (reg_rst_n && csr_ack)
       fail($sformatf("csr_ack high before the request to %h", address));
 
@@ -328,7 +362,7 @@ module zsic_tb;
     request_sampled = REG_PERIOD_NS * ($floor($realtime / REG_PERIOD_NS - 0.5) + 1.5);
     waited = 0;
     while (reg_rst_n) begin
-      @(negedge reg_clk);
+      @(negedge port_clk);
       if (!reg_rst_n)
         break;
       if (csr_ack) begin
@@ -346,7 +380,7 @@ module zsic_tb;
 
     waited = 0;
     while (done && reg_rst_n && csr_ack) begin
-      @(negedge reg_clk);
+      @(negedge port_clk);
       if (++waited > CSR_TIMEOUT_CYCLES) begin
         fail($sformatf("csr_ack stuck high after the access to %h", address));
         break;
@@ -379,15 +413,18 @@ module zsic_tb;
                      expected, mask));
   endtask
 
+  // lock does not hold the core in reset in test mode
   task automatic wait_core_up(input string what);
     logic [31:0] value;
+    logic [31:0] mask;
     int polls;
 
+    mask = test_mode ? PLL_CORE_RESET : PLL_LOCK | PLL_CORE_RESET;
     polls = 0;
     do begin
       csr_read(REG_PLL_STATUS, value);
       polls++;
-    end while ((value & (PLL_LOCK | PLL_CORE_RESET)) != PLL_LOCK && polls < 2000);
+    end while ((value & mask) != (PLL_LOCK & mask) && polls < 2000);
     if (polls >= 2000)
       fail($sformatf("core domain not out of reset after %s", what));
     repeat (4)
@@ -456,7 +493,7 @@ module zsic_tb;
     id_turn = 1'b0;
     polls = 0;
     forever begin
-      @(negedge reg_clk);
+      @(negedge port_clk);
       csr_access(1'b0, id_turn ? REG_ID : REG_PLL_STATUS, '0, value, done, 1'b1);
       since = request_sampled - reset_released;
       status_set = request_sampled - reset_fell >= CORE_RESET_STATUS_ENTRY_NS && since <= CORE_RESET_STATUS_SET_NS;
@@ -512,7 +549,7 @@ module zsic_tb;
       fail($sformatf("first read after %s returns %h (done %0d), expected zero", what, value, done));
     core_reset_release(what);
     csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, {what, ", DIAG_LOAD after the core reset"});
-    csr_check(REG_PLL_CTRL, 32'h0000_1A01, '1, what);
+    csr_check(REG_PLL_CTRL, PLL_CTRL_RESET, '1, what);
     csr_check(REG_PLL_STATUS, PLL_LOCK, PLL_LOCK | PLL_LOCK_LOST | PLL_CORE_RESET, what);
   endtask
 
@@ -531,7 +568,7 @@ module zsic_tb;
 
   task automatic disturb(input sweep_t kind, input int offset, input int phase);
     repeat (offset)
-      @(negedge reg_clk);
+      @(negedge port_clk);
     #(REG_PERIOD_NS * phase / SWEEP_PHASES);
     case (kind)
       SWEEP_REG: reg_reset_pulse(REG_RESET_MIN_NS);
@@ -558,7 +595,7 @@ module zsic_tb;
         csr_write(REG_DIAG_LOAD, initial_value);
         csr_check(REG_DIAG_LOAD, initial_value, '1, {what, ", set up"});
 
-        @(negedge reg_clk);
+        @(negedge port_clk);
         fork
           csr_access(write, write ? REG_DIAG_LOAD : REG_ID, wdata, value, done, 1'b1);
           disturb(kind, offset, phase);
@@ -648,7 +685,7 @@ module zsic_tb;
           @(negedge core_clk_out);
         both_resets();
         first_access_after_core_reset($sformatf("both resets at tone %0d", position));
-        csr_check(REG_PLL_CTRL, 32'h0000_1A01, '1, "PLL_CTRL after both resets");
+        csr_check(REG_PLL_CTRL, PLL_CTRL_RESET, '1, "PLL_CTRL after both resets");
       end
       OP_SWEEP: sweeps();
       default: fail($sformatf("unknown checkpoint operation %0d", op));
@@ -672,11 +709,11 @@ module zsic_tb;
   task automatic background_reads();
     forever begin
       repeat (200 + $urandom_range(800))
-        @(negedge reg_clk);
+        @(negedge port_clk);
       case ($urandom_range(2))
         0: csr_check(REG_ID, ID_VALUE, '1, "background read");
         1: csr_check(REG_CONTROL, CONTROL_RESET, '1, "background read");
-        default: csr_check(REG_PLL_FRAC, 32'h0000_0AAB, '1, "background read");
+        default: csr_check(REG_PLL_FRAC, PLL_FRAC_RESET, '1, "background read");
       endcase
     end
   endtask
@@ -706,12 +743,12 @@ module zsic_tb;
     first_access_after_core_reset("the core reset in mid-traffic");
 
     wait (rx_sent >= int'(settings[SETTING_REG_RESET_AT]) && pb_sent >= int'(settings[SETTING_REG_RESET_PB_AT]));
-    @(negedge reg_clk);
+    @(negedge port_clk);
     fork
       csr_access(1'b0, REG_ID, '0, value, done, 1'b1);
       begin
         repeat (2)
-          @(negedge reg_clk);
+          @(negedge port_clk);
         reg_reset_with_access("the register reset in mid-access");
       end
     join
@@ -771,8 +808,18 @@ module zsic_tb;
         expected_name = "resets";
       end
       "control": expected_name = "control";
+      "solver": begin
+        traffic = "solver";
+        expected_name = "solver";
+      end
+      "scan": begin
+        test_mode = 1'b1;
+        pll_force_unlock = 1'b1;
+      end
       default: ;
     endcase
+    core_period_ns = test_mode ? SCAN_PERIOD_NS
+                     : ref_period_ns / (real'(PLL_CTRL_RESET[14:8]) + real'(PLL_FRAC_RESET[15:0]) / 65536.0);
 
     $readmemh({"tests/cases/tb_", traffic, "_rx.hex"}, rx_words);
     $readmemh({"tests/cases/tb_", traffic, "_pb.hex"}, pb_words);
@@ -812,6 +859,7 @@ module zsic_tb;
         timeout_ns = 350.0e3;
       end
       "order": timeout_ns = 200.0e3;
+      "scan": timeout_ns = 300.0e3;
       "pivot": begin
         cl_percent = 70;
         tx_percent = 20;
@@ -872,6 +920,8 @@ module zsic_tb;
       fail($sformatf("%0d basis-term words missing", bt_queue.size()));
     if (cl_count == 0 || bt_count == 0)
       fail("no traffic checked");
+    if (core_periods == 0)
+      fail("no core_clk_out period checked");
 
     $display("tones cleaned %0d, basis-term words %0d, largest latency %0d cycles", cl_count, bt_count,
              latency_max);
@@ -883,6 +933,8 @@ module zsic_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
       if (latency_max > LATENCY_LIMIT)
         fail($sformatf("latency %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
+      if (latency_max != LATENCY_PIPELINE)
+        fail($sformatf("latency %0d cycles at full rate, expected the pipeline's %0d", latency_max, LATENCY_PIPELINE));
       if (steady_tones != 0 && real'(steady_last - steady_first) / steady_tones > TONE_CYCLES + 0.01)
         fail("tone interval over the target");
     end

@@ -23,6 +23,11 @@ package zsic_tb_pkg;
 
   // limits of the specification
   localparam int LATENCY_LIMIT = 18;
+  localparam real PERIOD_TOLERANCE = 0.01;
+
+  // The pipeline gives 13 cycles to the first edge that samples cl_valid, and the bench counts to
+  // the edge before it.
+  localparam int LATENCY_PIPELINE = 12;
   localparam int CSR_TIMEOUT_CYCLES = 400;
 
   // stimulus sizes
@@ -57,5 +62,7 @@ package zsic_tb_pkg;
   localparam logic [31:0] PLL_LOCK_LOST = 32'h2;
   localparam logic [31:0] PLL_CORE_RESET = 32'h4;
   localparam logic [31:0] CONTROL_RESET = 32'h3;
+  localparam logic [31:0] PLL_CTRL_RESET = 32'h0000_1A01;
+  localparam logic [31:0] PLL_FRAC_RESET = 32'h0000_0AAB;
 
 endpackage
