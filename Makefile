@@ -28,35 +28,43 @@ views-all: $(addprefix views-,$(PARTITIONS))
 FORCE:
 
 # A stage runs again only when the hash of its inputs changes. Each stage's hash
-# includes the hash of the stage before it, so a change upstream ripples down.
+# includes the hash of the stage before it, or the netlist for the floorplan, so a
+# change upstream ripples down.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(strip $(1))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-STAGE_ENV = LEVEL=$(1) LEVEL_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) FUNC_SDC="$(FUNC_SDC_$(1))" \
+STAGE_ENV = LEVEL=$(1) LEVEL_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILES="$(FLOW_SDC_$(1))" \
   NUM_CORES=$(NUM_CORES) PART_VIEWS=$(BUILD)
 
+# The flow reads no case analysis, so that scan_en and test_mode stay free and the shift
+# paths get hold repair. Views and sign-off take the functional mode.
+
 define level
-FUNC_SDC_$(1) ?= constraints/$(1)/func.sdc constraints/$(1)/core.sdc
+FLOW_SDC_$(1) ?= constraints/$(1)/core.sdc constraints/$(1)/flow.sdc
+VIEW_SDC_$(1) ?= constraints/$(1)/core.sdc constraints/$(1)/func.sdc
 
 .PHONY: $(foreach stage,$(STAGES),$(stage)-$(1))
 
 $(BUILD)/$(1)/synth.sha: FORCE flow/synth.mk flow/$(1)/config.mk flow/scripts/strip_block_parameters.py $$(RTL_FILES)
 	$$(call stamp,$$(DONT_USE))
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sha
-	$$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
+	$$(MAKE) -j 1 -C $$(FLOW_HOME) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$$(NUM_CORES) \
-	  VERILOG_FILES="$$(abspath $$(RTL_FILES))" SDC_FILE=$$(abspath $$(lastword $$(FUNC_SDC_$(1)))) \
+	  VERILOG_FILES="$$(abspath $$(RTL_FILES))" SDC_FILE=$$(abspath $$(firstword $$(FLOW_SDC_$(1)))) \
 	  DONT_USE_CELLS="$$(DONT_USE)" do-yosys-canonicalize do-yosys > $(BUILD)/$(1)/synth.log 2>&1
 	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth.v
 	$$(PYTHON) flow/scripts/strip_block_parameters.py $(BUILD)/$(1)/synth.v $$(PARTITIONS)
 	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt
 	touch $$@
 
-$(BUILD)/$(1)/floorplan.sha: FORCE $(BUILD)/$(1)/synth.sha flow/scripts/load.tcl flow/scripts/floorplan.tcl \
-  flow/$(1)/floorplan.tcl $$(FLOORPLAN_INPUTS_$(1)) $$(FUNC_SDC_$(1))
+# later stages follow the netlist, so an RTL change elsewhere that leaves it alone reruns only synthesis
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.done ;
+
+$(BUILD)/$(1)/floorplan.sha: FORCE $(BUILD)/$(1)/synth.v flow/scripts/load.tcl flow/scripts/floorplan.tcl \
+  flow/$(1)/floorplan.tcl $$(FLOORPLAN_INPUTS_$(1)) $$(FLOW_SDC_$(1))
 	$$(call stamp)
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sha | $(BUILD)/$(1)/synth.done
 	$$(call run,$(1),floorplan)
@@ -117,7 +125,7 @@ define views
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/views.done
 $(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/abstract.tcl flow/scripts/abstract_bands.py \
-  flow/scripts/timing_view.tcl $$(FUNC_SDC_$(1))
+  flow/scripts/timing_view.tcl $$(VIEW_SDC_$(1))
 	$$(call stamp)
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/place.done
 	$$(call run,$(1),abstract)
@@ -126,9 +134,70 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/place.done
 	$$(call run_view,$(1),fast)
 	touch $$@
 endef
-run_view = env CORNER=$(2) $(call STAGE_ENV,$(1)) $(OPENROAD) flow/scripts/timing_view.tcl > $(BUILD)/$(1)/timing_view_$(2).log 2>&1
+run_view = env CORNER=$(2) $(call STAGE_ENV,$(1)) SDC_FILES="$(VIEW_SDC_$(1))" $(OPENROAD) flow/scripts/timing_view.tcl > $(BUILD)/$(1)/timing_view_$(2).log 2>&1
 
 $(foreach part,$(PARTITIONS),$(eval $(call views,$(part))))
+
+# clock tree of a placed partition, with its insertion and skew in cts_report.txt
+define cts
+.PHONY: cts-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.done
+$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/cts.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/place.done
+	$$(call run,$(1),cts)
+	touch $$@
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call cts,$(part))))
+
+# Checks of every landing. The parts run in parallel, and each keeps its own log under build/ci.
+CI_JOBS ?= 6
+CI_LOGS := $(BUILD)/ci
+SIGNOFF := signoff run
+
+CI_PARTS := $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level)) ci-mutants \
+  ci-model ci-solver ci-floorplan ci-fourstate
+
+.PHONY: ci ci-parts $(CI_PARTS)
+ci:
+	@mkdir -p $(CI_LOGS)
+	/usr/bin/time -f 'ci: elapsed %e s' $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-parts
+
+ci-parts: $(CI_PARTS)
+
+define ci_level
+ci-function-$(1):
+	$(SIGNOFF) signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/ci-$(1)-function > $(CI_LOGS)/function-$(1).log 2>&1 \
+	  || { tail -20 $(CI_LOGS)/function-$(1).log; exit 1; }
+	@tail -1 $(CI_LOGS)/function-$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+ci-mutants:
+	$(SIGNOFF) signoff/zsic.toml --only mutants --out $(BUILD)/signoff/ci-zsic-mutants > $(CI_LOGS)/mutants.log 2>&1 \
+	  || { tail -20 $(CI_LOGS)/mutants.log; exit 1; }
+	@tail -1 $(CI_LOGS)/mutants.log
+
+# the basis unit is placed; the lane and the top are judged on their netlists
+ci-early-zsic_basis: gplace-zsic_basis
+	$(SIGNOFF) signoff/zsic_basis.toml --early $(BUILD)/zsic_basis/gplace.odb --out $(BUILD)/signoff/ci-zsic_basis-early \
+	  > $(CI_LOGS)/early-zsic_basis.log 2>&1 || { tail -20 $(CI_LOGS)/early-zsic_basis.log; exit 1; }
+	@tail -1 $(CI_LOGS)/early-zsic_basis.log
+ci-early-zsic_lane ci-early-zsic: ci-early-%: synth-%
+	$(SIGNOFF) signoff/$*.toml --early $(BUILD)/$*/synth.v --out $(BUILD)/signoff/ci-$*-early \
+	  > $(CI_LOGS)/early-$*.log 2>&1 || { tail -20 $(CI_LOGS)/early-$*.log; exit 1; }
+	@tail -1 $(CI_LOGS)/early-$*.log
+
+ci-model:
+	$(PYTHON) model/test_model.py > $(CI_LOGS)/model.log 2>&1 || { tail -20 $(CI_LOGS)/model.log; exit 1; }
+ci-solver:
+	$(PYTHON) model/test_solver.py > $(CI_LOGS)/solver.log 2>&1 || { tail -20 $(CI_LOGS)/solver.log; exit 1; }
+ci-floorplan: gplace-zsic_basis
+	$(PYTHON) scripts/check_floorplan.py zsic_basis $(BUILD)/zsic_basis/gplace.odb > $(CI_LOGS)/floorplan.log 2>&1 \
+	  || { tail -20 $(CI_LOGS)/floorplan.log; exit 1; }
+ci-fourstate:
+	scripts/fourstate.sh > $(CI_LOGS)/fourstate.log 2>&1 || { tail -20 $(CI_LOGS)/fourstate.log; exit 1; }
 
 .PHONY: clean-%
 clean-%:

@@ -2,7 +2,6 @@ source /opt/signoff/sdc.tcl
 
 set pll [get_cells -hierarchical -filter "ref_name == zsic_pll"]
 set pll_clock [get_pins [get_full_name $pll]/clk_out]
-set pll_lock [get_pins [get_full_name $pll]/lock]
 
 # core clock from the PLL, forwarded on the east edge
 create_clock -name core_clk -period 1000 $pll_clock
@@ -84,6 +83,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# the PLL's lock output is asynchronous and is sampled by a synchronizer on the register clock
-set_max_delay 1000 -ignore_clock_latency -from $pll_lock
-set_false_path -hold -from $pll_lock
+# The PLL's lock output is asynchronous. Its pin has no timing arc in the PLL's views and is no
+# valid start point, so the crossing is bounded at the first stage of the synchronizer on the
+# register clock that it feeds.
+set pll_lock [get_pins [get_full_name $pll]/lock]
+set lock_loads [get_pins -of_objects [get_nets -of_objects $pll_lock] -filter "direction == input"]
+set lock_sync [get_pins -filter "full_name =~ *sync_first*" $lock_loads]
+set_max_delay 1000 -ignore_clock_latency -to $lock_sync
+set_false_path -hold -to $lock_sync

@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 read_db $build/gplace.odb
-foreach sdc $::env(FUNC_SDC) {
+foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 source $platform/setRC.tcl

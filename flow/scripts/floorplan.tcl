@@ -14,7 +14,7 @@ if {$level eq "zsic"} {
 
 read_verilog $build/synth.v
 link_design $level
-foreach sdc $::env(FUNC_SDC) {
+foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 

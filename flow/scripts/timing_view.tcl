@@ -4,7 +4,7 @@ read_db $build/place.odb
 # The view is written without the port drivers, since write_timing_model would
 # count the driving cell of the clock port into every arc.
 set index 0
-foreach sdc $::env(FUNC_SDC) {
+foreach sdc $::env(SDC_FILES) {
   set input [open $sdc]
   set text [read $input]
   close $input

@@ -1,0 +1,171 @@
+source flow/scripts/load.tcl
+read_db $build/place.odb
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5, which has about 19.
+set_wire_rc -clock -layer M5
+
+# The tree builder gives macros a tree of their own, which clocks them apart from the
+# registers. Their clock pins come off before the tree, and each gets a leaf buffer of its
+# own on the register tree after.
+set block [ord::get_db_block]
+set ram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend ram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+# SLVT buffers, since LVT ones came to about 40 ps a level at SS and the tree needs six
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers -sink_clustering_enable
+
+# leaf buffers of the tree below a net, as {buffer x y}
+proc tree_leaves {net buffers} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $buffers} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        set drives_register 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$drives_register && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $buffers} {
+      lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation]]
+    }
+  }
+  return $leaves
+}
+
+# each memory gets a copy of its nearest leaf buffer, fed from the same net
+set ram_buffers 0
+foreach ram $ram_clocks {
+  lassign $ram iterm net
+  set ram_name [[$iterm getInst] getName]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance inf
+  foreach leaf [tree_leaves $net $buffers] {
+    lassign $leaf leaf_buffer x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf_buffer
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    $iterm connect $net
+    puts "cts: $ram_name/clk back on [$net getName], which has no register tree"
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_ram_$ram_buffers"]
+  set ram_net [odb::dbNet_create $block "clknet_ram_$ram_buffers"]
+  $ram_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $ram_net
+  $iterm connect $ram_net
+  $buffer setLocation [expr {$pin_x - [[$nearest getMaster] getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $ram_name/clk on its own copy of [$nearest getName]"
+  incr ram_buffers
+}
+global_connect
+
+detailed_placement
+check_placement -verbose
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+write_db $build/cts.odb
+
+# insertion from the clk pin to every sink at the slow corner, late and early
+proc gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+set sinks [dict create]
+foreach cell [all_registers -edge_triggered] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} continue
+  set kind [expr {[gate_above [[$inst findITerm CLK] getNet]] ? "registers behind clock gates" : "registers"}]
+  dict lappend sinks $kind [get_pins -of_objects $cell -filter "is_clock == 1"]
+}
+foreach ram $ram_clocks {
+  set iterm [lindex $ram 0]
+  dict lappend sinks "memories" [get_pins "[[$iterm getInst] getName]/clk"]
+}
+
+# times count from the clk pin, whose own arrival is the driver that the SDC gives the port
+set pin_loads [get_pins -of_objects [get_nets [[[$block findBTerm clk] getNet] getName]] -filter "direction == input"]
+set pin_late [tcl::mathfunc::min {*}[lmap pin $pin_loads {get_property $pin arrival_max_rise}]]
+set pin_early [tcl::mathfunc::min {*}[lmap pin $pin_loads {get_property $pin arrival_min_rise}]]
+
+set report [open $build/cts_report.txt w]
+puts $report [format "corner SS, %d clock buffers, clk pin at %.1f ps late and %.1f ps early" \
+  [llength [lmap inst [$block getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]] \
+  $pin_late $pin_early]
+puts $report [format "%-30s %6s %10s %10s %10s %8s" sinks count late_max late_min early_min skew]
+set all_late {}
+set all_early {}
+dict lappend sinks "all sinks"
+dict for {kind pins} $sinks {
+  if {$kind eq "all sinks"} {
+    set late $all_late
+    set early $all_early
+  } else {
+    set late [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $pin_late}}]
+    set early [lmap pin $pins {expr {[get_property $pin arrival_min_rise] - $pin_early}}]
+    lappend all_late {*}$late
+    lappend all_early {*}$early
+  }
+  set late_max [tcl::mathfunc::max {*}$late]
+  set late_min [tcl::mathfunc::min {*}$late]
+  puts $report [format "%-30s %6d %10.1f %10.1f %10.1f %8.1f" $kind [llength $late] $late_max $late_min \
+    [tcl::mathfunc::min {*}$early] [expr {$late_max - $late_min}]]
+}
+puts $report [format "insertion_ps %.1f" [tcl::mathfunc::max {*}$all_late]]
+puts $report [format "skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}]]
+puts $report [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+close $report
+puts [exec cat $build/cts_report.txt]
+
+report_clock_skew
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/cts_hold_paths.txt
