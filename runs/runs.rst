@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS with 5% derates and 30 ps of setup
-uncertainty. Placement runs have ideal clocks, so hold is not yet judged; no run has reached
-global routing, so overflow and DRC are not yet measured. Records of each run are beside this
+uncertainty. Placement runs have ideal clocks; clock-tree runs give hold before any hold repair. No run has
+reached global routing, so overflow and DRC are not yet measured. Records of each run are beside this
 table.
 
 .. list-table::
@@ -69,3 +69,53 @@ table.
      - not run
      - 4,123 um2 own cells, 65.7%
      - placement_first_pass
+   * - ``make views-zsic_basis`` (second pass)
+     - basis
+     - detailed placement
+     - +77.4 ps
+     - 0
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 5,377 um2 cells, 55.0%
+     - placement_second_pass
+   * - ``make views-zsic_lane`` (second pass)
+     - lane
+     - detailed placement
+     - -0.6 ps
+     - -1.1 ps
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 4,699 um2 cells, 57.6%
+     - placement_second_pass
+   * - ``make place-zsic`` (second pass)
+     - top
+     - detailed placement
+     - -24.3 ps
+     - -45.7 ps
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 3,317 um2 own cells, 65.1%
+     - placement_second_pass
+   * - ``make cts-zsic_basis``
+     - basis
+     - clock tree
+     - +40.1 ps
+     - --
+     - -52.7 ps
+     - --
+     - not run
+     - insertion 229.6 ps, skew 35.3 ps
+     - placement_second_pass
+   * - ``make cts-zsic_lane``
+     - lane
+     - clock tree
+     - -31.7 ps
+     - --
+     - -43.9 ps
+     - --
+     - not run
+     - insertion 207.4 ps, skew 31.9 ps
+     - placement_second_pass

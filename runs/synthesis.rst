@@ -12,12 +12,14 @@ Level      Planned     ``CMACS`` = 4        ``CMACS`` = 5        Run
 =========  ==========  ===================  ===================  ==============================
 Basis      24,000      38,590               41,667               ``make synth-zsic_basis``
 Lane       19,000      34,013               33,673               ``make synth-zsic_lane``
-Top own    11,000      see below            19,377               ``make synth-zsic``
+Top own    11,000      19,268               19,377               ``make synth-zsic``
 =========  ==========  ===================  ===================  ==============================
 
-The top's count at ``CMACS`` = 4 was 28,029 with the first solver (17,973 cells of its own), which
-was then restructured for timing down to about 12,200; its count with that solver is in the runs
-table. The top's logic does not depend on ``CMACS`` beyond the tone interval.
+The first synthesis of the top gave 28,029 cells with the first solver (17,973 cells of its own).
+The top's count above is with the solver restructured for timing (about 12,200 cells). The top's
+logic depends on ``CMACS`` only through the tone interval. The partitions' counts were taken on the
+RTL of their first synthesis; on the RTL of the second placement pass (commit f3abf83) they are
+39,600 (basis) and 33,705 (lane) at ``CMACS`` = 4.
 
 Weighted by instances (one basis unit, four lanes) the partitions come to 174,600 cells at 4 and
 176,400 at 5, and the basis unit alone is nearer its estimate at 4, so ``CMACS`` stays at 4. The
