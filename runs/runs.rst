@@ -119,3 +119,23 @@ table.
      - not run
      - insertion 207.4 ps, skew 31.9 ps
      - placement_second_pass
+   * - ``signoff run --only mutants`` (baseline fixed, then new tests)
+     - top RTL
+     - function
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 26/30, 18/20; then 29/30, 19/20
+     - mutants
+   * - testbench ``+test=resets``, ``+test=reset_min``
+     - top RTL
+     - function
+     - --
+     - --
+     - --
+     - --
+     - --
+     - fail, then pass at 50 ns resets
+     - bench_resets
