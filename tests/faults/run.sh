@@ -15,6 +15,13 @@ for fault in "$here"/*.py; do
     missed=$((missed + 1))
   fi
 done
+for fault in "$here"/flow_*.sh; do
+  if "$fault"; then
+    caught=$((caught + 1))
+  else
+    missed=$((missed + 1))
+  fi
+done
 if "$here/fourstate_valid_unreset.sh"; then
   caught=$((caught + 1))
 else

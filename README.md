@@ -61,4 +61,6 @@ read_slang, Verilator, Icarus Verilog and Python 3 with numpy.
 | `python3 model/test_model.py`, `python3 model/test_solver.py` | the reference model's own checks |
 | `tests/<unit>/run.sh` | unit benches of the basis unit, lane, solver, control and top |
 
-Build output goes to build/, which is never committed.
+Build output goes to build/, which is never committed. `make ci` took 478 s from a clean clone with
+an empty HOME (.ci/run, 6 parallel jobs). `tests/faults/run.sh` plants one miss for each item of
+the project's own checks and expects each to be caught; it is run by hand, not in CI.
