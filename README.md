@@ -23,7 +23,10 @@ every level. Open items are listed in signoff/pending and in the table below.
 
 ## Targets and measured results
 
-Figures name their run; the records are in runs/. Placement timing is at SS (0.63 V, 100 C) with
+Figures name their run; the records are in runs/. Synthesis, placement and clock-tree figures come
+from the RTL of commit f3abf83 (the second placement pass), and testbench and mutants figures from
+commit aab614b, whose RTL differs from f3abf83 only in the lane's coefficient-set write (the same
+registers and function). Placement timing is at SS (0.63 V, 100 C) with
 5% derates and 30 ps of setup uncertainty, on placement parasitics, with typical-only SRAM views,
 so every timing figure is an estimate until extraction.
 
