@@ -8,7 +8,7 @@ caught=0
 missed=0
 for fault in "$here"/*.py; do
   name=$(basename "$fault" .py)
-  [ "$name" = plant ] && continue
+  case "$name" in plant | plant_*) continue ;; esac
   if (cd "$here" && openroad -python -no_splash -exit "$fault" 2>&1 | grep -v ORD-0039); then
     caught=$((caught + 1))
   else
@@ -16,6 +16,13 @@ for fault in "$here"/*.py; do
   fi
 done
 for fault in "$here"/flow_*.sh; do
+  if "$fault"; then
+    caught=$((caught + 1))
+  else
+    missed=$((missed + 1))
+  fi
+done
+for fault in "$here"/scan_chain_*.sh; do
   if "$fault"; then
     caught=$((caught + 1))
   else
