@@ -8,7 +8,10 @@ PYTHON := $(or $(PYTHON_EXE),python3)
 
 PARTITIONS := zsic_basis zsic_lane
 LEVELS := $(PARTITIONS) zsic
-STAGES := synth floorplan tap pdn scan gplace place
+STAGES := synth floorplan tap pdn scan gplace place cts groute route gds
+
+# setup is repaired at the slow corner, hold at both
+REPAIR_CORNERS := slow fast
 
 RTL_FILES ?= rtl/zsic_pkg.sv $(filter-out rtl/zsic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PLL_VIEWS ?= macros/zsic_pll
@@ -99,11 +102,35 @@ $(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/gplace.sha flow/scripts/detail_plac
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.sha | $(BUILD)/$(1)/gplace.done
 	$$(call run,$(1),detail_place)
 	touch $$@
+
+$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/cts.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/place.done
+	$$(call run,$(1),cts,$(REPAIR_CORNERS))
+	touch $$@
+
+$(BUILD)/$(1)/groute.sha: FORCE $(BUILD)/$(1)/cts.sha flow/scripts/global_route.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.sha | $(BUILD)/$(1)/cts.done
+	$$(call run,$(1),global_route,$(REPAIR_CORNERS))
+	touch $$@
+
+$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/groute.sha flow/scripts/detail_route.tcl flow/scripts/route_report.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/groute.done
+	$$(call run,$(1),detail_route,$(REPAIR_CORNERS))
+	touch $$@
+
+$(BUILD)/$(1)/gds.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/gds.sh $$(GDS_INPUTS_$(1))
+	$$(call stamp)
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/gds.sha | $(BUILD)/$(1)/route.done
+	flow/scripts/gds.sh $(1) $(BUILD)/$(1) $$(GDS_LEFS_$(1)) > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	touch $$@
 endef
 
 # one openroad session per stage, logged beside its database
 define run
-	env $(call STAGE_ENV,$(1)) /usr/bin/time -f 'elapsed %e s, peak %M kB' \
+	env $(call STAGE_ENV,$(1)) CORNERS="$(or $(3),slow)" /usr/bin/time -f 'elapsed %e s, peak %M kB' \
 	  $(OPENROAD) flow/scripts/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/$(2).log
 endef
@@ -117,20 +144,25 @@ FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl
 FLOORPLAN_INPUTS_zsic := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.sha $(BUILD)/$(part)/views.done) \
   $(PLL_VIEWS)/zsic_pll.lef $(PLL_VIEWS)/zsic_pll_ss.lib $(PLL_VIEWS)/zsic_pll_ff.lib
 
+# the top's GDS holds the partitions' own
+GDS_INPUTS_zsic := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/gds.sha $(BUILD)/$(part)/gds.done)
+GDS_LEFS_zsic = $(foreach part,$(PARTITIONS),$(abspath $(BUILD)/$(part)/$(part).lef))
+
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 $(foreach name,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(name): $(BUILD)/$(name)/$(stage).done)))
 
-# abstract and timing views of a placed partition, one corner a session
+# abstract and timing views of a routed partition, one corner a session
 define views
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/views.done
-$(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/abstract.tcl flow/scripts/abstract_bands.py \
+$(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/abstract.tcl flow/scripts/abstract_bands.py \
   flow/scripts/timing_view.tcl $$(VIEW_SDC_$(1))
 	$$(call stamp)
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/place.done
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/route.done
 	$$(call run,$(1),abstract)
 	$$(PYTHON) flow/scripts/abstract_bands.py $(BUILD)/$(1)/abstract_raw.lef $(BUILD)/$(1)/bands.txt $(BUILD)/$(1)/$(1).lef
 	$$(call run_view,$(1),slow)
+	$$(call run_view,$(1),typical)
 	$$(call run_view,$(1),fast)
 	touch $$@
 endef
@@ -138,18 +170,7 @@ run_view = env CORNER=$(2) $(call STAGE_ENV,$(1)) SDC_FILES="$(VIEW_SDC_$(1))" $
 
 $(foreach part,$(PARTITIONS),$(eval $(call views,$(part))))
 
-# clock tree of a placed partition, with its insertion and skew in cts_report.txt
-define cts
-.PHONY: cts-$(1)
-cts-$(1): $(BUILD)/$(1)/cts.done
-$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/cts.tcl
-	$$(call stamp)
-$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/place.done
-	$$(call run,$(1),cts)
-	touch $$@
-endef
 
-$(foreach part,$(PARTITIONS),$(eval $(call cts,$(part))))
 
 # Checks of every landing. The parts run in parallel, and each keeps its own log under build/ci.
 CI_JOBS ?= 6
@@ -202,3 +223,38 @@ ci-fourstate:
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# Sign-off of every level from a clean build, partitions first since the top reads their runs,
+# then the project's own checks. Every part runs, and the target fails if any did.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_CHECKS :=
+
+# scan shift through every chain, on the routed netlists
+SCAN_LEVELS_zsic_basis := zsic_basis
+SCAN_LEVELS_zsic_lane := zsic_lane
+SCAN_LEVELS_zsic := zsic zsic_basis zsic_lane
+SIGNOFF_CHECKS += $(addprefix scan-flush-,$(LEVELS))
+define scan_flush
+.PHONY: scan-flush-$(1)
+scan-flush-$(1): $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/route.done)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON) scripts/scan_flush.py $(1) $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/final.v) \
+	  > $(SIGNOFF_LOGS)/scan-flush-$(1).log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/scan-flush-$(1).log; exit 1; }
+	@tail -1 $(SIGNOFF_LOGS)/scan-flush-$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_flush,$(level))))
+
+.PHONY: signoff signoff-build signoff-checks
+signoff-build: gds-zsic $(addprefix views-,$(PARTITIONS))
+
+signoff: signoff-build
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml --out $(BUILD)/signoff/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -1 $(SIGNOFF_LOGS)/$$level.log)"; \
+	done; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: $(SIGNOFF_CHECKS)

@@ -1,4 +1,4 @@
-include = "signoff/zsic.limits.toml"
+include = ["signoff/zsic.limits.toml", "signoff/zsic_bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -35,15 +35,15 @@ model = ["macros/models/zsic_pll.sv"]
 
 [[macro]]
 name = "zsic_basis"
-lef = "build/zsic_basis/views/zsic_basis.lef"
+lef = "build/zsic_basis/zsic_basis.lef"
 gds = "build/zsic_basis/final.gds"
-lib = { slow = "build/zsic_basis/views/zsic_basis_ss.lib", typical = "build/zsic_basis/views/zsic_basis_tt.lib", fast = "build/zsic_basis/views/zsic_basis_ff.lib" }
+lib = { slow = "build/zsic_basis/zsic_basis_slow.lib", typical = "build/zsic_basis/zsic_basis_typical.lib", fast = "build/zsic_basis/zsic_basis_fast.lib" }
 
 [[macro]]
 name = "zsic_lane"
-lef = "build/zsic_lane/views/zsic_lane.lef"
+lef = "build/zsic_lane/zsic_lane.lef"
 gds = "build/zsic_lane/final.gds"
-lib = { slow = "build/zsic_lane/views/zsic_lane_ss.lib", typical = "build/zsic_lane/views/zsic_lane_tt.lib", fast = "build/zsic_lane/views/zsic_lane_ff.lib" }
+lib = { slow = "build/zsic_lane/zsic_lane_slow.lib", typical = "build/zsic_lane/zsic_lane_typical.lib", fast = "build/zsic_lane/zsic_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -61,6 +61,11 @@ reason = "asynchronous reset pins, each into its own zsic_sync reset synchronize
 scheme = "synchroniser"
 from = ["u_control*"]
 reason = "lock, request, acknowledge and core-reset status cross between the register clock and the core clock through zsic_sync"
+
+# the bump list is written by the power grid stage, and the committed copy must equal it
+[[rebuilt]]
+committed = "signoff/zsic_bumps.toml"
+built = "build/zsic/bumps.toml"
 
 [power]
 macro_mw.fakeram7_2048x39 = 4.0

@@ -15,10 +15,26 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set ram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm clk]
   lappend ram_clocks [list $iterm [$iterm getNet]]
   $iterm disconnect
+}
+
+# The latency balancer crashes on a port among the sinks, and the forwarded clock
+# must arrive with the registers in any case, so the port is tapped off a leaf too.
+set port [$block findBTerm core_clk_out]
+set forwarded {}
+if {$port ne "NULL"} {
+  set forwarded [list $port [$port getNet]]
+  $port disconnect
+}
+
+# The latency balancer crashes on a clock whose source is a macro pin, so for the
+# tree alone core_clk starts at the clock mux output. The SDC is read again below.
+if {$forwarded ne ""} {
+  set mux_output [[lindex $forwarded 1] getFirstOutput]
+  create_clock -name core_clk -period 1000 [get_pins [[$mux_output getInst] getName]/[[$mux_output getMTerm] getName]]
 }
 
 # SLVT buffers, since LVT ones came to about 40 ps a level at SS and the tree needs six
@@ -52,12 +68,10 @@ proc tree_leaves {net buffers} {
   return $leaves
 }
 
-# each memory gets a copy of its nearest leaf buffer, fed from the same net
-set ram_buffers 0
-foreach ram $ram_clocks {
-  lassign $ram iterm net
-  set ram_name [[$iterm getInst] getName]
-  set pin_box [$iterm getBBox]
+# each memory, and the forwarded clock port, gets a copy of its nearest leaf buffer, fed from the same net
+proc tap_leaf {term net name label} {
+  global block buffers
+  set pin_box [$term getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set nearest ""
@@ -71,24 +85,38 @@ foreach ram $ram_clocks {
     }
   }
   if {$nearest eq ""} {
-    $iterm connect $net
-    puts "cts: $ram_name/clk back on [$net getName], which has no register tree"
-    continue
+    $term connect $net
+    puts "cts: $label back on [$net getName], which has no register tree"
+    return
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_ram_$ram_buffers"]
-  set ram_net [odb::dbNet_create $block "clknet_ram_$ram_buffers"]
-  $ram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_$name"]
+  set tap_net [odb::dbNet_create $block "clknet_$name"]
+  $tap_net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $ram_net
-  $iterm connect $ram_net
-  $buffer setLocation [expr {$pin_x - [[$nearest getMaster] getWidth]}] $pin_y
+  [$buffer findITerm Y] connect $tap_net
+  $term connect $tap_net
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x - [[$nearest getMaster] getWidth], [$core xMin]), [$core xMax] - [[$nearest getMaster] getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$nearest getMaster] getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "cts: $ram_name/clk on its own copy of [$nearest getName]"
+  puts "cts: $label on its own copy of [$nearest getName]"
+}
+
+set ram_buffers 0
+foreach ram $ram_clocks {
+  lassign $ram iterm net
+  tap_leaf $iterm $net ram_$ram_buffers [[$iterm getInst] getName]/clk
   incr ram_buffers
+}
+if {$forwarded ne ""} {
+  tap_leaf {*}$forwarded forwarded core_clk_out
 }
 global_connect
 
-detailed_placement
+# the top's delay buffers crowd the channels, so its legalizer may search further
+set displacement [expr {$level eq "zsic" ? {-max_displacement {2000 400}} : {}}]
+detailed_placement {*}$displacement
 check_placement -verbose
 
 # port budgets now count from the tree's mean arrival
@@ -97,6 +125,13 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup at the slow corner, then hold at both; the margin covers what flat timing loses against a partition alone
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement {*}$displacement
+check_placement -verbose
 estimate_parasitics -placement
 
 write_db $build/cts.odb
@@ -133,12 +168,21 @@ foreach ram $ram_clocks {
 }
 
 # times count from the clk pin, whose own arrival is the driver that the SDC gives the port
-set pin_loads [get_pins -of_objects [get_nets [[[$block findBTerm clk] getNet] getName]] -filter "direction == input"]
+# at the top they count from the PLL's output pin
+if {$level eq "zsic"} {
+  set clock_source [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == zsic_pll"] -filter "name == clk_out"]
+  set pin_loads [get_pins -of_objects [get_nets -of_objects $clock_source] -filter "direction == input"]
+  foreach part [get_cells -filter "ref_name =~ zsic_basis || ref_name =~ zsic_lane"] {
+    dict lappend sinks "partition clock pins" [get_pins [get_full_name $part]/clk]
+  }
+} else {
+  set pin_loads [get_pins -of_objects [get_nets [[[$block findBTerm clk] getNet] getName]] -filter "direction == input"]
+}
 set pin_late [tcl::mathfunc::min {*}[lmap pin $pin_loads {get_property $pin arrival_max_rise}]]
 set pin_early [tcl::mathfunc::min {*}[lmap pin $pin_loads {get_property $pin arrival_min_rise}]]
 
 set report [open $build/cts_report.txt w]
-puts $report [format "corner SS, %d clock buffers, clk pin at %.1f ps late and %.1f ps early" \
+puts $report [format "late at SS, early at FF, %d clock buffers, clk pin at %.1f ps late and %.1f ps early" \
   [llength [lmap inst [$block getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]] \
   $pin_late $pin_early]
 puts $report [format "%-30s %6s %10s %10s %10s %8s" sinks count late_max late_min early_min skew]

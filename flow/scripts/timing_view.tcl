@@ -1,8 +1,9 @@
 source flow/scripts/load.tcl
-read_db $build/place.odb
+read_db $build/final.odb
 
 # The view is written without the port drivers, since write_timing_model would
 # count the driving cell of the clock port into every arc.
+set ::clock_tree_built 1
 set index 0
 foreach sdc $::env(SDC_FILES) {
   set input [open $sdc]
@@ -19,7 +20,7 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc $view_sdc
   incr index
 }
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
