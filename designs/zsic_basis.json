@@ -60,7 +60,9 @@
     ],
     "instance": "dut.u_basis",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=solver"
     ],
     "timescale": "1ns/1ps"
   },

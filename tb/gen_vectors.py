@@ -467,6 +467,8 @@ def pivot():
     assert model.read(zm.REG_PIVOT_ERRORS) == 2 and model.read(zm.REG_UNMATCHED) == 1
     script.write(position, model, zm.REG_PIVOT_ERRORS, 0, note="clear PIVOT_ERRORS")
     script.read(position, model, zm.REG_PIVOT_ERRORS)
+    script.write(position, model, zm.REG_UNMATCHED, 0x0000FFFF, note="any write clears UNMATCHED")
+    script.read(position, model, zm.REG_UNMATCHED)
     script.write(position, model, zm.REG_STATUS, zm.STATUS_PIVOT, note="clear PIVOT")
     script.read(position, model, zm.REG_STATUS, zm.STATUS_PIVOT)
 
@@ -493,8 +495,12 @@ def solver():
     # coefficients. Groups of nearly collinear terms have small pivots, whose large exponents bring
     # the low bits of the solver's products into the reciprocals. Stride symbols flush at every tone,
     # and the last tone of the slot owes two flushes. Symbols 7 and 8 then apply the coefficients.
+    # Symbol 9 is cut short on pb_ and never received, so the first vector of symbol 10 closes its
+    # bank and the first tone of symbol 10 frees it as stale. Symbol 11 is not held back for its
+    # vectors, which reach the history in time only through the freed bank.
     rng = random.Random(9)
-    numbers = SLOT + [zm.SWITCH_SYMBOL, zm.SWITCH_SYMBOL + 1]
+    numbers = SLOT + [zm.SWITCH_SYMBOL + k for k in range(5)]
+    cut = zm.SYMBOLS + 2
     stride = {0, 5, 6, 12, 13}
     scales = [rng.choice((2047, 1500, 700, 300, 90)) for _ in range(zm.GROUPS)]
     spreads = [rng.choice(SPREADS) for _ in range(zm.GROUPS)]
@@ -536,23 +542,57 @@ def solver():
             rx.append(zm.pack_rx(parts))
         symbols.append(zm.Symbol(number, tones, rx, vectors))
 
+    # full-scale parts in symbols 10 and 11, which saturate where the estimate has the other sign
+    for symbol in symbols[cut + 1:]:
+        words = []
+        for word in symbol.rx:
+            parts = [tuple(rng.choice((part, zm.SAMPLE_MIN, zm.SAMPLE_MAX)) for part in pair)
+                     for pair in zm.unpack_rx(word)]
+            words.append(zm.pack_rx(parts))
+        symbol.rx = words
+
+    # Two slots ahead of the solved one are abandoned after their symbol 0, so the solved slot takes
+    # bank A again and its first flushes must overwrite what the first of them left there.
+    lead = [zm.Symbol(number, s.tones, s.rx, s.vectors) for number, s in zip((0, 5, 0, 5), symbols[3:7])]
+    symbols = lead + symbols
+    cut += len(lead)
+
+    received = [symbol for n, symbol in enumerate(symbols) if n != cut]
     traffic = Traffic()
-    for symbol in symbols:
-        traffic.add_vectors(symbol.number, symbol.vectors)
-    gated(traffic, [(symbol, n) for n, symbol in enumerate(symbols)])
+    for n, symbol in enumerate(symbols):
+        traffic.add_vectors(symbol.number, symbol.vectors[:500] if n == cut else symbol.vectors)
+    gated(traffic, [(symbol, n) for n, symbol in enumerate(symbols) if n < cut]
+          + [(symbols[cut + 1], cut + 1), (symbols[cut + 2], None)])
     traffic.save("solver")
 
     model = zm.Zsic()
     script = Script()
     reset_values(script, 0, model)
     script.write(0, model, zm.REG_DIAG_LOAD, LOAD)
-    cleaned = run(model, [(s, s.vectors) for s in symbols])
+    cleaned = run(model, [(s, s.vectors) for s in received])
     script.counters(len(cleaned), model)
-    assert model.read(zm.REG_SLOTS_SOLVED) == 1
-    assert cleaned[zm.SYMBOLS * TONES:] != [w & ((1 << 128) - 1) for w in traffic.rx[zm.SYMBOLS * TONES:]]
+    assert model.read(zm.REG_SLOTS_SOLVED) == 1 and model.read(zm.REG_UNMATCHED) == 0
+    applied = (len(lead) + zm.SYMBOLS) * TONES
+    assert cleaned[applied:] != [w & ((1 << 128) - 1) for w in traffic.rx[applied:]]
+    assert saturated(model, received[-2:]) == {zm.SAMPLE_MIN, zm.SAMPLE_MAX}
     write_hex("tb_solver_cl.hex", 32, cleaned)
     script.save("solver")
     save_settings("solver", {SETTING_TONES: len(traffic.rx), SETTING_VECTORS: len(traffic.pb)})
+
+
+def saturated(model, symbols):
+    # the limits that y - c^T b passes in these symbols, from the active coefficients
+    coefs = model.coefficients(model.active_bank)
+    limits = set()
+    for symbol in symbols:
+        for tone, word in zip(symbol.tones, symbol.rx):
+            vector = zm.unpack_pb(symbol.vectors[tone])
+            for antenna, pair in enumerate(zm.unpack_rx(word)):
+                estimate = zm.estimate(coefs[tone // zm.GROUP_TONES][antenna], vector)
+                for part, part_estimate in zip(pair, estimate):
+                    if part - part_estimate != zm.sat16(part - part_estimate):
+                        limits.add(zm.sat16(part - part_estimate))
+    return limits
 
 
 def main():

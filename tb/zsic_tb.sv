@@ -340,9 +340,11 @@ module zsic_tb;
   int ack_cycles = 0;
   realtime request_sampled = 0.0;
 
-  // with now set the request rises at once, so that an access can begin in the first cycle after a reset
+  // with now set the request rises at once, so that an access can begin in the first cycle after a
+  // reset, and linger keeps the request high for that many cycles after csr_ack
   task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit done, input bit now = 1'b0);
+                            output logic [31:0] rdata, output bit done, input bit now = 1'b0,
+                            input int linger = 0);
     int waited;
 
     while (csr_busy)
@@ -369,6 +371,11 @@ module zsic_tb;
         rdata = csr_rdata;
         done = 1'b1;
         ack_cycles = waited + 1;
+        repeat (linger) begin
+          @(negedge port_clk);
+          if (reg_rst_n && (!csr_ack || csr_rdata !== rdata))
+            fail($sformatf("csr_ack %b, csr_rdata %h with the request to %h still high", csr_ack, csr_rdata, address));
+        end
         break;
       end
       if (++waited > CSR_TIMEOUT_CYCLES) begin
@@ -707,14 +714,22 @@ module zsic_tb;
   endtask
 
   task automatic background_reads();
+    logic [15:0] address;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit done;
+
     forever begin
       repeat (200 + $urandom_range(800))
         @(negedge port_clk);
       case ($urandom_range(2))
-        0: csr_check(REG_ID, ID_VALUE, '1, "background read");
-        1: csr_check(REG_CONTROL, CONTROL_RESET, '1, "background read");
-        default: csr_check(REG_PLL_FRAC, PLL_FRAC_RESET, '1, "background read");
+        0: {address, expected} = {REG_ID, ID_VALUE};
+        1: {address, expected} = {REG_CONTROL, CONTROL_RESET};
+        default: {address, expected} = {REG_PLL_FRAC, PLL_FRAC_RESET};
       endcase
+      csr_access(1'b0, address, '0, value, done, 1'b0, $urandom_range(3));
+      if (!done || value !== expected)
+        fail($sformatf("background read of %h returns %h (done %0d), expected %h", address, value, done, expected));
     end
   endtask
 
