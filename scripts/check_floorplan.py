@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import fnmatch
 import glob
 import gzip
@@ -25,6 +26,7 @@ PLL_KEEPOUT_UM = 10.0
 CHANNEL_MAX_UM = 12.0
 OUTLINE_RATIO = 1.5
 BAND_SHARE = 3
+SLVT_SHARE = 0.25
 
 # The die width is rounded up to the 1.728 um grid, which moves utilization by up to
 # 2 points on the narrow basis unit, and taps add about one more.
@@ -59,9 +61,15 @@ LEVELS = {
 }
 PARTITIONS = ("zsic_basis", "zsic_lane")
 PLL = "zsic_pll"
+ANALOG_SUPPLIES = ("VDDA", "VSSA")
+CORE_SUPPLIES = ("VDD", "VSS")
 
 
 class Failure(Exception):
+    pass
+
+
+class NotApplicable(Exception):
     pass
 
 
@@ -73,11 +81,13 @@ def check(name):
         def run(*args):
             try:
                 lines = function(*args) or []
-                results.append((name, True, lines))
+                results.append((name, "pass", lines))
+            except NotApplicable as reason:
+                results.append((name, "n/a", str(reason).splitlines()))
             except Failure as failure:
-                results.append((name, False, str(failure).splitlines()))
+                results.append((name, "FAIL", str(failure).splitlines()))
             except Exception as error:
-                results.append((name, False, ["could not run: %s: %s" % (type(error).__name__, error)]))
+                results.append((name, "FAIL", ["could not run: %s: %s" % (type(error).__name__, error)]))
         return run
     return wrap
 
@@ -190,6 +200,40 @@ def is_tap(master):
     return master.getType() == "CORE_WELLTAP"
 
 
+def cell_kind(master):
+    if master.isBlock():
+        return "macro"
+    if is_tap(master):
+        return "tap"
+    if master.getType() == "CORE_SPACER":
+        return "decap" if master.getName().startswith("DECAP") else "fill"
+    return "cell"
+
+
+def threshold_of(master):
+    match = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
+    return match.group(1) if match else None
+
+
+def is_clock_tree_cell(inst):
+    # tree buffers and inverters, and the dummy loads that the tree builder adds
+    master = inst.getMaster()
+    if not is_buffer(master):
+        return False
+    return any(iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+               for iterm in inst.getITerms())
+
+
+def routed_nets(block):
+    return [net for net in block.getNets()
+            if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None]
+
+
+def require_routing():
+    if ROUTED and not routed_nets(BLOCK):
+        raise Failure("no routed wires in %s, which was given as routed" % DATABASE)
+
+
 def is_buffer(master):
     if master.isBlock() or master.isSequential():
         return False
@@ -243,18 +287,22 @@ def check_utilization():
                         % (setting, UTILIZATION))
     core = BLOCK.getCoreArea()
     core_area = um(core.dx()) * um(core.dy())
-    areas = {"cell": 0.0, "tap": 0.0, "macro": 0.0}
+    areas = {"cell": 0.0, "tap": 0.0, "macro": 0.0, "fill": 0.0, "decap": 0.0, "clock": 0.0}
+    placed_flops = 0
     for inst in BLOCK.getInsts():
         master = inst.getMaster()
         area = um(master.getWidth()) * um(master.getHeight())
-        kind = "macro" if master.isBlock() else "tap" if is_tap(master) else "cell"
-        areas[kind] += area
+        areas[cell_kind(master)] += area
+        if is_clock_tree_cell(inst):
+            areas["clock"] += area
+        placed_flops += master.getName() in FLOPS
 
     # the starting figure counts the synthesized netlist, before scan flops and repair buffers
     netlist = os.path.join(os.path.dirname(DATABASE), "synth.v")
     if not os.path.exists(netlist):
         raise Failure("no synthesized netlist %s beside the database" % netlist)
     synthesized = 0.0
+    synthesized_flops = 0
     masters = {}
     with open(netlist) as handle:
         for line in handle:
@@ -267,8 +315,15 @@ def check_utilization():
                 masters[name] = um(master.getWidth()) * um(master.getHeight()) if master else None
             if masters[name] is not None:
                 synthesized += masters[name]
+                synthesized_flops += name in FLOPS
     if synthesized == 0.0:
         raise Failure("no cells of the library found in %s" % netlist)
+
+    # Scan insertion swaps flip-flops but never adds or removes one, so a different
+    # count means the netlist beside the database is not the one it was built from.
+    if synthesized_flops != placed_flops:
+        problems.append("%s has %d flip-flops and the database %d, so it is not this database's netlist"
+                        % (netlist, synthesized_flops, placed_flops))
     starting = (synthesized + areas["tap"]) / core_area
     placed = (areas["cell"] + areas["tap"] + areas["macro"]) / core_area
     if abs(starting - UTILIZATION) > UTILIZATION_TOLERANCE:
@@ -277,7 +332,10 @@ def check_utilization():
     fail_if(problems)
     return ["starting %.1f%% (synthesized cells and macros %.0f um2, taps %.0f um2, core %.0f um2)"
             % (100 * starting, synthesized, areas["tap"], core_area),
-            "placed %.1f%% (cells %.0f um2, macros %.0f um2)" % (100 * placed, areas["cell"], areas["macro"])]
+            "placed %.1f%% (cells %.0f um2 with %.0f um2 of clock tree, macros %.0f um2)"
+            % (100 * placed, areas["cell"], areas["clock"], areas["macro"]),
+            "fill %.0f um2 and decap %.0f um2 not counted, %.1f%% with them"
+            % (areas["fill"], areas["decap"], 100 * (placed * core_area + areas["fill"] + areas["decap"]) / core_area)]
 
 
 @check("outline")
@@ -442,12 +500,19 @@ def check_keepout():
     box = rect_of(pll.getBBox())
     ring = grow(box, int(round(PLL_KEEPOUT_UM * DBU)))
     problems = []
-    intruders = [inst.getName() for inst in BLOCK.getInsts()
-                 if inst is not pll and not inst.getMaster().isBlock() and inst.isPlaced()
-                 and overlaps(rect_of(inst.getBBox()), ring)]
+
+    # fill, taps and decaps count as much as logic, and so do macros and partitions
+    intruders = [inst for inst in BLOCK.getInsts()
+                 if inst.getName() != pll.getName() and inst.isPlaced() and overlaps(rect_of(inst.getBBox()), ring)]
     if intruders:
-        problems.append("%d standard cells within %.0f um of %s, for example %s"
-                        % (len(intruders), PLL_KEEPOUT_UM, pll.getName(), ", ".join(intruders[:4])))
+        kinds = {}
+        for inst in intruders:
+            kind = cell_kind(inst.getMaster())
+            kinds[kind] = kinds.get(kind, 0) + 1
+        problems.append("%d instance%s within %.0f um of %s (%s), for example %s"
+                        % (len(intruders), "" if len(intruders) == 1 else "s", PLL_KEEPOUT_UM, pll.getName(),
+                           ", ".join("%d %s" % (count, kind) for kind, count in sorted(kinds.items())),
+                           ", ".join("%s (%s)" % (inst.getName(), inst.getMaster().getName()) for inst in intruders[:4])))
 
     # the ring must stay empty through later stages too
     halo = pll.getHalo()
@@ -455,12 +520,15 @@ def check_keepout():
             if not blockage.isSoft() and blockage.getMaxDensity() in (0, 0.0)]
     if halo is not None:
         held.append((box[0] - halo.xMin(), box[1] - halo.yMin(), box[2] + halo.xMax(), box[3] + halo.yMax()))
-    open_area = uncovered_area(ring, held + [box])
+    die = rect_of(BLOCK.getDieArea())
+    inner_ring = (max(ring[0], die[0]), max(ring[1], die[1]), min(ring[2], die[2]), min(ring[3], die[3]))
+    open_area = uncovered_area(inner_ring, held + [box])
     if open_area > 0:
         problems.append("%.1f um2 of the keep-out ring %s has no hard placement blockage or halo"
-                        % (open_area / DBU / DBU, format_box(ring)))
+                        % (open_area / DBU / DBU, format_box(inner_ring)))
     fail_if(problems)
-    return ["no cell within %.0f um of %s at %s" % (PLL_KEEPOUT_UM, pll.getName(), format_box(box))]
+    return ["no instance within %.0f um of %s at %s, and the ring inside the die is blocked"
+            % (PLL_KEEPOUT_UM, pll.getName(), format_box(box))]
 
 
 @check("pll routing")
@@ -470,6 +538,7 @@ def check_pll_routing():
         raise Failure("%d instances of %s in the database" % (len(plls), PLL))
     pll = plls[0]
     box = rect_of(pll.getBBox())
+    require_routing()
     tech = DB.getTech()
     top = tech.findLayer(LEVELS[LEVEL]["top_layer"]).getRoutingLevel()
     own = {}
@@ -492,28 +561,84 @@ def check_pll_routing():
             problems.append("%.1f um2 over %s has no routing blockage on %s"
                             % (missing / DBU / DBU, pll.getName(), layer))
 
-    # routed databases: signal wires may touch the pins but cross nothing else
+    # Signal wires and vias may reach into the pins from the west but cross nothing else.
+    # Special wires of signal nets count as wires.
     pins = {}
     for iterm in pll.getITerms():
         if iterm.getNet() is not None:
-            pins[iterm.getNet().getName()] = grow(rect_of(iterm.getBBox()), DBU)
+            pins.setdefault(iterm.getNet().getName(), []).append(grow(rect_of(iterm.getBBox()), DBU))
+    levels = layer_levels()
     routed = 0
     for net in BLOCK.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        if net.getSigType() in ("POWER", "GROUND"):
             continue
-        routed += 1
-        for layer, shape in wire_shapes(net):
-            if tech.findLayer(layer).getRoutingLevel() > top or not overlaps(shape, box):
+        routed += net.getWire() is not None
+        for layer, shape in net_shapes(net):
+            if levels[layer] > top or not overlaps(shape, box):
                 continue
-            if net.getName() in pins and overlaps(shape, pins[net.getName()]):
+            if any(inside(clip(shape, box), pin) for pin in pins.get(net.getName(), [])):
                 continue
             problems.append("%s runs over %s on %s at %s" % (net.getName(), pll.getName(), layer, format_box(shape)))
+
+    # the partitions' own routing is seen only through their abstracts
+    abstracts = 0
+    for inst in BLOCK.getInsts():
+        if not inst.getMaster().isBlock() or inst.getName() == pll.getName():
+            continue
+        if not overlaps(rect_of(inst.getBBox()), box):
+            continue
+        abstracts += 1
+        for _, shape in master_geometry(inst.getMaster()):
+            layer = shape.getTechLayer()
+            placed = placed_box(inst, shape)
+            if layer is not None and layer.getName() in levels and levels[layer.getName()] <= top \
+                    and overlaps(placed, box):
+                problems.append("the abstract of %s (%s) has metal on %s over %s at %s"
+                                % (inst.getName(), inst.getMaster().getName(), layer.getName(),
+                                   pll.getName(), format_box(clip(placed, box))))
+
+    # over the PLL the grid carries only the PLL's own supplies
+    for net in BLOCK.getNets():
+        if net.getSigType() not in ("POWER", "GROUND") or net.getName() in ANALOG_SUPPLIES:
+            continue
+        for layer, shape in net_shapes(net):
+            if overlaps(shape, box):
+                problems.append("%s has a shape on %s over %s at %s"
+                                % (net.getName(), layer, pll.getName(), format_box(clip(shape, box))))
     fail_if(problems)
     note = "%d routed nets clear of it" % routed if routed else "no signal wires yet"
-    return ["%s covered over %s on %s, %s" % (pll.getName(), format_box(box), "-".join([layers[0], layers[-1]]), note)]
+    return ["%s covered over %s on %s, %s, %d partition abstracts over it"
+            % (pll.getName(), format_box(box), "-".join([layers[0], layers[-1]]), note, abstracts)]
 
 
-def wire_shapes(net):
+def layer_levels():
+    # a cut layer counts at the routing layer above it
+    levels = {}
+    for layer in DB.getTech().getLayers():
+        if layer.getType() == "ROUTING":
+            levels[layer.getName()] = layer.getRoutingLevel()
+        elif layer.getType() == "CUT" and layer.getUpperLayer() is not None:
+            levels[layer.getName()] = layer.getUpperLayer().getRoutingLevel()
+    return levels
+
+
+def clip(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def via_boxes(via, x, y):
+    for box in via.getBoxes():
+        yield box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+
+
+def net_shapes(net):
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                x, y = box.getViaXY()
+                yield from via_boxes(box.getTechVia() or box.getBlockVia(), x, y)
+            else:
+                yield box.getTechLayer().getName(), rect_of(box)
     wire = net.getWire()
     if wire is None:
         return
@@ -524,8 +649,10 @@ def wire_shapes(net):
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
             if shape.shape.isVia():
-                continue
-            yield shape.layer.getName(), rect_of(shape.shape)
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                yield from via_boxes(via, shape.point.x(), shape.point.y())
+            else:
+                yield shape.layer.getName(), rect_of(shape.shape)
 
 
 @check("scan")
@@ -714,49 +841,222 @@ def check_bands():
     spacing = m6.getSpacing()
     blockages = [grow(rect_of(o.getBBox()), spacing) for o in BLOCK.getObstructions()
                  if o.getBBox().getTechLayer() == m6]
+    require_routing()
     shapes = []
     for net in BLOCK.getNets():
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                if not box.isVia() and box.getTechLayer() == m6:
-                    shapes.append((net.getName(), rect_of(box)))
-        if net.getSigType() not in ("POWER", "GROUND"):
-            for layer, box in wire_shapes(net):
-                if layer == "M6":
-                    shapes.append((net.getName(), box))
+        for layer, box in net_shapes(net):
+            if layer == "M6":
+                shapes.append((net.getName(), box))
     for bterm in BLOCK.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 if box.getTechLayer() == m6:
                     shapes.append((bterm.getName(), rect_of(box)))
+    own_m6 = {}
+    for inst in BLOCK.getInsts():
+        master = inst.getMaster()
+        if master.getName() not in own_m6:
+            own_m6[master.getName()] = [shape for _, shape in master_geometry(master) if shape.getTechLayer() == m6]
+        for shape in own_m6[master.getName()]:
+            shapes.append(("%s (%s)" % (inst.getName(), master.getName()), placed_box(inst, shape)))
+    for fill in BLOCK.getFills():
+        if fill.getTechLayer() == m6:
+            shapes.append(("metal fill", rect_of(fill.getRect())))
     routed = any(net.getWire() is not None for net in BLOCK.getNets())
     unblocked = []
-    crossed = []
     for y in reserved:
         line = (die[0], y - half, die[2], y + half)
         if uncovered_area(line, blockages) > 0:
             unblocked.append(y)
-        for name, box in shapes:
-            if overlaps(box, line):
-                crossed.append("%s on the reserved M6 track at %.3f um, %s" % (name, um(y), format_box(box)))
     if unblocked and not routed:
         problems.append("%d of %d reserved M6 tracks have no routing blockage across the die, for example at %s um"
                         % (len(unblocked), len(reserved), ", ".join("%.3f" % um(y) for y in unblocked[:3])))
-    problems += crossed
+    placed_bands = sorted((die[1] + bottom, die[1] + top) for bottom, top in bands)
+    problems += shapes_on_bands(shapes, placed_bands, die)
+    lines = ["%d bands of %.3f um every %.3f um, %d of %d M6 tracks reserved, %d shapes on M6 clear of them"
+             % (len(bands), um(width), um(period), len(reserved), len(tracks), len(shapes))]
+
+    # the abstract that the top is built with must leave the same tracks open
+    lef = LEF or os.path.join(os.path.dirname(DATABASE), LEVEL + ".lef")
+    if os.path.exists(lef):
+        library = odb.read_lef(DB, lef)
+        master = library.findMaster(LEVEL) if library is not None else None
+        if master is None:
+            problems.append("%s has no macro %s" % (lef, LEVEL))
+        else:
+            if (master.getWidth(), master.getHeight()) != (die[2] - die[0], die[3] - die[1]):
+                problems.append("%s is %.3f x %.3f um, the die %.3f x %.3f um"
+                                % (lef, um(master.getWidth()), um(master.getHeight()), um(die[2] - die[0]), um(die[3] - die[1])))
+            abstract = [("%s of %s" % (label, os.path.basename(lef)),
+                         (die[0] + shape.xMin(), die[1] + shape.yMin(), die[0] + shape.xMax(), die[1] + shape.yMax()))
+                        for label, shape in master_geometry(master) if shape.getTechLayer() == m6]
+            problems += shapes_on_bands(abstract, placed_bands, die)
+            lines.append("abstract %s: %d shapes on M6 clear of them" % (lef, len(abstract)))
+    elif ROUTED:
+        problems.append("no abstract %s beside the database" % lef)
+    else:
+        lines.append("abstract not read: no %s beside the database" % lef)
     fail_if(problems)
-    return ["%d bands of %.3f um every %.3f um, %d of %d M6 tracks reserved, %d shapes on M6 clear of them"
-            % (len(bands), um(width), um(period), len(reserved), len(tracks), len(shapes))]
+    return lines
+
+
+def master_geometry(master):
+    shapes = [("obstruction", box) for box in master.getObstructions()]
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            shapes += [("pin " + mterm.getName(), box) for box in mpin.getGeometry()]
+    return shapes
+
+
+def shapes_on_bands(shapes, bands, die):
+    # A band holds its reserved tracks and one spacing above the last, so a shape that
+    # overlaps it either takes a track or keeps the router off one.
+    bottoms = [bottom for bottom, _ in bands]
+    crossed = []
+    for name, box in shapes:
+        if box[2] <= die[0] or box[0] >= die[2]:
+            continue
+        index = bisect.bisect_left(bottoms, box[3]) - 1
+        if index >= 0 and bands[index][1] > box[1]:
+            crossed.append("%s on the band from %.3f to %.3f um, %s"
+                           % (name, um(bands[index][0]), um(bands[index][1]), format_box(box)))
+    return crossed
+
+
+def threshold_counts(block):
+    counts = {"SL": 0, "L": 0, "R": 0}
+    unknown = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if cell_kind(master) != "cell":
+            continue
+        threshold = threshold_of(master)
+        if threshold is None:
+            unknown.append(master.getName())
+        else:
+            counts[threshold] += 1
+    return counts, unknown
+
+
+def share_line(counts):
+    total = sum(counts.values())
+    return "SLVT %d of %d cells, %.1f%% (LVT %.1f%%, RVT %.1f%%)" % (
+        counts["SL"], total, 100.0 * counts["SL"] / total, 100.0 * counts["L"] / total, 100.0 * counts["R"] / total)
+
+
+@check("slvt")
+def check_slvt():
+    counts, unknown = threshold_counts(BLOCK)
+    if unknown:
+        raise Failure("%d cells of no known threshold voltage, for example %s" % (len(unknown), ", ".join(sorted(set(unknown))[:4])))
+    if sum(counts.values()) == 0:
+        raise Failure("no standard cells to count")
+    line = share_line(counts) + ", taps, fill, decap and macros left out"
+    if counts["SL"] > SLVT_SHARE * sum(counts.values()):
+        raise Failure("%s, over the specification's %.0f%%" % (line, 100 * SLVT_SHARE))
+    return [line]
+
+
+@check("slvt with partitions")
+def check_slvt_hierarchy():
+    counts, _ = threshold_counts(BLOCK)
+    lines = ["top's own cells: " + share_line(counts)]
+    total = dict(counts)
+    for name in PARTITIONS:
+        copies = len(blocks_of(name))
+        path = os.path.join(os.path.dirname(os.path.dirname(DATABASE)), name, os.path.basename(DATABASE))
+        if not os.path.exists(path):
+            raise Failure("no database %s for the %d instances of %s" % (path, copies, name))
+        database = odb.dbDatabase.create()
+        odb.read_db(database, path)
+        block = database.getChip().getBlock()
+        part_counts, unknown = threshold_counts(block)
+        if unknown:
+            raise Failure("%s: %d cells of no known threshold voltage" % (path, len(unknown)))
+        for threshold, count in part_counts.items():
+            total[threshold] += copies * count
+        lines.append("%d x %s (%s): %s" % (copies, name, path, share_line(part_counts)))
+        odb.dbDatabase.destroy(database)
+    lines.insert(0, "all levels: " + share_line(total))
+    if total["SL"] > SLVT_SHARE * sum(total.values()):
+        raise Failure("\n".join(lines[:1] + ["over the specification's %.0f%%" % (100 * SLVT_SHARE)] + lines[1:]))
+    return lines
+
+
+@check("clock pin slew")
+def check_clock_slew():
+    files = sorted(glob.glob(os.path.join(CONSTRAINTS, "**", "*.sdc"), recursive=True))
+    if not files:
+        raise Failure("no SDC files under %s" % CONSTRAINTS)
+    limits = []
+    for path in files:
+        text = re.sub(r"\\\n", " ", open(path).read())
+        for number, line in enumerate(text.splitlines(), 1):
+            command = line.split("#", 1)[0]
+            if re.search(r"\bset_max_transition\b", command) and "-clock_path" in command:
+                limits.append("%s:%d: %s" % (os.path.relpath(path, ROOT), number, command.strip()))
+    if limits:
+        raise Failure("clock-path slew is limited, so the slew at every clock tree pin must be measured on the final "
+                      "layout at every corner and mode, and this script does not measure it\n" + "\n".join(limits))
+    raise NotApplicable("none of the %d SDC files under %s limits clock-path slew (set_max_transition -clock_path), "
+                        "and only such a limit calls for measuring it" % (len(files), os.path.relpath(CONSTRAINTS, ROOT)))
+
+
+@check("analog supply")
+def check_supply():
+    require_routing()
+    gds = GDS or os.path.join(os.path.dirname(DATABASE), "final.gds")
+    if not os.path.exists(gds):
+        raise Failure("no layout %s to extract the supplies from" % gds)
+    plls = blocks_of(PLL)
+    if len(plls) != 1:
+        raise Failure("%d instances of %s in the database" % (len(plls), PLL))
+    pll = plls[0]
+
+    # The PLL has no layout of its own, so its supply pins come from its abstract, placed
+    # as in the database. The extraction then sees a core shape over a pin.
+    command = [os.environ.get("PYTHON_EXE", "python3"), os.path.join(ROOT, "scripts", "check_layout.py"), gds,
+               "--top", LEVEL, "--analog"] + list(ANALOG_SUPPLIES) + ["--core"] + list(CORE_SUPPLIES)
+    pins = 0
+    for net in ANALOG_SUPPLIES:
+        mterm = pll.getMaster().findMTerm(net)
+        if mterm is None:
+            raise Failure("%s has no pin %s" % (pll.getMaster().getName(), net))
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                box = placed_box(pll, shape)
+                command += ["--pin", "%s:%s:%s" % (net, shape.getTechLayer().getName(),
+                                                    ",".join("%.4f" % um(value) for value in box))]
+                pins += 1
+    if pins == 0:
+        raise Failure("%s has no shapes on its %s pins" % (pll.getMaster().getName(), "/".join(ANALOG_SUPPLIES)))
+    result = subprocess.run(command, capture_output=True, text=True)
+    lines = [line for line in result.stdout.splitlines() if line.strip()]
+    if result.returncode != 0 or not lines:
+        details = [line[5:] if line.startswith("FAIL ") else line for line in lines]
+        details += result.stderr.strip().splitlines()[-6:]
+        raise Failure("\n".join(details or ["%s exited with %d" % (command[1], result.returncode)]))
+    return ["extracted from %s" % gds] + lines
 
 
 def main():
-    global DB, BLOCK, DBU, LEVEL, DATABASE, FLOPS
+    global DB, BLOCK, DBU, LEVEL, DATABASE, FLOPS, ROUTED, GDS, LEF, CONSTRAINTS
     parser = argparse.ArgumentParser(prog="check_floorplan.py")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("database", nargs="?")
+    parser.add_argument("--routed", action="store_true",
+                        help="the database is routed and filled: wires, the abstract and the layout must be there")
+    parser.add_argument("--gds", help="layout of the top for the supply extraction, by default final.gds beside it")
+    parser.add_argument("--lef", help="abstract of a partition, by default LEVEL.lef beside the database")
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"))
     arguments = parser.parse_args()
     LEVEL = arguments.level
-    DATABASE = arguments.database or os.path.join(ROOT, "build", LEVEL, "place.odb")
-    print("check_floorplan: %s, %s" % (LEVEL, DATABASE))
+    ROUTED = arguments.routed
+    GDS = arguments.gds
+    LEF = arguments.lef
+    CONSTRAINTS = os.path.abspath(arguments.constraints)
+    DATABASE = arguments.database or os.path.join(ROOT, "build", LEVEL, "final.odb" if ROUTED else "place.odb")
+    print("check_floorplan: %s, %s%s" % (LEVEL, DATABASE, ", routed" if ROUTED else ""))
     if not os.path.exists(DATABASE):
         print("FAIL database: %s does not exist" % DATABASE)
         return 1
@@ -783,13 +1083,26 @@ def main():
     check_routing_layers()
     if LEVELS[LEVEL]["partition"]:
         check_bands()
+    check_slvt()
+    if not LEVELS[LEVEL]["partition"]:
+        check_slvt_hierarchy()
+    check_clock_slew()
+    left_out = []
+    if not LEVELS[LEVEL]["partition"]:
+        if ROUTED or GDS:
+            check_supply()
+        else:
+            left_out.append("analog supply (needs --routed or --gds)")
 
-    for name, passed, lines in results:
-        print("%s %s: %s" % ("pass" if passed else "FAIL", name, lines[0] if lines else ""))
+    for name, status, lines in results:
+        print("%s %s: %s" % (status, name, lines[0] if lines else ""))
         for line in lines[1:]:
             print("    " + line)
-    failed = sum(1 for _, passed, _ in results if not passed)
-    print("check_floorplan %s: %d passed, %d failed" % (LEVEL, len(results) - failed, failed))
+    failed = sum(1 for _, status, _ in results if status == "FAIL")
+    passed = sum(1 for _, status, _ in results if status == "pass")
+    print("check_floorplan %s: %d passed, %d failed, %d not applicable%s"
+          % (LEVEL, passed, failed, len(results) - passed - failed,
+             "; not run: " + ", ".join(left_out) if left_out else ""))
     return 1 if failed else 0
 
 
