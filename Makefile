@@ -119,6 +119,7 @@ $(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/groute.sha flow/scripts/detail_rout
 	$$(call stamp)
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/groute.done
 	$$(call run,$(1),detail_route,$(REPAIR_CORNERS))
+	$$(call run,$(1),route_report,$(REPAIR_CORNERS))
 	touch $$@
 
 $(BUILD)/$(1)/gds.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/gds.sh $$(GDS_INPUTS_$(1))
@@ -189,7 +190,7 @@ ci-parts: $(CI_PARTS)
 
 define ci_level
 ci-function-$(1):
-	$(SIGNOFF) signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/ci-$(1)-function > $(CI_LOGS)/function-$(1).log 2>&1 \
+	$(SIGNOFF) signoff/$(1).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci-$(1)-function > $(CI_LOGS)/function-$(1).log 2>&1 \
 	  || { tail -20 $(CI_LOGS)/function-$(1).log; exit 1; }
 	@tail -1 $(CI_LOGS)/function-$(1).log
 endef
@@ -243,6 +244,25 @@ scan-flush-$(1): $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/route.done)
 	@tail -1 $(SIGNOFF_LOGS)/scan-flush-$(1).log
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_flush,$(level))))
+
+# floorplan, scan, SLVT, keep-out, PLL routing, analog supply and M6 bands on the routed layouts
+SIGNOFF_CHECKS += $(addprefix check-layout-,$(LEVELS)) check-fourstate
+LAYOUT_OPTIONS_zsic = --gds $(BUILD)/zsic/final.gds
+define check_layout
+.PHONY: check-layout-$(1)
+check-layout-$(1): $(BUILD)/$(1)/gds.done
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON) scripts/check_floorplan.py --routed $(1) $(BUILD)/$(1)/final.odb $$(LAYOUT_OPTIONS_$(1)) \
+	  > $(SIGNOFF_LOGS)/check-layout-$(1).log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/check-layout-$(1).log; exit 1; }
+	@tail -1 $(SIGNOFF_LOGS)/check-layout-$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_layout,$(level))))
+
+.PHONY: check-fourstate
+check-fourstate:
+	@mkdir -p $(SIGNOFF_LOGS)
+	scripts/fourstate.sh > $(SIGNOFF_LOGS)/fourstate.log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/fourstate.log; exit 1; }
+	@tail -1 $(SIGNOFF_LOGS)/fourstate.log
 
 .PHONY: signoff signoff-build signoff-checks
 signoff-build: gds-zsic $(addprefix views-,$(PARTITIONS))

@@ -26,15 +26,3 @@ write_verilog $build/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-if {[llength $corners] > 1} {
-  foreach name $corners {
-    read_spef -corner $name $build/final.spef
-  }
-} else {
-  read_spef $build/final.spef
-}
-source flow/scripts/route_report.tcl
-
-set die [$block getDieArea]
-set longest [ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]]
-save_image -resolution [expr {$longest / 500.0}] $build/final.png

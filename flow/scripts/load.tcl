@@ -4,10 +4,11 @@ set build $::env(BUILD_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 source $platform/liberty_suppressions.tcl
+set rams [dict get {zsic_basis fakeram_256x64 zsic_lane fakeram7_128x64 zsic fakeram7_2048x39} $level]
 
 # the same releases as the platform's own lists; some groups ship a second one
 proc read_corner_libraries {corner} {
-  global platform level corners
+  global platform level corners rams
   set lib_corner [dict get {slow SS fast FF typical TT} $corner]
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
 
@@ -19,7 +20,6 @@ proc read_corner_libraries {corner} {
   }
 
   # memories have a typical view only
-  set rams [dict get {zsic_basis fakeram_256x64 zsic_lane fakeram7_128x64 zsic fakeram7_2048x39} $level]
   read_liberty {*}$corner_option $platform/lib/NLDM/$rams.lib
 
   if {$level eq "zsic"} {
