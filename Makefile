@@ -8,7 +8,7 @@ PYTHON := $(or $(PYTHON_EXE),python3)
 
 PARTITIONS := zsic_basis zsic_lane
 LEVELS := $(PARTITIONS) zsic
-STAGES := synth floorplan tap pdn scan gplace place cts groute route gds
+STAGES := synth floorplan tap pdn scan gplace place cts groute route eco gds
 
 # setup is repaired at the slow corner, hold at both
 REPAIR_CORNERS := slow fast
@@ -119,12 +119,18 @@ $(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/groute.sha flow/scripts/detail_rout
 	$$(call stamp)
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/groute.done
 	$$(call run,$(1),detail_route,$(REPAIR_CORNERS))
+	touch $$@
+
+$(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/eco.tcl flow/scripts/route_report.tcl
+	$$(call stamp)
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.done
+	$$(call run,$(1),eco,$(REPAIR_CORNERS))
 	$$(call run,$(1),route_report,$(REPAIR_CORNERS))
 	touch $$@
 
-$(BUILD)/$(1)/gds.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/gds.sh $$(GDS_INPUTS_$(1))
+$(BUILD)/$(1)/gds.sha: FORCE $(BUILD)/$(1)/eco.sha flow/scripts/gds.sh $$(GDS_INPUTS_$(1))
 	$$(call stamp)
-$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/gds.sha | $(BUILD)/$(1)/route.done
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/gds.sha | $(BUILD)/$(1)/eco.done
 	flow/scripts/gds.sh $(1) $(BUILD)/$(1) $$(GDS_LEFS_$(1)) > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 	touch $$@
 endef
@@ -156,10 +162,10 @@ $(foreach name,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(name): $(BU
 define views
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/views.done
-$(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/abstract.tcl flow/scripts/abstract_bands.py \
+$(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/eco.sha flow/scripts/abstract.tcl flow/scripts/abstract_bands.py \
   flow/scripts/timing_view.tcl $$(VIEW_SDC_$(1))
 	$$(call stamp)
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/route.done
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/eco.done
 	$$(call run,$(1),abstract)
 	$$(PYTHON) flow/scripts/abstract_bands.py $(BUILD)/$(1)/abstract_raw.lef $(BUILD)/$(1)/bands.txt $(BUILD)/$(1)/$(1).lef
 	$$(call run_view,$(1),slow)
@@ -237,7 +243,7 @@ SCAN_LEVELS_zsic := zsic zsic_basis zsic_lane
 SIGNOFF_CHECKS += $(addprefix scan-flush-,$(LEVELS))
 define scan_flush
 .PHONY: scan-flush-$(1)
-scan-flush-$(1): $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/route.done)
+scan-flush-$(1): $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/eco.done)
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(PYTHON) scripts/scan_flush.py $(1) $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/final.v) \
 	  > $(SIGNOFF_LOGS)/scan-flush-$(1).log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/scan-flush-$(1).log; exit 1; }

@@ -16,6 +16,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# a buffer at every port that switches, so that the top drives one known pin
+buffer_ports -inputs -outputs
+detailed_placement
+
 # long nets and slew first, then the setup paths that placement left
 repair_design
 detailed_placement

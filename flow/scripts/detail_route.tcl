@@ -19,10 +19,8 @@ detailed_route -save_guide_updates -output_drc $build/droute_drc.rpt -drc_report
 
 check_antennas -report_file $build/droute_antennas.rpt
 
-# the database and the DEF go out before extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+# the database goes out before extraction, which drops the router's patches
+write_db $build/route.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/route.spef
