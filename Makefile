@@ -264,6 +264,18 @@ check-layout-$(1): $(BUILD)/$(1)/gds.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_layout,$(level))))
 
+# flat timing across both levels, and insertion and skew from the PLL pin, on sign-off's netlists and parasitics
+SIGNOFF_CHECKS += flat-timing clock-insertion
+.PHONY: flat-timing clock-insertion
+flat-timing:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON) scripts/flat_timing.py > $(SIGNOFF_LOGS)/flat-timing.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/flat-timing.log; exit 1; }
+	@tail -1 $(SIGNOFF_LOGS)/flat-timing.log
+clock-insertion:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON) scripts/flat_timing.py --insertion > $(SIGNOFF_LOGS)/clock-insertion.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/clock-insertion.log; exit 1; }
+	@tail -1 $(SIGNOFF_LOGS)/clock-insertion.log
+
 .PHONY: check-fourstate
 check-fourstate:
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Streams build/LEVEL/final.def to final.gds with the kit's cell layouts and, at the top,
-# the partitions' own GDS. The lyt is written beside the DEF, since its LEF paths count
-# from the DEF's folder.
+# the partitions' own GDS. The DEF is streamed from a folder of its own, with the lyt beside
+# it, because the lyt's LEF paths count from the DEF's folder and KLayout also reads every
+# LEF that lies there (the abstracts would clash with the design).
 set -euo pipefail
 level=$1
 build=$2
@@ -16,8 +17,12 @@ case $level in
   zsic_lane) lefs+=("$platform/lef/fakeram7_128x64.lef") ;;
   zsic) lefs+=("$platform/lef/fakeram7_2048x39.lef" "$PLL_VIEWS/zsic_pll.lef" "$@") ;;
 esac
+stream=$build/stream
+rm -rf "$stream"
+mkdir -p "$stream"
+cp "$build/final.def" "$stream/final.def"
 "$python" "$flow_home/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
-  --output "$build/final.lyt" --lef-files "${lefs[@]}" --reference-dir "$build"
+  --output "$stream/final.lyt" --lef-files "${lefs[@]}" --reference-dir "$stream"
 
 gds=("$platform"/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds)
 if [ "$level" = zsic ]; then
@@ -25,6 +30,6 @@ if [ "$level" = zsic ]; then
 fi
 
 # the kit's memories and the PLL are black boxes with no layout
-GDS_ALLOW_EMPTY='fakeram.*|zsic_pll' klayout -zz -rd design_name="$level" -rd in_def="$build/final.def" \
+GDS_ALLOW_EMPTY='fakeram.*|zsic_pll' klayout -zz -rd design_name="$level" -rd in_def="$stream/final.def" \
   -rd in_files="${gds[*]}" -rd seal_file= -rd out_file="$build/final.gds" \
-  -rd tech_file="$build/final.lyt" -rd layer_map= -r "$flow_home/util/def2stream.py"
+  -rd tech_file="$stream/final.lyt" -rd layer_map= -r "$flow_home/util/def2stream.py"

@@ -1,0 +1,354 @@
+if {[catch {
+
+source $flat(root)/scripts/flat_timing_load.tcl
+
+set clock [sta::find_clock $flat(clock)]
+set period [$clock period]
+
+# whole design
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+figure setup_wns_ps [format %.1f $setup_wns]
+figure setup_tns_ps [format %.1f $setup_tns]
+figure hold_wns_ps [format %.1f $hold_wns]
+figure hold_tns_ps [format %.1f $hold_tns]
+record slack setup [expr {$setup_wns < 0 ? "FAIL" : "PASS"}] [format "wns %.1f ps, tns %.1f ps" $setup_wns $setup_tns]
+record slack hold [expr {$hold_wns < 0 ? "FAIL" : "PASS"}] [format "wns %.1f ps, tns %.1f ps" $hold_wns $hold_tns]
+
+set report $flat(out)/paths.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 >> $report
+check_setup -verbose >> $report
+
+# first budget entry of the mode that names the pin and gives its direction
+proc budget {entries name direction} {
+  foreach entry $entries {
+    lassign $entry patterns input output
+    set range [expr {$direction eq "input" ? $input : $output}]
+    if {![llength $range]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $range
+      }
+    }
+  }
+  return {}
+}
+
+proc slack_text {slack} {
+  expr {$slack eq "" ? "no path" : [format %.1f $slack]}
+}
+
+set clock_sources {}
+foreach each [all_clocks] {
+  foreach source [$each sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+
+# top-level ports against the budgets in the constraints
+set top [sta::top_instance]
+foreach group {tx_ bt_ pb_ rx_ cl_ csr_ scan_} {
+  foreach direction {input output} {
+    set ports {}
+    set ranges {}
+    foreach port [get_ports -quiet $group*] {
+      set name [get_full_name $port]
+      if {[get_property $port direction] ne $direction || $name in $clock_sources} continue
+      if {[sta::pin_sim_logic_value [$top find_pin $name]] in {0 1}} continue
+      set range [budget $flat(port_budgets) $name $direction]
+      if {[llength $range]} {
+        lappend ports $port
+        dict set ranges [lindex $range 1] 1
+      }
+    }
+    if {![llength $ports]} {
+      record port "$group $direction" n/a "no budget in mode $flat(mode)"
+      continue
+    }
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set names [lmap port $ports {get_full_name $port}]
+    set row {}
+    foreach delay {max min} {
+      set worst ""
+      set where ""
+      foreach end [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [expr {[$end slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          foreach pin [[$end path] pins] {
+            if {[get_full_name $pin] in $names} {
+              set where [get_full_name $pin]
+            }
+          }
+        }
+      }
+      lappend row $worst $where
+    }
+    lassign $row setup setup_port hold hold_port
+    # a port without hold paths is one that a false path covers, as scan_in in func
+    set verdict PASS
+    if {$setup eq "" || $setup < 0 || ($hold ne "" && $hold < 0)} {
+      set verdict FAIL
+    }
+    record port "$group $direction" $verdict \
+      "[llength $ports] ports, budget [join [dict keys $ranges] /] ns" \
+      "setup [slack_text $setup] ps $setup_port" "hold [slack_text $hold] ps $hold_port"
+  }
+}
+
+# partition pins against the partitions' own budgets
+sta::find_requireds
+set latencies [dict get [::clock_arrival::latencies] $flat(clock)]
+
+proc tag_clock {path} {
+  if {[regexp {^\d+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> name edge]} {
+    return [list $name [expr {$edge eq "^" ? "rise" : "fall"}]]
+  }
+  return {}
+}
+
+# {tag {arrival required clock_edge}} of the mode's clock at a pin, in seconds
+proc pin_paths {pin delay} {
+  global flat clock
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition $delay]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      lassign [tag_clock $path] name edge
+      if {$name ne $flat(clock)} continue
+      dict set found [$path tag] [list [$path arrival] [$path required] [$clock time $edge]]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+set pin_table [open $flat(out)/partition_pins.tsv w]
+puts $pin_table [join {instance pin direction budget_ns setup_margin_ps hold_margin_ps note} \t]
+foreach {instance module} $flat(partitions) {
+  set entries [dict get $flat(partition_budgets) $module]
+  set times {}
+  dict for {pin corners} $latencies {
+    if {[string first $instance/ [get_full_name $pin]] == 0} {
+      lappend times {*}[dict values $corners]
+    }
+  }
+  if {![llength $times]} {
+    record partition $instance FAIL "no register on $flat(clock)"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  figure mean_arrival_${instance}_ps [ps $mean]
+
+  set groups {}
+  foreach pin [get_pins $instance/*] {
+    set name [$pin port_name]
+    set direction [sta::pin_direction $pin]
+    set inside {}
+    set outside {}
+    foreach leaf [sta::net_pins [$pin net]] {
+      if {![$leaf is_leaf] && ![$leaf is_top_level_port]} continue
+      if {[string first $instance/ [get_full_name $leaf]] == 0} {
+        lappend inside $leaf
+      } else {
+        lappend outside $leaf
+      }
+    }
+    set on_clock 0
+    foreach leaf [concat $inside $outside] {
+      if {[sta::is_clock $leaf]} { set on_clock 1 }
+    }
+    if {$on_clock} continue
+    set group $name
+    regexp {^[a-z]+_} $name group
+    set range [budget $entries $name $direction]
+    if {![llength $range]} {
+      dict lappend groups $group [list $name $direction {} {} {} "no budget"]
+      continue
+    }
+    lassign $range low high
+    set setup ""
+    set hold ""
+    set note ""
+    if {$direction eq "input"} {
+      foreach leaf $inside {
+        if {![$leaf is_load]} continue
+        if {[sta::pin_sim_logic_value $leaf] in {0 1}} {
+          set note constant
+          continue
+        }
+        dict for {tag times} [pin_paths $leaf max] {
+          lassign $times arrival required edge
+          set margin [expr {($high * 1e-9 - ($arrival - $edge - $mean)) * 1e12}]
+          if {$setup eq "" || $margin < $setup} { set setup $margin }
+        }
+        dict for {tag times} [pin_paths $leaf min] {
+          lassign $times arrival required edge
+          set margin [expr {($arrival - $edge - $mean - $low * 1e-9) * 1e12}]
+          if {$hold eq "" || $margin < $hold} { set hold $margin }
+        }
+      }
+    } else {
+      # the required time at the driver counts only the loads outside the partition
+      foreach driver $inside {
+        if {![$driver is_driver]} continue
+        if {[sta::pin_sim_logic_value $driver] in {0 1}} {
+          set note constant
+          continue
+        }
+        foreach delay {max min} {
+          set at_driver [pin_paths $driver $delay]
+          foreach load $outside {
+            if {![$load is_load]} continue
+            dict for {tag times} [pin_paths $load $delay] {
+              lassign $times arrival required edge
+              if {![dict exists $at_driver $tag] || abs($required) > 1e-6} continue
+              set required [expr {$required - ($arrival - [lindex [dict get $at_driver $tag] 0])}]
+              if {$delay eq "max"} {
+                set margin [expr {($required - ($edge + $mean + $period - $high * 1e-9)) * 1e12}]
+                if {$setup eq "" || $margin < $setup} { set setup $margin }
+              } else {
+                set margin [expr {($edge + $mean - $low * 1e-9 - $required) * 1e12}]
+                if {$hold eq "" || $margin < $hold} { set hold $margin }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$setup eq "" && $note eq ""} {
+      set note "not timed on $flat(clock)"
+    }
+    dict lappend groups $group [list $name $direction $range $setup $hold $note]
+  }
+
+  # worst pin of each interface
+  dict for {group pins} $groups {
+    set timed 0
+    set failing 0
+    set worst_setup ""
+    set worst_hold ""
+    set untimed {}
+    foreach entry $pins {
+      lassign $entry name direction range setup hold note
+      puts $pin_table [join [list $instance $name $direction $range \
+        [expr {$setup eq "" ? "" : [format %.1f $setup]}] [expr {$hold eq "" ? "" : [format %.1f $hold]}] $note] \t]
+      if {$setup eq ""} {
+        if {[llength $range]} { dict incr untimed $note }
+        continue
+      }
+      incr timed
+      if {$setup < 0 || ($hold ne "" && $hold < 0)} { incr failing }
+      if {$worst_setup eq "" || $setup < [lindex $worst_setup 0]} { set worst_setup [list $setup $name $range] }
+      if {$hold ne "" && ($worst_hold eq "" || $hold < [lindex $worst_hold 0])} { set worst_hold [list $hold $name] }
+    }
+    set untimed_text [join [lmap {note count} $untimed {expr {"$count $note"}}] ", "]
+    # In func the scan pins carry no core_clk path: scan_en is held at 0, scan_in is timed on
+    # the register clock and scan_out leads to false paths, so none of them is timed here.
+    if {!$timed} {
+      set verdict [expr {$flat(mode) eq "func" && $group eq "scan_" ? "n/a" : "FAIL"}]
+      record partition "$instance $group" $verdict "[llength $pins] pins, none timed" $untimed_text
+      continue
+    }
+    set verdict [expr {$failing ? "FAIL" : "PASS"}]
+    lassign $worst_setup setup name range
+    set hold_text [expr {$worst_hold eq "" ? "hold margin none" : [format "hold margin %.1f ps %s" {*}$worst_hold]}]
+    record partition "$instance $group" $verdict "[llength $pins] pins, $failing short of budget" \
+      [format "setup margin %.1f ps %s (budget %s ns)" $setup $name [join $range /]] $hold_text $untimed_text
+  }
+}
+close $pin_table
+
+# received tone from the rx_ handshake to cl_valid, in pipeline order
+set stages {
+  "rx_ ports" ports {rx_valid rx_data* rx_tone* rx_first rx_symbol*}
+  "north-edge input register" registers {u_admission.tone_data* u_admission.read_tone* u_admission.tone_first* u_admission.in_symbol*}
+  "history address register" registers {u_history.mem_addr* u_history.mem_ce*}
+  "history macros" macros {u_hist*.u_macro}
+  "history output register" registers {u_broadcast.vector* u_broadcast.flag_*}
+  "broadcast first channel register" registers {u_broadcast.bv_stage_* u_broadcast.y_stage_*}
+  "broadcast second channel register" registers {u_broadcast.bv_data* u_broadcast.bv_valid* u_broadcast.bv_group* u_broadcast.bv_accumulate* u_broadcast.bv_bank* u_broadcast.bv_slot_* u_broadcast.y_data* u_broadcast.y_valid* u_broadcast.y_group* u_broadcast.y_apply* u_broadcast.y_coef_bank*}
+  "lane port registers" registers {u_lane*/y_*_q* u_lane*/bv_*_q*}
+  "lane pairing and operands" registers {u_lane*/u_pair.* u_lane*/tone_data* u_lane*/tone_apply* u_lane*/tone_set_q* u_lane*/basis*}
+  "lane partial products" registers {u_lane*/u_estimate.g_mul*}
+  "lane product" registers {u_lane*/u_estimate.product_i* u_lane*/u_estimate.product_q* u_lane*/u_estimate.held_*}
+  "lane pass sum" registers {u_lane*/u_estimate.pass_i* u_lane*/u_estimate.pass_q*}
+  "lane accumulate" registers {u_lane*/u_estimate.early_*}
+  "lane scale" registers {u_lane*/u_estimate.total_* u_lane*/u_estimate.clean_valid*}
+  "lane output FIFO" registers {u_lane*/u_output.*}
+  "cl_ ports" ports {cl_valid cl_data*}
+}
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set stage_table [open $flat(out)/latency_path.tsv w]
+puts $stage_table [join {stage cells endpoints setup_ps setup_pin hold_ps hold_pin} \t]
+foreach {stage kind patterns} $stages {
+  set cells 0
+  set endpoints {}
+  if {$kind eq "ports"} {
+    foreach port [get_ports -quiet $patterns] {
+      lappend endpoints [$top find_pin [get_full_name $port]]
+      incr cells
+    }
+  } else {
+    foreach cell [get_cells -quiet $patterns] {
+      set name [get_full_name $cell]
+      if {$kind eq "registers"} {
+        if {![dict exists $registers $name]} continue
+        lappend endpoints [$cell find_pin D]
+      } else {
+        set pins [$cell pin_iterator]
+        while {[$pins has_next]} {
+          set pin [$pins next]
+          if {[sta::pin_direction $pin] eq "input" && ![sta::is_clock $pin]} {
+            lappend endpoints $pin
+          }
+        }
+        $pins finish
+      }
+      incr cells
+    }
+  }
+  set worst {}
+  foreach pin $endpoints {
+    foreach {delay property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+      if {![dict exists $worst $delay] || $slack < [lindex [dict get $worst $delay] 0]} {
+        dict set worst $delay [list $slack [get_full_name $pin]]
+      }
+    }
+  }
+  if {!$cells || ![dict exists $worst setup] || ![dict exists $worst hold]} {
+    record latency $stage FAIL "$cells cells, [llength $endpoints] endpoints, no timed endpoint for setup or hold"
+    puts $stage_table [join [list $stage $cells [llength $endpoints]] \t]
+    continue
+  }
+  lassign [dict get $worst setup] setup setup_pin
+  lassign [dict get $worst hold] hold hold_pin
+  puts $stage_table [join [list $stage $cells [llength $endpoints] [format %.1f $setup] $setup_pin [format %.1f $hold] $hold_pin] \t]
+  set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
+  record latency $stage $verdict "$cells cells, [llength $endpoints] endpoints" \
+    [format "setup %.1f ps %s" $setup $setup_pin] [format "hold %.1f ps %s" $hold $hold_pin]
+}
+close $stage_table
+
+} message]} {
+  puts "flat timing: tool error: $message"
+  puts $::errorInfo
+  exit 2
+}
+
+figure failures $failures
+close $checks
+close $summary
+exit [expr {$failures ? 1 : 0}]
