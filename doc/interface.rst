@@ -79,8 +79,10 @@ estimate of a tone uses the coefficient bank that was active when the tone was a
        ``pb_ready`` can be high, when the input register will be empty and the output FIFOs have
        room. It never depends on the waiting tone.
    * - ``cl_``
-     - ``cl_valid`` is high when all four lanes hold a cleaned tone, and the four pop together on
-       ``cl_ready``. ``cl_data`` is driven from registers.
+     - The four lanes pop together into a two-entry output buffer at the south edge when all four
+       hold a cleaned tone and the buffer's registered ready is high. ``cl_valid`` is high while
+       the buffer holds a tone, and ``cl_valid``, ``cl_data`` and the buffer's ready to the lanes
+       are driven from registers, so ``cl_ready`` reaches only the buffer.
 
 A received symbol n is matched if, in the cycle before its first tone leaves the input register,
 a history bank is filling or full with n. A bank shows as filling from the second cycle after the

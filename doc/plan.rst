@@ -98,10 +98,16 @@ cross-correlation part is at most 2 x 2^11 x 2^15 = 2^27, divided by 32 by ``XCO
 are then 2^22, and 448 of them stay inside a signed 32-bit sum. The shifts are chosen for this and
 no larger, to keep the low bits.
 
-Admission counts every tone from dispatch until it leaves on ``cl_``, and never lets the count
-exceed the depth of a lane's output FIFO, so a FIFO cannot overflow whatever ``cl_ready`` does.
-Because the count covers 13 cycles of pipeline at full rate, 4 entries hold the tones in flight
-and the other 4 absorb ``cl_ready`` low for 4 tone intervals before ``rx_ready`` falls.
+Admission counts every tone from dispatch until it leaves the lanes' output FIFOs, and never lets
+the count exceed the depth of a lane's output FIFO, so a FIFO cannot overflow whatever ``cl_ready``
+does. Because the count covers 13 cycles of pipeline at full rate, 4 entries hold the tones in
+flight and the other 4 absorb ``cl_ready`` low for 4 tone intervals before ``rx_ready`` falls.
+
+The four lanes pop together into a two-entry output buffer in the top at the south edge, whose
+ready to the lanes is a register. ``cl_ready`` from the port then reaches only that buffer. When
+it fed the lanes and admission directly, the north lanes' pins lay 130 um from the port, and
+placement and the clock tree missed setup from ``cl_ready`` by 69 ps and 98 ps. The buffer holds
+two tones, so it passes one tone a cycle and adds one cycle of latency.
 
 =========================================================  ======
 Latency step                                               Cycles
@@ -110,16 +116,17 @@ North-edge input register, index to the history address    2
 History read, output register                              2
 Broadcast to the partitions (registers in the channels)    2
 Estimate: product, pass sum, accumulate, scale, saturate   6
-Lane output FIFO register to the south-edge port           1
-Total, ``rx_`` handshake to ``cl_valid``                   13
+Lane output FIFO register to the south-edge buffer          1
+South-edge output buffer to the port                       1
+Total, ``rx_`` handshake to ``cl_valid``                   14
 =========================================================  ======
 
 Latency counts the ``core_clk`` edges from the one that completes the ``rx_`` handshake to the
 first that samples ``cl_valid`` high, without backpressure on ``cl_ready``. The smoke test measures
-13 cycles by this count. The testbench workload reports 12 as the largest over its steady window,
+14 cycles by this count. The testbench workload reports 13 as the largest over its steady window,
 because it counts to the edge that launches ``cl_valid``, one before the edge that samples it.
 The coefficient fetch runs during the first three steps and adds no cycle. The limit of 18 cycles
-leaves 5 cycles of margin.
+leaves 4 cycles of margin.
 
 Clocking
 --------

@@ -136,6 +136,9 @@ module zsic
   logic basis_tx_ready;
   logic basis_bt_valid;
   logic [ANTENNAS-1:0] lane_cl_valid;
+  logic lane_cl_ready;
+  logic [127:0] lane_cl_data;
+  logic cleaned_valid;
 
   // clocks, resets and registers
   zsic_control u_control (
@@ -203,7 +206,7 @@ module zsic
     .tone_slot_first(tone_slot_first),
     .tone_slot_last(tone_slot_last),
     .bv_credit(bv_credit),
-    .cl_pop(cl_valid & cl_ready),
+    .cl_pop((&lane_cl_valid) & lane_cl_ready),
     .slot_flushed(slot_flushed),
     .tone_valid(tone_valid),
     .tone_data(tone_data),
@@ -430,8 +433,8 @@ module zsic
     .bv_slot_last(bv_slot_last),
     .bv_credit(bv_credit[1]),
     .cl_valid(lane_cl_valid[0]),
-    .cl_ready(cl_ready),
-    .cl_data(cl_data[31:0]),
+    .cl_ready(lane_cl_ready),
+    .cl_data(lane_cl_data[31:0]),
     .sv_read(lane_sv_read),
     .sv_write(lane_sv_write),
     .sv_bank(lane_sv_bank),
@@ -461,8 +464,8 @@ module zsic
     .bv_slot_last(bv_slot_last),
     .bv_credit(bv_credit[2]),
     .cl_valid(lane_cl_valid[1]),
-    .cl_ready(cl_ready),
-    .cl_data(cl_data[63:32]),
+    .cl_ready(lane_cl_ready),
+    .cl_data(lane_cl_data[63:32]),
     .sv_read(lane_sv_read),
     .sv_write(lane_sv_write),
     .sv_bank(lane_sv_bank),
@@ -492,8 +495,8 @@ module zsic
     .bv_slot_last(bv_slot_last),
     .bv_credit(bv_credit[3]),
     .cl_valid(lane_cl_valid[2]),
-    .cl_ready(cl_ready),
-    .cl_data(cl_data[95:64]),
+    .cl_ready(lane_cl_ready),
+    .cl_data(lane_cl_data[95:64]),
     .sv_read(lane_sv_read),
     .sv_write(lane_sv_write),
     .sv_bank(lane_sv_bank),
@@ -523,8 +526,8 @@ module zsic
     .bv_slot_last(bv_slot_last),
     .bv_credit(bv_credit[4]),
     .cl_valid(lane_cl_valid[3]),
-    .cl_ready(cl_ready),
-    .cl_data(cl_data[127:96]),
+    .cl_ready(lane_cl_ready),
+    .cl_data(lane_cl_data[127:96]),
     .sv_read(lane_sv_read),
     .sv_write(lane_sv_write),
     .sv_bank(lane_sv_bank),
@@ -535,6 +538,19 @@ module zsic
   );
 
   // cleaned tones
-  assign cl_valid = (&lane_cl_valid) & core_rst_n;
+  // The lanes pop into a two-entry buffer at the south edge whose ready is registered, so
+  // cl_ready from the port reaches only that buffer and never the north lanes.
+  zsic_cleaned_buffer u_cleaned (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(&lane_cl_valid),
+    .in_ready(lane_cl_ready),
+    .in_data(lane_cl_data),
+    .out_valid(cleaned_valid),
+    .out_ready(cl_ready),
+    .out_data(cl_data)
+  );
+
+  assign cl_valid = cleaned_valid & core_rst_n;
 
 endmodule

@@ -25,9 +25,9 @@ package zsic_tb_pkg;
   localparam int LATENCY_LIMIT = 18;
   localparam real PERIOD_TOLERANCE = 0.01;
 
-  // The pipeline gives 13 cycles to the first edge that samples cl_valid, and the bench counts to
+  // The pipeline gives 14 cycles to the first edge that samples cl_valid, and the bench counts to
   // the edge before it.
-  localparam int LATENCY_PIPELINE = 12;
+  localparam int LATENCY_PIPELINE = 13;
   localparam int CSR_TIMEOUT_CYCLES = 400;
 
   // stimulus sizes

@@ -1,0 +1,60 @@
+module zsic_cleaned_buffer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [127:0] in_data,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [127:0] out_data
+);
+
+  logic spare_valid;
+  logic [127:0] spare_data;
+  logic take;
+  logic give;
+  logic head_valid_next;
+  logic spare_valid_next;
+
+  assign take = in_valid & in_ready;
+  assign give = out_valid & out_ready;
+
+  // occupancy after this cycle
+  always_comb begin
+    head_valid_next = out_valid;
+    spare_valid_next = spare_valid;
+    if (give) begin
+      head_valid_next = spare_valid | take;
+      spare_valid_next = spare_valid & take;
+    end else if (take) begin
+      head_valid_next = 1'b1;
+      spare_valid_next = out_valid;
+    end
+  end
+
+  // in_ready is registered, so it must promise room for a tone that arrives while nothing leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      out_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      in_ready <= !(head_valid_next & spare_valid_next);
+    end
+  end
+
+  // head and spare words
+  always_ff @(posedge clk) begin
+    if (give && spare_valid) begin
+      out_data <= spare_data;
+    end else if (give || (take && !out_valid)) begin
+      out_data <= in_data;
+    end
+    if (take && (give ? spare_valid : out_valid)) begin
+      spare_data <= in_data;
+    end
+  end
+
+endmodule
