@@ -21,13 +21,33 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# At the top the partitions get a branch of their own from the clock mux, built after the
+# registers' tree, so that the two branches can be balanced against each other below.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {zsic_basis zsic_lane}} continue
+  set iterm [$inst findITerm clk]
+  lappend partition_clocks $iterm
+  $iterm disconnect
+}
+
 # The latency balancer crashes on a port among the sinks, and the forwarded clock
 # must arrive with the registers in any case, so the port is tapped off a leaf too.
 set port [$block findBTerm core_clk_out]
 set forwarded {}
 if {$port ne "NULL"} {
-  set forwarded [list $port [$port getNet]]
+  set port_net [$port getNet]
+  set root_net $port_net
+  set driver [[$port_net getFirstOutput] getInst]
   $port disconnect
+
+  # the port buffer from placement goes, since the leaf copy below drives the port
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set root_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $port_net
+  }
+  set forwarded [list $port $root_net]
 }
 
 # The latency balancer crashes on a clock whose source is a macro pin, so for the
@@ -112,6 +132,10 @@ foreach ram $ram_clocks {
 if {$forwarded ne ""} {
   tap_leaf {*}$forwarded forwarded core_clk_out
 }
+
+if {[llength $partition_clocks] > 0} {
+  source flow/scripts/cts_partitions.tcl
+}
 global_connect
 
 # the top's delay buffers crowd the channels, so its legalizer may search further
@@ -129,7 +153,9 @@ estimate_parasitics -placement
 
 # setup at the slow corner, then hold at both; the margin covers what flat timing loses against a partition alone
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+# The top's gated branches reach registers spread over the die, so its hold repair needs more buffers
+set hold_buffers [expr {$level eq "zsic" ? 60 : 20}]
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent $hold_buffers
 detailed_placement {*}$displacement
 check_placement -verbose
 estimate_parasitics -placement

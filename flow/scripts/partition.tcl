@@ -17,12 +17,21 @@ set rams [lsort -dictionary -command {apply {{a b} {string compare [$a getName] 
 set ram_master [[lindex $rams 0] getMaster]
 set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
 set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
-set column_height [expr {[llength $rams] * $ram_height}]
+# Abutted memories put the lowest read data pin of one against the top edge of the
+# next, which the router cannot space (M4 spacing at rdata[0]), so they stand two rows apart
+# and nothing is placed between them.
+set ram_gap 0.54
+set column_height [expr {[llength $rams] * ($ram_height + $ram_gap) - $ram_gap}]
 set ram_x [expr {floor(($die_width - $margin - $ram_width) / 0.432) * 0.432}]
 set ram_y [expr {floor(($margin + ($core_height - $column_height) / 2) / 2.16) * 2.16}]
 foreach inst $rams {
   place_macro -macro_name [$inst getName] -location [list $ram_x $ram_y] -orientation R0
   set ram_y [expr {$ram_y + $ram_height}]
+  if {$inst ne [lindex $rams end]} {
+    odb::dbBlockage_create $block [ord::microns_to_dbu $ram_x] [ord::microns_to_dbu $ram_y] \
+      [ord::microns_to_dbu [expr {$die_width - $margin}]] [ord::microns_to_dbu [expr {$ram_y + $ram_gap}]]
+    set ram_y [expr {$ram_y + $ram_gap}]
+  }
 }
 
 # half-density strip along the memory pins, so that hold buffers find room there

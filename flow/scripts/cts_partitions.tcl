@@ -1,0 +1,134 @@
+# partition branch: a buffer beside the clock mux and a tree of its own to the five clock pins
+set database [ord::get_db]
+set root_net [lindex $forwarded 1]
+set mux_location [[[$root_net getFirstOutput] getInst] getLocation]
+set partition_net [odb::dbNet_create $block clknet_partitions]
+$partition_net setSigType CLOCK
+set partition_buffer [odb::dbInst_create $block [$database findMaster BUFx12_ASAP7_75t_SL] clkbuf_partitions]
+[$partition_buffer findITerm A] connect $root_net
+[$partition_buffer findITerm Y] connect $partition_net
+$partition_buffer setLocation {*}$mux_location
+$partition_buffer setPlacementStatus PLACED
+
+# One chain of buffers to each clock pin, along the pin's row then its column, all chains with
+# the same number of stages so that the five pins see nearly the same delay. The tree builder
+# cannot be run a second time in one session (CTS-0065), so the chains are placed here.
+set stage_length [ord::microns_to_dbu 50.0]
+set chains {}
+set stages 1
+foreach iterm $partition_clocks {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set length [expr {abs($pin_x - [lindex $mux_location 0]) + abs($pin_y - [lindex $mux_location 1])}]
+  set stages [expr {max($stages, int(ceil(double($length) / $stage_length)))}]
+  lappend chains [list $iterm $pin_x $pin_y]
+}
+set chain_master [$database findMaster BUFx12_ASAP7_75t_SL]
+set chain_index 0
+foreach chain $chains {
+  lassign $chain iterm pin_x pin_y
+  lassign $mux_location mux_x mux_y
+  set feed $partition_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    # points along the L-shaped path, the last stage beside the pin
+    set fraction [expr {double($stage) / $stages}]
+    set horizontal [expr {abs($pin_x - $mux_x)}]
+    set walked [expr {$fraction * ($horizontal + abs($pin_y - $mux_y))}]
+    if {$walked <= $horizontal} {
+      set x [expr {$mux_x + ($pin_x > $mux_x ? 1 : -1) * $walked}]
+      set y $mux_y
+    } else {
+      set x $pin_x
+      set y [expr {$mux_y + ($pin_y > $mux_y ? 1 : -1) * ($walked - $horizontal)}]
+    }
+    set buffer [odb::dbInst_create $block $chain_master clkbuf_partition_${chain_index}_$stage]
+    set net [odb::dbNet_create $block clknet_partition_${chain_index}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  $iterm connect $feed
+  incr chain_index
+}
+
+# insertion inside a partition, from the clock tree arcs of its slow timing view
+proc internal_insertion {part} {
+  set input [open $::env(PART_VIEWS)/$part/${part}_slow.lib]
+  set text [read $input]
+  close $input
+  if {![regexp {max_clock_tree_path;.*?cell_rise[^\n]*\n\s*values\("([0-9.]+)"\)} $text -> rise]} {
+    error "cts: no max_clock_tree_path in the slow view of $part"
+  }
+  return $rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# the registers' mean arrival at SS, partitions counted at their own registers
+proc branch_means {} {
+  global partition_clocks
+  set top {}
+  foreach cell [all_registers -edge_triggered] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      lappend top [get_property $pin arrival_max_rise]
+    }
+  }
+  set partitions {}
+  foreach iterm $partition_clocks {
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/clk]
+    lappend partitions [expr {[get_property $pin arrival_max_rise] + [internal_insertion [[$inst getMaster] getName]]}]
+  }
+  return [list [mean $top] [mean $partitions]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The earlier branch gets delay buffers at its root, one at a time, until the two means
+# lie within 10 ps. LVT buffers give about 20 ps a stage at SS.
+set delay_master [$database findMaster BUFx2_ASAP7_75t_L]
+set top_loads [lmap iterm [$root_net getITerms] {
+  expr {[$iterm isInputSignal] && [$iterm getInst] ne $partition_buffer ? $iterm : [continue]}
+}]
+set partition_loads [list [$partition_buffer findITerm A]]
+set delays 0
+set top_feed $root_net
+set partition_feed $root_net
+while {1} {
+  lassign [branch_means] top_mean partition_mean
+  puts [format "cts: top registers %.1f ps, partition registers %.1f ps at SS" $top_mean $partition_mean]
+  if {abs($top_mean - $partition_mean) <= 10.0 || $delays >= 40} break
+  if {$top_mean < $partition_mean} {
+    set loads $top_loads
+    set feed $top_feed
+  } else {
+    set loads $partition_loads
+    set feed $partition_feed
+  }
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delays]
+  set net [odb::dbNet_create $block clknet_delay_$delays]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}$mux_location
+  $buffer setPlacementStatus PLACED
+  if {$top_mean < $partition_mean} {
+    set top_feed $net
+  } else {
+    set partition_feed $net
+  }
+  incr delays
+  estimate_parasitics -placement
+}
