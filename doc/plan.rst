@@ -691,3 +691,21 @@ changes the clock if they had been reprogrammed, and because the lock monitor is
 
 After a core reset each tone stream realigns at its next ``*_first``, accumulation restarts at
 the next received symbol 0, and tones leave unchanged until the first solve completes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d7c98ea, the last change that the first routed runs called for (the
+south-edge output buffer, for the ``cl_ready`` path). Coverage at that point was measured over all
+testbench runs with ``signoff run --only coverage`` at every level and is above 90% of lines and
+branches at each. A later RTL change needs a reason from a report, a review or a failing test,
+and is listed below with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Commit
+     - Change and reason
+   * - (none yet)
+     -
