@@ -305,9 +305,18 @@ phase of the asynchronous edge against ``reg_clk``.
    * - Loss of lock, until the core is in reset
      - At most 3 cycles and 2 ``core_clk`` cycles, and lasting until 11 to 12 cycles after lock
        returns
+   * - Power-up, until no stream port accepts or offers a transfer
+     - From the third ``core_clk`` rising edge after the PLL starts (the sixth ``scan_clk`` edge
+       in test mode)
 
-For the first two ``core_clk`` cycles after the PLL starts, the core reset shows the power-up
-state of its synchronizer. It is low from then until the release.
+At power-up every core register, the core reset synchronizer included, starts in an arbitrary
+state. ``core_run`` is low from the third ``reg_clk`` edge, because the PLL has not locked, and the
+PLL output must start after that edge. The core reset synchronizer shows its power-up state at the
+first two rising edges of ``core_clk``, so at those edges the stream ports may show the power-up
+state of their registers, and a handshake there transfers nothing. From the third rising edge of
+``core_clk`` until the release, no stream port accepts or offers a transfer. In test mode the
+register logic and the core both run on ``scan_clk``, and the same holds from the sixth rising
+edge of ``scan_clk``, with ``rst_n`` or ``reg_rst_n`` low from power-up.
 
 Contention
 ----------

@@ -686,6 +686,9 @@ length may be missed. A loss of lock shorter than one
 ``reg_clk`` period may go unseen, and it is then missed by both domains alike, because the core
 reset comes only from the synchronized lock.
 
+At power-up ``reg_clk`` must run for three cycles before the PLL output starts, so that
+``core_run`` is low before the first ``core_clk`` edge.
+
 ``reg_rst_n`` holds the core in reset because it returns the PLL settings to their defaults, which
 changes the clock if they had been reprogrammed, and because the lock monitor is itself reset.
 

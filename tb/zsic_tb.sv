@@ -64,6 +64,14 @@ module zsic_tb;
 
   always @(posedge core_clk_out) cycle <= cycle + 1;
 
+  // register clock edges of power-up
+  int register_edges = 0;
+
+  always @(posedge port_clk) begin
+    if (register_edges < POWER_UP_RUN_EDGES)
+      register_edges++;
+  end
+
   // core clock period, from the PLL_CTRL and PLL_FRAC defaults, or scan_clk in test mode
   real core_period_ns = 1.0;
   realtime core_edge = 0.0;
@@ -72,6 +80,8 @@ module zsic_tb;
   always @(posedge core_clk_out) begin
     realtime period;
 
+    if (core_edge == 0.0 && !test_mode && register_edges < POWER_UP_RUN_EDGES)
+      fail($sformatf("core_clk_out started after %0d register clock edges, before core_run was low", register_edges));
     period = $realtime - core_edge;
     if (monitors_on && core_edge > 0.0) begin
       if (period < core_period_ns * (1.0 - PERIOD_TOLERANCE) || period > core_period_ns * (1.0 + PERIOD_TOLERANCE))
@@ -98,6 +108,16 @@ module zsic_tb;
   int seed = 1;
   int errors = 0;
   bit monitors_on = 1'b0;
+
+  // Stream ports are sampled at a falling edge of core_clk_out for the rising edge that follows.
+  // Until the core reset synchronizer has been loaded the ports show their power-up state, so a
+  // handshake at one of the first power_up_edges rising edges is neither counted nor judged.
+  int power_up_edges = POWER_UP_SYNC_EDGES;
+  logic ports_live;
+  logic ports_judged;
+
+  assign ports_live = cycle >= power_up_edges;
+  assign ports_judged = monitors_on && ports_live;
 
   logic [162:0] rx_words [RX_MAX];
   logic [100:0] pb_words [PB_MAX];
@@ -156,7 +176,7 @@ module zsic_tb;
         tx_data = tx_words[tx_sent];
       end
     end
-    tx_fire = tx_valid && tx_ready;
+    tx_fire = tx_valid && tx_ready && ports_live;
   end
 
   always @(negedge core_clk_out) begin
@@ -164,7 +184,7 @@ module zsic_tb;
     logic [127:0] expected;
 
     bt_ready = offer(bt_percent);
-    if (monitors_on && bt_valid && bt_ready) begin
+    if (ports_judged && bt_valid && bt_ready) begin
       if (bt_queue.size() == 0) begin
         fail("bt_ word with no transmit sample");
       end else begin
@@ -195,7 +215,7 @@ module zsic_tb;
       pb_valid = 1'b1;
       {pb_first, pb_symbol, pb_data} = pb_words[pb_sent];
     end
-    pb_fire = pb_valid && pb_ready;
+    pb_fire = pb_valid && pb_ready && ports_live;
     pb_blocked = (pb_valid && !pb_ready) ? pb_blocked + 1 : 0;
   end
 
@@ -228,7 +248,7 @@ module zsic_tb;
       rx_valid = 1'b1;
       {rx_first, rx_symbol, rx_tone, rx_data} = rx_words[rx_sent][142:0];
     end
-    rx_fire = rx_valid && rx_ready;
+    rx_fire = rx_valid && rx_ready && ports_live;
   end
 
   // cleaned tones
@@ -247,7 +267,7 @@ module zsic_tb;
     tone_t tone;
 
     cl_ready = !cl_hold && offer(cl_percent);
-    if (monitors_on && cl_valid) begin
+    if (ports_judged && cl_valid) begin
       if (cl_queue.size() == 0) begin
         fail("cl_valid with no received tone in flight");
       end else begin
@@ -310,9 +330,9 @@ module zsic_tb;
       cl_queue.delete();
       bt_queue.delete();
       tx_after_reset = 1'b1;
-      if (monitors_on && cycle > 3 && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid))
+      if (ports_judged && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid))
         fail($sformatf("stream port active %0.1f ns after a core reset source fell (tx_ready %b pb_ready %b rx_ready %b bt_valid %b cl_valid %b)",
-                       $realtime - reset_from + CORE_RESET_ENTRY_NS, tx_ready, pb_ready, rx_ready, bt_valid, cl_valid));
+                       $realtime - reset_fell, tx_ready, pb_ready, rx_ready, bt_valid, cl_valid));
     end
   end
 
@@ -833,6 +853,7 @@ module zsic_tb;
       end
       default: ;
     endcase
+    power_up_edges = test_mode ? POWER_UP_RUN_EDGES + POWER_UP_SYNC_EDGES : POWER_UP_SYNC_EDGES;
     core_period_ns = test_mode ? SCAN_PERIOD_NS
                      : ref_period_ns / (real'(PLL_CTRL_RESET[14:8]) + real'(PLL_FRAC_RESET[15:0]) / 65536.0);
 
