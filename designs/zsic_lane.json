@@ -63,7 +63,11 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=solver"
+      "+test=solver",
+      "+test=flow",
+      "+test=order",
+      "+test=resets",
+      "+test=pivot"
     ],
     "timescale": "1ns/1ps"
   },
