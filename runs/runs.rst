@@ -2,9 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS with 5% derates and 30 ps of setup
-uncertainty. Placement runs have ideal clocks; clock-tree runs give hold before any hold repair. No run has
-reached global routing, so overflow and DRC are not yet measured. Records of each run are beside this
-table.
+uncertainty, hold at SS and FF. Placement runs have ideal clocks. The clock-tree rows of the
+placement passes give hold before any hold repair; from the first routing pass on, the tree repairs
+hold at both corners. Routed figures are on extracted parasitics, and sign-off figures are
+``signoff run``'s own. Records of each run are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,83 @@ table.
      - --
      - fail, then pass at 50 ns resets
      - bench_resets
+   * - ``make route-zsic_basis`` (first routing pass)
+     - basis
+     - detailed routing
+     - -11.6 ps
+     - -203.5 ps
+     - +7.3 ps
+     - 0
+     - 3 router markers
+     - 5,786 um2 cells
+     - routing_first_pass
+   * - ``make route-zsic_lane`` (first routing pass)
+     - lane
+     - detailed routing
+     - -16.3 ps
+     - -26.7 ps
+     - +4.6 ps
+     - 0
+     - 3 router markers
+     - 5,027 um2 cells
+     - routing_first_pass
+   * - ``signoff run`` on both first-pass partitions
+     - basis, lane
+     - sign-off
+     - -12.6 / -16.3 ps
+     - --
+     - +7.3 / +4.6 ps
+     - --
+     - 0 deck markers
+     - port buffers, slew, router markers, gate-level runs failed
+     - routing_first_pass
+   * - gate-level simulation from random starts (lane and basis)
+     - basis, lane
+     - function
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12 of 24 fail each, then 24 of 24 pass after the bench's power-up window
+     - gatesim_powerup
+   * - ``make gds-zsic_basis`` (second routing pass)
+     - basis
+     - GDS, ECO
+     - +17.9 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0 router markers
+     - 5,402 um2 cells (placed)
+     - routing_second_pass
+   * - ``make gds-zsic_lane`` (second routing pass, ECO 11 swaps)
+     - lane
+     - GDS, ECO
+     - +6.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0 router markers
+     - 4,725 um2 cells (placed)
+     - routing_second_pass
+   * - ``signoff run signoff/zsic_basis.toml`` (second pass)
+     - basis
+     - sign-off
+     - +15.6 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 (17,991 stock markers)
+     - 15,736 um2 die, 0.30% IR drop, 28.6 mW
+     - routing_second_pass
+   * - ``signoff run signoff/zsic_lane.toml`` (second pass)
+     - lane
+     - sign-off
+     - +6.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0 (18,199 stock markers)
+     - 11,197 um2 die, 0.31% IR drop, 27.9 mW
+     - routing_second_pass

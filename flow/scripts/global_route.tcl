@@ -19,7 +19,10 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$top_layer 0.2
 
-global_route -congestion_iterations 100 -congestion_report_file $build/groute_congestion.rpt -verbose
+# The top's channels are the tightest place, and its hold buffers crowd them. It goes on to
+# detailed routing with what overflow is left, and the router's markers show where.
+set congestion [expr {$level eq "zsic" ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 100 -congestion_report_file $build/groute_congestion.rpt -verbose {*}$congestion
 
 # slack from the routed guides, then repair at both corners
 estimate_parasitics -global_routing
@@ -28,7 +31,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/groute_congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $build/groute_congestion_incremental.rpt {*}$congestion
 check_placement -verbose
 
 # the kit's technology LEF has no antenna rules, so this finds nothing on ASAP7 and repairs nothing
