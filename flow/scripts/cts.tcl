@@ -151,6 +151,10 @@ foreach sdc $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# hold before repair, for reading the tree's skew
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build/cts_hold_before_repair.txt
+puts "cts: [sta::endpoint_violation_count min] hold misses before repair, worst [format %.1f [sta::worst_slack -min]] ps"
+
 # setup at the slow corner, then hold at both; the margin covers what flat timing loses against a partition alone
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 # The top's gated branches reach registers spread over the die, so its hold repair needs more buffers
