@@ -103,7 +103,7 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.sha | $(BUILD)/$(1)/gplace.done
 	$$(call run,$(1),detail_place)
 	touch $$@
 
-$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/cts.tcl
+$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/place.sha flow/scripts/cts.tcl $$(CTS_INPUTS_$(1))
 	$$(call stamp)
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/place.done
 	$$(call run,$(1),cts,$(REPAIR_CORNERS))
@@ -145,6 +145,9 @@ endef
 PDN_zsic_basis := pdn_partition
 PDN_zsic_lane := pdn_partition
 PDN_zsic := pdn_top
+
+# the top's tree has a branch of its own for the partitions, and settings of its own
+CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/zsic/cts_settings.tcl
 
 FLOORPLAN_INPUTS_zsic_basis := flow/scripts/partition.tcl
 FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl
@@ -296,3 +299,31 @@ signoff: signoff-build
 	exit $$status
 
 signoff-checks: $(SIGNOFF_CHECKS)
+
+# Hand-off views for chip integration. The top's abstract covers every layer that it uses. Its
+# core clock starts inside, at the PLL, so the top gets no timing model: the SDC and the flat
+# timing reports carry its interface timing.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+$(BUILD)/zsic/zsic.lef: $(BUILD)/zsic/gds.done
+	$(call run,zsic,abstract)
+	cp $(BUILD)/zsic/abstract_raw.lef $@
+
+handoff: $(BUILD)/zsic/zsic.lef $(addprefix views-,$(PARTITIONS))
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(BUILD)/zsic/final.gds $(HANDOFF)/gds/zsic.gds
+	cp $(BUILD)/zsic/zsic.lef $(PLL_VIEWS)/zsic_pll.lef $(HANDOFF)/lef/
+	cp $(PLL_VIEWS)/zsic_pll_*.lib $(HANDOFF)/lib/
+	cp constraints/zsic/*.sdc $(HANDOFF)/sdc/
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/netlist/$$level.v && \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/spef/$$level.spef || exit 1; \
+	done
+	for part in $(PARTITIONS); do \
+	  cp $(BUILD)/$$part/$$part.lef $(HANDOFF)/lef/ && cp $(BUILD)/$$part/$${part}_*.lib $(HANDOFF)/lib/ && \
+	  mkdir -p $(HANDOFF)/sdc/$$part && cp constraints/$$part/*.sdc $(HANDOFF)/sdc/$$part/ || exit 1; \
+	done
+	cp $(SIGNOFF_LOGS)/flat-timing.log $(SIGNOFF_LOGS)/clock-insertion.log $(HANDOFF)/ 2> /dev/null || \
+	  echo "handoff: no flat timing reports yet, run make signoff first"
+	@ls -R $(HANDOFF) | head -40

@@ -59,7 +59,11 @@ if {$forwarded ne ""} {
 
 # SLVT buffers, since LVT ones came to about 40 ps a level at SS and the tree needs six
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers -sink_clustering_enable
+set tree_options {}
+if {[file exists flow/$level/cts_settings.tcl]} {
+  source flow/$level/cts_settings.tcl
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers -sink_clustering_enable {*}$tree_options
 
 # leaf buffers of the tree below a net, as {buffer x y}
 proc tree_leaves {net buffers} {
