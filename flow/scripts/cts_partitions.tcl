@@ -24,6 +24,18 @@ foreach iterm $partition_clocks {
   set stages [expr {max($stages, int(ceil(double($length) / $stage_length)))}]
   lappend chains [list $iterm $pin_x $pin_y]
 }
+
+# insertion inside a partition, from the clock tree arcs of its slow timing view
+proc internal_insertion {part} {
+  set input [open $::env(PART_VIEWS)/$part/${part}_slow.lib]
+  set text [read $input]
+  close $input
+  if {![regexp {max_clock_tree_path;.*?cell_rise[^\n]*\n\s*values\("([0-9.]+)"\)} $text -> rise]} {
+    error "cts: no max_clock_tree_path in the slow view of $part"
+  }
+  return $rise
+}
+
 set chain_master [$database findMaster BUFx12_ASAP7_75t_SL]
 set chain_index 0
 foreach chain $chains {
@@ -55,16 +67,107 @@ foreach chain $chains {
   incr chain_index
 }
 
-# insertion inside a partition, from the clock tree arcs of its slow timing view
-proc internal_insertion {part} {
-  set input [open $::env(PART_VIEWS)/$part/${part}_slow.lib]
-  set text [read $input]
-  close $input
-  if {![regexp {max_clock_tree_path;.*?cell_rise[^\n]*\n\s*values\("([0-9.]+)"\)} $text -> rise]} {
-    error "cts: no max_clock_tree_path in the slow view of $part"
+# The basis unit's own tree is longer than the lane's, so each lane pin gets delay buffers
+# beside it for the difference, at about 20 ps a stage at SS.
+set deepest [tcl::mathfunc::max {*}[lmap part {zsic_basis zsic_lane} {internal_insertion $part}]]
+set delay_master [$database findMaster BUFx2_ASAP7_75t_L]
+foreach chain $chains {
+  lassign $chain iterm pin_x pin_y
+  set part [[[$iterm getInst] getMaster] getName]
+  set missing [expr {round(($deepest - [internal_insertion $part]) / 20.0)}]
+  for {set stage 0} {$stage < $missing} {incr stage} {
+    set name [[$iterm getInst] getName]_$stage
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_match_$name]
+    set net [odb::dbNet_create $block clknet_match_$name]
+    $net setSigType CLOCK
+    set feed [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
   }
-  return $rise
+  puts "cts: [[$iterm getInst] getName] clock pin gets $missing matching stages"
 }
+
+# The tree builder balances the gated branches against the free ones only coarsely: a leaf that
+# feeds clock gates as well as registers clocks its own registers a gate and a subtree early.
+# Each leaf's registers that come early are moved to a branch of their own behind delay buffers,
+# up to the 85th percentile of the registers' latency. A stage adds about 20 ps at SS, and the
+# last one, a copy of the leaf, about 30.
+proc register_latencies {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict set found $iterm [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
+  }
+  return $found
+}
+
+# {driver {latest register latency, register clock pins}}
+proc leaf_registers {} {
+  set leaves {}
+  dict for {iterm latency} [register_latencies] {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} continue
+    if {[dict exists $leaves $inst]} {
+      lassign [dict get $leaves $inst] latest pins
+      dict set leaves $inst [list [expr {max($latest, $latency)}] [linsert $pins end $iterm]]
+    } else {
+      dict set leaves $inst [list $latency [list $iterm]]
+    }
+  }
+  return $leaves
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
+}
+
+proc spread_report {label} {
+  set latencies [dict values [register_latencies]]
+  puts [format "cts: %s, top registers from %.1f to %.1f ps at SS, 85th percentile %.1f ps" $label \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [percentile $latencies 0.85]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+spread_report "before levelling"
+set level_target [percentile [dict values [register_latencies]] 0.85]
+set level_master [$database findMaster BUFx2_ASAP7_75t_L]
+set level_buffers 0
+set level_branches 0
+dict for {inst leaf} [leaf_registers] {
+  lassign $leaf latest pins
+  set stages [expr {int(round(($level_target - $latest - 30.0) / 20.0))}]
+  if {$stages < 0} continue
+  set feed [[$inst getFirstOutput] getNet]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set master [expr {$stage == $stages ? [$database findMaster BUFx8_ASAP7_75t_SL] : $level_master}]
+    set buffer [odb::dbInst_create $block $master clkbuf_level_$level_buffers]
+    set net [odb::dbNet_create $block clknet_level_$level_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+    incr level_buffers
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  incr level_branches
+}
+estimate_parasitics -placement
+spread_report "levelled $level_branches leaves with $level_buffers delay buffers"
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}

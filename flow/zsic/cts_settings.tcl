@@ -1,2 +1,7 @@
-# the top's clock gates drive registers spread over the die, so their branches are balanced by level too
-set tree_options {-balance_levels}
+# The top's scan links cross leaves of different latency, and bare buffers took 8,700 to mend
+# their hold. The kit's hold buffers give more delay a cell, so the top may use them.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# the gated branches are levelled after the tree, in cts_partitions.tcl
+set tree_options {}
