@@ -119,6 +119,26 @@ foreach layer {M5 M6 M7} {
   }
 }
 
+# The solver's registers are held to the east strip, above and below the PLL's keep-out. Left
+# free, the placer put them in the junction of the row channel between the lanes and the channel
+# beside the basis unit, where their 48 gated word clocks overflowed global routing. The solver
+# runs once per group and is registered at both ends of its link, so the distance costs no cycle.
+set solver_region [odb::dbRegion_create $block solver]
+$solver_region setRegionType INCLUSIVE
+set core [$block getCoreArea]
+set east_edge [ord::microns_to_dbu $east_x]
+odb::dbBox_create $solver_region $east_edge [$core yMin] [$core xMax] $keep_bottom
+odb::dbBox_create $solver_region $east_edge $keep_top [$core xMax] [$core yMax]
+set solver_group [odb::dbGroup_create $solver_region solver]
+set solver_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_solver.*} [$inst getName]]} {
+    $solver_group addInst $inst
+    incr solver_cells
+  }
+}
+puts "floorplan: $solver_cells solver cells held to the east strip"
+
 # ports by edge; received and cleaned tones sit over their lane column
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_full_name $port}]
