@@ -220,3 +220,63 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - 0 (18,199 stock markers)
      - 11,197 um2 die, 0.31% IR drop, 27.9 mW
      - routing_second_pass
+   * - ``make views-zsic_basis gds-zsic_basis`` (third pass, clean build)
+     - basis
+     - GDS, ECO
+     - +17.9 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0 router markers
+     - 5,784 um2 cells (routed)
+     - routing_third_pass
+   * - ``make views-zsic_lane gds-zsic_lane`` (third pass, clean build)
+     - lane
+     - GDS, ECO
+     - +6.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0 router markers
+     - 5,018 um2 cells (routed)
+     - routing_third_pass
+   * - ``signoff run signoff/zsic_basis.toml --record`` (third pass)
+     - basis
+     - sign-off, OPEN (rtl)
+     - +15.6 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 (17,991 stock markers)
+     - 15,736 um2 die, 0.30% IR drop, 28.6 mW
+     - routing_third_pass
+   * - ``signoff run signoff/zsic_lane.toml --record`` (third pass)
+     - lane
+     - sign-off, PASS
+     - +6.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0 (18,199 stock markers)
+     - 11,197 um2 die, 0.31% IR drop, 27.9 mW
+     - routing_third_pass
+   * - trial clock trees of the top from its placed database (third pass)
+     - top
+     - clock tree
+     - -236.3 ps (flow's own scan_en paths)
+     - --
+     - hold before repair -172.5, then -89.4 ps
+     - --
+     - --
+     - 8,233 then 4,007 hold buffers
+     - routing_third_pass
+   * - one-iteration global route of the top's clock-tree database (third pass)
+     - top
+     - global route
+     - --
+     - --
+     - --
+     - 101,143
+     - --
+     - --
+     - routing_third_pass

@@ -119,16 +119,19 @@ foreach layer {M5 M6 M7} {
   }
 }
 
-# The solver's registers are held to the east strip, above and below the PLL's keep-out. Left
+# The solver's registers are fenced into the east strip, above and below the PLL's keep-out. Left
 # free, the placer put them in the junction of the row channel between the lanes and the channel
 # beside the basis unit, where their 48 gated word clocks overflowed global routing. The solver
 # runs once per group and is registered at both ends of its link, so the distance costs no cycle.
+# The legalizer keeps every other cell out of a region, so strips on both sides of the fence stay
+# free for the east ports' buffers and for the repair and hold buffers of the solver's own nets.
 set solver_region [odb::dbRegion_create $block solver]
-$solver_region setRegionType INCLUSIVE
+$solver_region setRegionType EXCLUSIVE
 set core [$block getCoreArea]
-set east_edge [ord::microns_to_dbu $east_x]
-odb::dbBox_create $solver_region $east_edge [$core yMin] [$core xMax] $keep_bottom
-odb::dbBox_create $solver_region $east_edge $keep_top [$core xMax] [$core yMax]
+set fence_west [ord::microns_to_dbu [on_grid [expr {$east_x + 8.0}] $x_grid]]
+set fence_east [expr {[$core xMax] - [ord::microns_to_dbu 12.0]}]
+odb::dbBox_create $solver_region $fence_west [$core yMin] $fence_east $keep_bottom
+odb::dbBox_create $solver_region $fence_west $keep_top $fence_east [$core yMax]
 set solver_group [odb::dbGroup_create $solver_region solver]
 set solver_cells 0
 foreach inst [$block getInsts] {
@@ -137,7 +140,7 @@ foreach inst [$block getInsts] {
     incr solver_cells
   }
 }
-puts "floorplan: $solver_cells solver cells held to the east strip"
+puts "floorplan: $solver_cells solver cells fenced into the east strip"
 
 # ports by edge; received and cleaned tones sit over their lane column
 proc port_names {patterns} {
