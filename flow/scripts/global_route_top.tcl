@@ -1,0 +1,53 @@
+source flow/scripts/load.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set block [ord::get_db_block]
+
+# M1 carries only cell pins
+set top_layer M7
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# M2 and M3 carry most pin access, so they get the largest reduction
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_layer 0.2
+
+# The top's channels are the tightest place, and its hold buffers crowd them. Extra iterations
+# took 30 s each and had not ended after 100, so it goes on to detailed routing after ten with
+# what overflow is left, and the router's markers show where.
+set congestion -allow_congestion
+global_route -congestion_iterations 10 -congestion_report_file $build/groute_congestion.rpt -verbose {*}$congestion
+
+# slack from the routed guides, then repair at both corners
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute_congestion_incremental.rpt {*}$congestion
+check_placement -verbose
+
+# the kit's technology LEF has no antenna rules, so this finds nothing on ASAP7 and repairs nothing
+check_antennas
+
+write_db $build/groute.odb
+write_guides $build/groute.guide
+
+estimate_parasitics -global_routing
+set report [open $build/groute_report.txt w]
+puts $report [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $report [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $report [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+close $report
+puts [exec cat $build/groute_report.txt]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/groute_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/groute_hold_paths.txt
