@@ -189,8 +189,10 @@ Insertion is measured from the PLL output pin at every corner.
    * - Skew between any two sinks, across all levels
      - 100 ps
 
-Internal insertion is equal in the basis unit and the lanes. The top's own sinks are delayed to
-the partitions' mean arrival, and ``core_clk_out`` is tapped so that its arrival lies within the
+Internal insertion is about 26 ps deeper in the basis unit than in a lane at SS, so each lane's
+``clk`` pin gets delay buffers for the difference. The top's registers that come early on their
+leaf, ahead of the gated branches, are moved to delayed branches of their own, and the top's
+registers and the partitions' registers are then balanced to the same mean arrival, and ``core_clk_out`` is tapped so that its arrival lies within the
 skew window.
 
 Static IR drop of 3% per core rail is shared as 2% for the top and 1% inside a partition. The PLL
@@ -205,8 +207,8 @@ synthesis with both partitions at 53% utilization. Channels between partitions a
 From west to east the regions are:
 
 * The history region (about 85 um), with the three 2048x39 macros side by side, centred north to
-  south. The write path from ``pb_`` runs along the west edge, and the solver, admission and
-  history control sit in the bands above and below the macros.
+  south. The write path from ``pb_`` runs along the west edge, and admission and history
+  control sit in the bands above and below the macros.
 * The basis unit at full core height (about 47 um wide), with ``tx_``, ``bt_``, ``bv_`` and ``sv_``
   pins on its west edge.
 * The four lanes in two rows of two (about 66 x 116 um each), all placed R0 with identical pins.
@@ -215,7 +217,10 @@ From west to east the regions are:
   lanes cross the other row on M7.
 * The east region (about 55 um), with the PLL on the east edge at mid height and its pins facing
   west, the clock muxes and tree root, the register block, the reset synchronizers and the
-  east-edge ports. ``ref_clk`` enters beside the PLL and routes around it.
+  east-edge ports. ``ref_clk`` enters beside the PLL and routes around it. The solver's registers
+  are fenced into this region above and below the PLL's keep-out for global placement, with 8 um
+  left free on the fence's west side and 12 um on its east side. Left free, global placement put
+  the solver in the junction of the lanes' row channel, where its gated clocks overflowed routing.
 
 No standard cell is placed within 10 um of the PLL, and no signal is routed over it through M7.
 Partitions route on M1 to M6. A third of the M6 tracks over every partition is reserved for the
