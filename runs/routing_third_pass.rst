@@ -109,3 +109,39 @@ east strip above and below the PLL's keep-out, which had no overflow. An inclusi
 legalization (DPL-0036, 148 cells of the east ports and the clock muxes left inside it), since the
 legalizer treats every region as a fence, so the fence is exclusive and stops 8 um short of the
 strip's west edge and 12 um short of the east core edge.
+
+Top, with the fence
+-------------------
+
+``make gds-zsic`` (8 threads) from the floorplan with the solver fenced, the fence removed ahead of
+the tree, and the top's own routing stages:
+
+=============  =========  =========  ========  ========  ==========================================
+Stage          Setup WNS  Setup TNS  Hold      Overflow  Notes
+=============  =========  =========  ========  ========  ==========================================
+placed         +7.2 ps    0          --        --        21,477 cells, 3,449 um2, SLVT 7.7%
+clock tree     --         --         +3.0 ps   --        1,092 levelling buffers, 3,778 hold buffers
+global route   -224.1 ps  --         +8.2 ps   56,696    one extra iteration, 297 more hold buffers
+=============  =========  =========  ========  ========  ==========================================
+
+Levelling raised the earliest top registers from 363.4 to 442.1 ps at the tree's clock, against a
+latest of 574.5 ps. The worst hold before repair was -137.4 ps on 1,982 endpoints, and repair at
+SS and FF with its 15 ps margin found 3,915 endpoints and inserted 3,778 cells.
+
+After global routing the core clock's worst paths are all inputs into early capture points::
+
+    Startpoint: rx_valid (input port clocked by core_clk)
+    Endpoint: u_admission.u_in_gate.u_cell
+    -224.1   slack (VIOLATED)
+    Startpoint: rx_valid (input port clocked by core_clk)
+    Endpoint: u_admission.wait_history$_DFF_P_
+    -128.8   slack (VIOLATED)
+    Startpoint: cl_ready (input port clocked by core_clk)
+    Endpoint: u_cleaned.out_data[82]$_DFFE_PP_
+    -118.2   slack (VIOLATED)
+
+The input budgets count from the registers' mean arrival, while the admission unit's clock gate
+is clocked a gate and a subtree earlier than the registers, and hold repair put buffers on the
+shared input nets for the latest capture registers. The worst paths of the ``path delay`` group
+(-160.7 ps) run from ``scan_en`` into the register clock's domain. They exist only in the flow's
+constraints, which leave ``scan_en`` free, and sign-off's modes hold it by case analysis.

@@ -15,9 +15,10 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# the top starts with global-route overflow, so the router stops after 20 iterations and its
-# markers go to sign-off
-detailed_route -droute_end_iter 20 -save_guide_updates -output_drc $build/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The top starts with global-route overflow. Its first iteration took 28 minutes at 8 threads and
+# left 166,674 markers, and the second ran at 20 minutes, so this pass stops after the first and
+# takes the markers to sign-off.
+detailed_route -droute_end_iter 1 -save_guide_updates -output_drc $build/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $build/droute_antennas.rpt
 

@@ -9,61 +9,90 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Placed top level](runs/zsic_place.png)
+![Top level, placed](runs/zsic_place.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. It stands at placed netlists of every level, with clock trees in
-the partitions only. There is no routing and no GDS yet, so most sign-off checks cannot run. The
-RTL passes the testbench and the mutants check, and the constraints pass `signoff run --early`, at
-every level. Open items are listed in signoff/pending and in the table below.
+The design is **not signed off**. At the frozen RTL (commit d7c98ea), both partitions have been
+built from an empty build folder to GDS and through `signoff run` in full, in `func` and `shift`
+at SS, TT and FF. The lane gives SIGNOFF PASS. The basis unit gives SIGNOFF OPEN, with only the
+`rtl` check open (see signoff/pending). The top level's state is given under Top level below.
+Every miss stands in signoff/pending with its figure and cause, and the project's own checks are
+listed under Sign-off.
 
 ## Targets and measured results
 
-Figures name their run; the records are in runs/. Synthesis, placement and clock-tree figures come
-from the RTL of commit f3abf83 (the second placement pass), and testbench and mutants figures from
-commit aab614b, whose RTL differs from f3abf83 only in the lane's coefficient-set write (the same
-registers and function). Placement timing is at SS (0.63 V, 100 C) with
-5% derates and 30 ps of setup uncertainty, on placement parasitics, with typical-only SRAM views,
-so every timing figure is an estimate until extraction.
+Figures name their run; the records are in runs/ (runs/runs.rst is the table of runs). Timing is at
+SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at SS and FF with 8 ps, on
+extracted parasitics. The SRAM views are typical only, so paths through the SRAMs are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one tone every 3 cycles | 3.000 cycles | testbench `+test=workload` under `signoff run --only bench` |
-| Latency, `rx_` handshake to `cl_valid` | at most 18 cycles | 12 to the launch edge (13 to the sampling edge) | testbench `+test=workload`; tests/top |
-| Clock, placed WNS | no worse than -50 ps | basis +77.4 ps, lane -0.6 ps, top -24.3 ps | `make views-zsic_basis`, `make views-zsic_lane`, `make place-zsic` |
-| SLVT share | at most 25% of cells | basis 13.0%, lane 13.7%, top 8.3% | same runs |
-| Starting utilization | 53% in both partitions | basis 52.3%, lane 52.9% at the floorplan | same runs |
-| Outline | about 1.5:1, wide side north | 414.72 x 285.12 um, 1.45:1 | `make place-zsic` |
-| Channels between partitions | at most 12 um | 10.368 um and 8.640 um | `make place-zsic` |
-| PLL keep-out | no cell within 10 um | none | `make place-zsic` |
-| Insertion inside a partition | at most 280 ps (of 595) | basis 229.6 ps, lane 207.4 ps | `make cts-zsic_basis`, `make cts-zsic_lane` |
-| Skew | 100 ps through the hierarchy | basis 35.3 ps, lane 31.9 ps inside each partition | same runs |
-| Insertion and skew from the PLL pin | 595 ps, 100 ps | not measured: no top-level tree yet | |
-| Hold | met at SS and FF | not met yet: -52.7 ps (basis), -43.9 ps (lane) after the tree, before hold repair | `make cts-*` |
-| Static IR drop | 2% top, 1% partition, 2% PLL | not measured | |
-| Cells (estimates) | basis 24,000, lane 19,000, top 11,000 | 39,600, 33,705, 19,268 | `make synth-<level>` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
+| Throughput | one tone every 3 cycles | 3.000 cycles | `signoff run` (bench, `+test=workload`) at every level, third pass |
+| Latency, north edge to south edge | at most 18 cycles | 13 cycles from the `rx_` handshake to `cl_valid` (14 counting the sampling edge) | same |
+| Setup, partitions | met at SS | basis +15.6 ps, lane +6.4 ps | `signoff run signoff/zsic_basis.toml`, `signoff/zsic_lane.toml` (third pass) |
+| Hold, partitions | met at SS and FF | basis +9.5 ps, lane +11.0 ps | same |
+| Insertion inside a partition | at most 280 ps (of 595) | basis 217.3 ps, lane 190.8 ps | same |
+| Skew inside a partition | within 100 ps through the hierarchy | basis 34.1 ps, lane 25.0 ps | same |
+| SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
+| Starting utilization | 53% in both partitions | basis 52.3%, lane 52.9% at the floorplan | `make floorplan-<partition>` (third pass) |
+| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.30%, lane 0.31% | `signoff run` (third pass) |
+| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.9 mW | same |
+| Outline | about 1.5:1, wide side north | 414.72 x 285.12 um, 1.45:1 | `make floorplan-zsic` |
+| Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
+| Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
+| Coverage | 90% of lines and branches | top 99.77% and 99.55%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,size`; the partitions' `signoff run` (third pass) |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 95%, basis 93.3% and 90%, lane 90% and 70% | same runs |
+| Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,596, 33,701, top 20,329 (its own cells, the partitions and PLL aside) | `make synth-<level>` |
+TOP_ROWS
+
+## Sign-off
+
+`signoff` is the machine's sign-off command and a tool that this project needs: only its SIGNOFF
+PASS signs a level off. It is configured in signoff/ (one file per level, the specification's
+limits in `*.limits.toml`, the bump array in `zsic_bumps.toml`), and open items are listed in
+signoff/pending. Beside it, `make signoff` runs the project's own checks, each seen to fail on a
+planted fault (tests/faults):
+
+| Check | Make target | What it covers |
+|---|---|---|
+| Scan shift | `scan-flush-<level>` | a shift simulation through every chain of the routed netlist, the top with both partitions |
+| Layout | `check-layout-<level>` | utilization, channels, PLL keep-out, no signal over the PLL, `VDDA` extracting as its own net, reserved M6 bands, routing layers, scan chains, SLVT share |
+| Four-state | `check-fourstate` | an Icarus simulation in which no control output is unknown after reset |
+| Flat timing | `flat-timing` | the whole design flat across both levels with each level's netlist and SPEF, both modes, SS and FF, every port budget and the 18-cycle path's registers |
+| Clock insertion | `clock-insertion` | insertion and skew from the PLL's output pin to every sink and to `core_clk_out`, at every corner and mode |
+
+No SDC of the project limits clock-path slew, so no clock-pin slew check is made.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off judge: only SIGNOFF PASS is signed
-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog and Python 3 with numpy.
+The project needs the machine's `signoff` command (the sign-off judge), OpenROAD-flow-scripts in
+`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with read_slang, KLayout with its Python
+module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench, mutants and early sign-off at every level, the basis unit through global placement, the model tests, the floorplan check and the four-state simulation (.ci/run calls it) |
-| `make place-<level>` | synthesis through detailed placement of `zsic_basis`, `zsic_lane` or `zsic` |
-| `make views-<partition>` | abstract and timing views of a placed partition for the top |
+| `make gds-<level>` | synthesis to GDS of `zsic_basis`, `zsic_lane` or `zsic`, one database per stage (synth, floorplan, tap, pdn, scan, gplace, place, cts, groute, route, eco, gds) |
+| `make views-<partition>` | abstract (LEF with the reserved M6 bands open) and Liberty of a routed partition, one corner a session |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks; hours |
+| `make handoff` | the hand-off views in build/handoff: assembled GDS, LEFs, Liberty, netlists, SPEF, SDC and the flat timing reports |
 | `python3 model/test_model.py`, `python3 model/test_solver.py` | the reference model's own checks |
 | `tests/<unit>/run.sh` | unit benches of the basis unit, lane, solver, control and top |
 
-Build output goes to build/, which is never committed. `make ci` took 478 s from a clean clone with
-an empty HOME (.ci/run, 6 parallel jobs). `tests/faults/run.sh` plants one miss for each item of
-the project's own checks and expects each to be caught; it is run by hand, not in CI.
+A stage runs again only when the content of its inputs changes, and its thread count is pinned
+(`NUM_CORES`, 4 by default), so that a build repeats exactly. Build output goes to build/, which is
+never committed. `make ci` took CI_TIME from a clean clone with an empty HOME (.ci/run, 6 parallel
+jobs). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
+each to be caught; it is run by hand, not in CI.
+
+## RTL freeze
+
+The RTL is frozen at commit d7c98ea. Coverage at freeze was 99.77% of lines and 99.55% of branches
+at the top over all testbench runs. A later RTL change needs a reason from a report, a review or a
+failing test, and is listed in doc/plan.rst, RTL freeze, with that reason. None has been made.
