@@ -9,7 +9,7 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level, placed](runs/zsic_place.png)
+![Top level, placed in the third pass](runs/zsic_place.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
@@ -19,9 +19,10 @@ and the plan's review findings with the tests that cover them are doc/design_rev
 The design is **not signed off**. At the frozen RTL (commit d7c98ea), both partitions have been
 built from an empty build folder to GDS and through `signoff run` in full, in `func` and `shift`
 at SS, TT and FF. The lane gives SIGNOFF PASS. The basis unit gives SIGNOFF OPEN, with only the
-`rtl` check open (see signoff/pending). The top level's state is given under Top level below.
-Every miss stands in signoff/pending with its figure and cause, and the project's own checks are
-listed under Sign-off.
+`rtl` check open (see signoff/pending). The top level was taken through placement, clock tree
+and global routing, and its detailed routing was stopped after its first iteration (see Top
+level below). Every miss stands in signoff/pending with its figure and cause, and the project's
+own checks are listed under Sign-off.
 
 ## Targets and measured results
 
@@ -47,7 +48,22 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 | Coverage | 90% of lines and branches | top 99.77% and 99.55%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,size`; the partitions' `signoff run` (third pass) |
 | Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 95%, basis 93.3% and 90%, lane 90% and 70% | same runs |
 | Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,596, 33,701, top 20,329 (its own cells, the partitions and PLL aside) | `make synth-<level>` |
-TOP_ROWS
+| Setup, top | met at SS | not met: -224.1 ps after global routing, from `rx_valid` into the admission unit's clock gate | `make gds-zsic`, global route (third pass) |
+| Top routing | clean | global route overflow 56,696 after one extra iteration; detailed routing stopped after its first iteration | same |
+
+## Top level
+
+The top's clock tree needed two fixes in this pass, and its routing is congested. The tree
+builder balanced the gated branches against the free ones only coarsely, so the top's registers
+spread over 260 ps and hold repair took 8,700 buffers. The top's tree script now moves early
+registers onto delayed branches, and hold repair may use the kit's hold buffers (3,778 cells).
+Global placement had put the solver in the junction of the channels between the partitions, where
+its gated clocks overflowed routing, so its registers are fenced into the east strip for global
+placement. Global routing still overflowed by 56,696 (most of it in gcells with no capacity, at
+pins under blockages), and detailed routing's first iteration left 166,674 markers. The worst
+setup paths at global route are inputs into early capture points (`rx_valid` into the admission
+unit's clock gate, -224.1 ps; `cl_ready` into the output buffer, -118.2 ps). The record is
+runs/routing_third_pass.rst.
 
 ## Sign-off
 
@@ -87,7 +103,7 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 (`NUM_CORES`, 4 by default), so that a build repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took CI_TIME from a clean clone with an empty HOME (.ci/run, 6 parallel
+never committed. `make ci` took 485 s at commit 71355b0 from a clean clone with an empty HOME (.ci/run, 6 parallel
 jobs). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
 
