@@ -280,3 +280,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - --
      - routing_third_pass
+   * - ``make gds-zsic`` to global route (third pass, solver fenced)
+     - top
+     - global route
+     - -224.1 ps
+     - --
+     - +8.2 ps
+     - 56,696
+     - --
+     - 21,477 cells placed, 3,449 um2
+     - routing_third_pass

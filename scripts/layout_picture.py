@@ -14,6 +14,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--depth", type=int, default=99, help="hierarchy levels drawn")
+    parser.add_argument("--top-metal", type=int, default=9, help="highest metal drawn (M8 and M9 hide a top)")
     options = parser.parse_args()
 
     if not os.path.isfile(options.gds):
@@ -36,7 +37,7 @@ def main():
             if f"{layout.get_info(index).layer}/{layout.get_info(index).datatype}" in order else 99):
         info = layout.get_info(index)
         key = f"{info.layer}/{info.datatype}"
-        if key not in colors:
+        if key not in colors or info.layer > options.top_metal * 10:
             continue
         props = lay.LayerPropertiesNode()
         props.source = f"{key}@1"
