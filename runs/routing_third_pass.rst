@@ -145,3 +145,46 @@ is clocked a gate and a subtree earlier than the registers, and hold repair put 
 shared input nets for the latest capture registers. The worst paths of the ``path delay`` group
 (-160.7 ps) run from ``scan_en`` into the register clock's domain. They exist only in the flow's
 constraints, which leave ``scan_en`` free, and sign-off's modes hold it by case analysis.
+
+Top, routed and signed off once
+-------------------------------
+
+Detailed routing at 8 threads left 166,674 markers after its first iteration (28 minutes) and
+32,151 after its second (about 20). It was stopped there for this pass, since each further
+iteration would take another 20 minutes or so, and taken through the ECO (1,080 SLVT swaps, setup
+WNS from -212.7 to -154.8 ps on the flow's constraints) to an assembled GDS with both partitions.
+The route report after the ECO read 29,536 router markers, setup WNS -154.8 ps and hold WNS -40.2
+ps on extracted parasitics.
+
+``signoff run signoff/zsic.toml`` ran in three parts with ``--only`` (logic; timing and layout;
+DRC and LVS), after ``--only lock,design,bench,coverage,mutants,size`` had passed (bench 17 of
+17, coverage 99.77% of lines and 99.55% of branches, mutants 96.7% and 95%). ``equiv``, ``rtl``,
+``gatesim`` (24 of 24), ``placement``, ``grid``, ``macros``, ``corners``, ``parasitics`` and ``sdc``
+passed. The failures, each in signoff/pending:
+
+* ``structure``: the lockup latch that scan stitching put between clock domains is not listed.
+* ``crossings``: ten ``scan_in`` ports on the register clock reach partition scan inputs with no
+  entry, and the register port's read data is listed as a two-stage synchronizer while its first
+  stage also drives ``csr_rdata``.
+* ``slack``::
+
+      fail setup/func/SS: -3.3901 ns (at least 0), scan_in[11] to u_solver.g_word[11].word[16]$_DFF_P_/SI; 115 of 10996 endpoints miss
+      fail hold/func/FF: -0.027677 ns (at least 0), u_solver_link.lane_wdata[57]$_DFF_P_/QN to u_solver_link.lsv_rdata[7]$_DFF_P_/SI; 275 of 10978 endpoints miss
+      fail hold/shift/SS: -0.52982 ns (at least 0), u_control.u_csr_port.cross_req$_SDFFE_PN0P_/QN to u_control.u_csr_core.u_request_sync.sync_first$_DFF_P_/D
+
+* ``clocks``: port-register skew 127.7 ps at SS (limit 50), clock pin slew 278 ps at TT (limit 60)
+  at the admission unit's port registers, scan clock port skew 521 ps (limit 500).
+* ``electrical``: 110 slew and 5 capacitance misses, worst at the solver's field registers.
+* ``constrained`` and ``exceptions``: no output delay on the 12 ``scan_out`` ports in ``func``, the
+  lock synchronizer's first stage unconstrained, and three exceptions that match no path.
+
+The project's own checks on the routed top: ``scripts/scan_flush.py zsic`` shifted all 12 chains
+of the top with both partitions (22,252 stages). ``scripts/check_floorplan.py --routed zsic``
+failed 3 of 13: ``csr_wdata[21]`` is routed over the PLL on M6, its chain trace stops at the
+lockup latch of chain 11, and ``VDDA`` and ``VSSA`` extract with signal labels, shorted through the
+unfinished routing over the PLL. SLVT is 15.6% of the top's cells and 17.5% over all levels.
+
+What the next pass needs, from these reports: a route that ends (fewer hold buffers in the
+channels, and the top's global route resources at the partitions' edges), the admission unit's
+early port registers and clock gate, the lockup latch and crossing entries in the configuration,
+output delays on ``scan_out``, and the register port's shift-mode hold.

@@ -9,7 +9,7 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level, placed in the third pass](runs/zsic_place.png)
+![Top level with both partitions, assembled GDS of the third pass, M7 and below](runs/zsic_layout.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
@@ -19,10 +19,11 @@ and the plan's review findings with the tests that cover them are doc/design_rev
 The design is **not signed off**. At the frozen RTL (commit d7c98ea), both partitions have been
 built from an empty build folder to GDS and through `signoff run` in full, in `func` and `shift`
 at SS, TT and FF. The lane gives SIGNOFF PASS. The basis unit gives SIGNOFF OPEN, with only the
-`rtl` check open (see signoff/pending). The top level was taken through placement, clock tree
-and global routing, and its detailed routing was stopped after its first iteration (see Top
-level below). Every miss stands in signoff/pending with its figure and cause, and the project's
-own checks are listed under Sign-off.
+`rtl` check open (see signoff/pending). The top level was built to an assembled GDS with a
+dirty route: its detailed routing was stopped after two iterations with 29,536 markers, and its
+first sign-off run fails several checks (see Top level below). Every miss stands in
+signoff/pending with its figure and cause, and the project's own checks are listed under
+Sign-off.
 
 ## Targets and measured results
 
@@ -49,7 +50,10 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 | Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 95%, basis 93.3% and 90%, lane 90% and 70% | same runs |
 | Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,596, 33,701, top 20,329 (its own cells, the partitions and PLL aside) | `make synth-<level>` |
 | Setup, top | met at SS | not met: -224.1 ps after global routing, from `rx_valid` into the admission unit's clock gate | `make gds-zsic`, global route (third pass) |
-| Top routing | clean | global route overflow 56,696 after one extra iteration; detailed routing stopped after its first iteration | same |
+| Top routing | clean | global route overflow 56,696 after one extra iteration; 29,536 router markers after two detailed-routing iterations and the ECO | same |
+| Setup and hold, top (sign-off) | met at SS and FF | func setup -3.390 ns (115 endpoints, from `scan_in[11]`), func hold -27.7 ps at FF, shift hold -529.8 ps | `signoff run signoff/zsic.toml --only ...` (third pass, three runs) |
+| Scan shift, top with partitions | every chain shifts | 12 chains, 22,252 stages, PASS | `scripts/scan_flush.py zsic` (third pass) |
+| SLVT share, top | at most 25% | top 15.6%, all levels 17.5% | `scripts/check_floorplan.py --routed zsic` (third pass) |
 
 ## Top level
 
@@ -60,7 +64,11 @@ registers onto delayed branches, and hold repair may use the kit's hold buffers 
 Global placement had put the solver in the junction of the channels between the partitions, where
 its gated clocks overflowed routing, so its registers are fenced into the east strip for global
 placement. Global routing still overflowed by 56,696 (most of it in gcells with no capacity, at
-pins under blockages), and detailed routing's first iteration left 166,674 markers. The worst
+pins under blockages), and detailed routing's first iteration left 166,674 markers and its
+second 32,151. The route was stopped there and taken through the ECO (1,080 SLVT swaps) to an
+assembled GDS, so that sign-off could read the whole top once. Sign-off of the top ran in three
+parts (logic, timing and layout, and DRC with LVS), since a whole run would not have ended in this
+session. Its misses are in signoff/pending. The worst
 setup paths at global route are inputs into early capture points (`rx_valid` into the admission
 unit's clock gate, -224.1 ps; `cl_ready` into the output buffer, -118.2 ps). The record is
 runs/routing_third_pass.rst.
