@@ -151,3 +151,27 @@ they differ. Port slack is taken against the delays in the constraints, and whet
 reach the specification's budgets is left to sign-off's own constraint check. The latency groups
 are named by pattern on the synthesized register names, so a renaming in the RTL shows as a group
 that matches nothing, which fails.
+
+Third pass: routed partitions and the top's unfinished route
+------------------------------------------------------------
+
+``make flat-timing`` and ``make clock-insertion`` ran on sign-off's netlists and SPEF of all three
+levels, the top from its route that was stopped after two iterations, so the top's wires are
+those of an unfinished route. Both fail. Excerpts are in flat_timing_third_pass.txt.
+
+=====  ======  ============  ============  ===========  ==============  ========================
+Mode   Corner  Setup WNS     Setup TNS     Hold WNS     Ports failing   Partition groups failing
+=====  ======  ============  ============  ===========  ==============  ========================
+func   SS      -3,535.5 ps   -52,043.1 ps  -16.3 ps     4 of 13         19 of 25
+func   FF      -3,337.6 ps   -38,966.1 ps  -32.2 ps     1 of 13         14 of 25
+shift  SS      +941.4 ps     0             -529.8 ps    3 of 14         12 of 30
+shift  FF      +956.9 ps     0             -362.8 ps    5 of 14         16 of 30
+=====  ======  ============  ============  ===========  ==============  ========================
+
+The setup WNS in ``func`` comes from the ``scan_in`` ports, which the configuration holds to the
+4 ns scan budget in that mode. Apart from them, the worst are the received tones (``rx_valid``,
+-195.8 ps against its 450 ps budget) and the partitions' inputs: the lanes' ``bv_`` pins miss
+their 300 ps budget by up to 461.4 ps and the basis unit's ``bv_`` by 82.4 ps, since the top's
+broadcast wires run the length of the unfinished route. Insertion from the PLL pin reaches 748.4
+ps at SS in ``func`` (limit 595), with 252.4 ps of skew across all levels (limit 100). The top's
+own registers span 407.5 to 596.3 ps at TT.

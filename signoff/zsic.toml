@@ -67,10 +67,9 @@ reason = "lock, request, acknowledge and core-reset status cross between the reg
 committed = "signoff/zsic_bumps.toml"
 built = "build/zsic/bumps.toml"
 
+# the 256x64 and 128x64 lie inside the partitions, whose own runs count them
 [power]
 macro_mw.fakeram7_2048x39 = 4.0
-macro_mw.fakeram_256x64 = 1.5
-macro_mw.fakeram7_128x64 = 1.0
 macro_mw.zsic_pll = 6.0
 
 # scan inputs in functional mode and the forwarded clock in shift mode carry no specified budget;
