@@ -52,6 +52,8 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 | Setup, top | met at SS | not met: -224.1 ps after global routing, from `rx_valid` into the admission unit's clock gate | `make gds-zsic`, global route (third pass) |
 | Top routing | clean | global route overflow 56,696 after one extra iteration; 29,536 router markers after two detailed-routing iterations and the ECO | same |
 | Setup and hold, top (sign-off) | met at SS and FF | func setup -3.390 ns (115 endpoints, from `scan_in[11]`), func hold -27.7 ps at FF, shift hold -529.8 ps | `signoff run signoff/zsic.toml --only ...` (third pass, three runs) |
+| Insertion and skew from the PLL pin | 595 ps, 100 ps | 748.4 ps and 252.4 ps at SS (not met) | `make clock-insertion` (third pass, unfinished top route) |
+| Flat timing, both levels | every port budget and path met | not met: `rx_valid` -195.8 ps, lanes' `bv_` pins up to -461.4 ps short of budget, shift hold -529.8 ps | `make flat-timing` (third pass, unfinished top route) |
 | Scan shift, top with partitions | every chain shifts | 12 chains, 22,252 stages, PASS | `scripts/scan_flush.py zsic` (third pass) |
 | SLVT share, top | at most 25% | top 15.6%, all levels 17.5% | `scripts/check_floorplan.py --routed zsic` (third pass) |
 
