@@ -290,3 +290,23 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - 21,477 cells placed, 3,449 um2
      - routing_third_pass
+   * - ``make gds-zsic`` (third pass, route stopped after two iterations)
+     - top
+     - GDS, ECO
+     - -154.8 ps (flow constraints)
+     - -17,555.2 ps
+     - -40.2 ps
+     - 56,696
+     - 29,536 router markers
+     - 27,999 cells, 4,225 um2
+     - routing_third_pass
+   * - ``signoff run signoff/zsic.toml --only ...`` (third pass, four parts)
+     - top
+     - sign-off, FAIL
+     - -3,390.1 ps (scan_in in func)
+     - --
+     - -529.8 ps (shift)
+     - --
+     - 29,397 markers, 51 LVS shorts
+     - 118,245 um2 die
+     - routing_third_pass
