@@ -42,6 +42,8 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 52.9% at the floorplan | `make floorplan-<partition>` (third pass) |
 | Static IR drop, partitions | 1% of the core rails' 3% | basis 0.30%, lane 0.31% | `signoff run` (third pass) |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 4.61%, VSS 3.19%, VDDA 4.77%, VSSA 6.41% (not met) | `signoff run signoff/zsic.toml --only bench,power,ir` (third pass) |
+| Power, whole design (workload, TT) | none | 183.8 mW | same |
 | Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.9 mW | same |
 | Outline | about 1.5:1, wide side north | 414.72 x 285.12 um, 1.45:1 | `make floorplan-zsic` |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
