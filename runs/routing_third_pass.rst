@@ -156,8 +156,8 @@ WNS from -212.7 to -154.8 ps on the flow's constraints) to an assembled GDS with
 The route report after the ECO read 29,536 router markers, setup WNS -154.8 ps and hold WNS -40.2
 ps on extracted parasitics.
 
-``signoff run signoff/zsic.toml`` ran in three parts with ``--only`` (logic; timing and layout;
-DRC and LVS), after ``--only lock,design,bench,coverage,mutants,size`` had passed (bench 17 of
+``signoff run signoff/zsic.toml`` ran in parts with ``--only`` (logic; timing and layout; DRC
+and LVS; bench with power and IR), after ``--only lock,design,bench,coverage,mutants,size`` had passed (bench 17 of
 17, coverage 99.77% of lines and 99.55% of branches, mutants 96.7% and 95%). ``equiv``, ``rtl``,
 ``gatesim`` (24 of 24), ``placement``, ``grid``, ``macros``, ``corners``, ``parasitics`` and ``sdc``
 passed. The failures, each in signoff/pending:
@@ -188,3 +188,9 @@ What the next pass needs, from these reports: a route that ends (fewer hold buff
 channels, and the top's global route resources at the partitions' edges), the admission unit's
 early port registers and clock gate, the lockup latch and crossing entries in the configuration,
 output delays on ``scan_out``, and the register port's shift-mode hold.
+
+The last two parts: DRC failed 14 of 17 judged rules (M6 spacing 136, M6 bends 89, M4 bends 58,
+V4 spacing 44 and others, most beside the register port and at the lanes' west edge), LVS found 51
+shorts (``VDDA`` and ``VSSA`` to register-port nets among them), and static IR drop was 4.61% on
+VDD, 3.19% on VSS, 4.77% on VDDA and 6.41% on VSSA against 2%. Power over the workload at TT is
+183.8 mW for the whole design, with each partition counted from its own run.

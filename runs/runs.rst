@@ -300,7 +300,7 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - 29,536 router markers
      - 27,999 cells, 4,225 um2
      - routing_third_pass
-   * - ``signoff run signoff/zsic.toml --only ...`` (third pass, four parts)
+   * - ``signoff run signoff/zsic.toml --only ...`` (third pass, five parts)
      - top
      - sign-off, FAIL
      - -3,390.1 ps (scan_in in func)

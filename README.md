@@ -70,9 +70,9 @@ its gated clocks overflowed routing, so its registers are fenced into the east s
 placement. Global routing still overflowed by 56,696 (most of it in gcells with no capacity, at
 pins under blockages), and detailed routing's first iteration left 166,674 markers and its
 second 32,151. The route was stopped there and taken through the ECO (1,080 SLVT swaps) to an
-assembled GDS, so that sign-off could read the whole top once. Sign-off of the top ran in three
-parts (logic, timing and layout, and DRC with LVS), since a whole run would not have ended in this
-session. Its misses are in signoff/pending. The worst
+assembled GDS, so that sign-off could read the whole top once. Sign-off of the top ran in five
+parts with `--only` (function; logic; timing and layout; DRC with LVS; bench with power and IR),
+since a whole run would not have ended in this session. Its misses are in signoff/pending. The worst
 setup paths at global route are inputs into early capture points (`rx_valid` into the admission
 unit's clock gate, -224.1 ps; `cl_ready` into the output buffer, -118.2 ps). The record is
 runs/routing_third_pass.rst.
