@@ -109,16 +109,16 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/place.done
 	$$(call run,$(1),cts,$(REPAIR_CORNERS))
 	touch $$@
 
-$(BUILD)/$(1)/groute.sha: FORCE $(BUILD)/$(1)/cts.sha flow/scripts/global_route.tcl $$(GROUTE_INPUTS_$(1))
+$(BUILD)/$(1)/groute.sha: FORCE $(BUILD)/$(1)/cts.sha flow/scripts/global_route.tcl
 	$$(call stamp)
 $(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.sha | $(BUILD)/$(1)/cts.done
-	$$(call run,$(1),$$(or $$(GROUTE_$(1)),global_route),$(REPAIR_CORNERS))
+	$$(call run,$(1),global_route,$(REPAIR_CORNERS))
 	touch $$@
 
-$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/groute.sha flow/scripts/detail_route.tcl flow/scripts/route_report.tcl $$(ROUTE_INPUTS_$(1))
+$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/groute.sha flow/scripts/detail_route.tcl flow/scripts/route_report.tcl
 	$$(call stamp)
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/groute.done
-	$$(call run,$(1),$$(or $$(ROUTE_$(1)),detail_route),$(REPAIR_CORNERS))
+	$$(call run,$(1),detail_route,$(REPAIR_CORNERS))
 	touch $$@
 
 $(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/eco.tcl flow/scripts/route_report.tcl
@@ -145,12 +145,6 @@ endef
 PDN_zsic_basis := pdn_partition
 PDN_zsic_lane := pdn_partition
 PDN_zsic := pdn_top
-
-# the top's routing stages bound their iterations, since its channels start congested
-GROUTE_zsic := global_route_top
-GROUTE_INPUTS_zsic := flow/scripts/global_route_top.tcl
-ROUTE_zsic := detail_route_top
-ROUTE_INPUTS_zsic := flow/scripts/detail_route_top.tcl
 
 # the top's tree has a branch of its own for the partitions, and settings of its own
 CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/zsic/cts_settings.tcl

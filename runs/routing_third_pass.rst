@@ -114,7 +114,9 @@ Top, with the fence
 -------------------
 
 ``make gds-zsic`` (8 threads) from the floorplan with the solver fenced, the fence removed ahead of
-the tree, and the top's own routing stages:
+the tree, and the top's routing iterations bounded (one extra global-route iteration, two
+detailed-routing iterations). These runs used copies of the routing scripts for the top; the
+same bounds now stand in the shared scripts, chosen by level:
 
 =============  =========  =========  ========  ========  ==========================================
 Stage          Setup WNS  Setup TNS  Hold      Overflow  Notes

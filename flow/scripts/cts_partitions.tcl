@@ -1,14 +1,23 @@
+# a placed clock buffer fed from a net, driving a clock net of its own, which is returned
+proc clock_buffer {master name feed x y} {
+  global block
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # partition branch: a buffer beside the clock mux and a tree of its own to the five clock pins
 set database [ord::get_db]
+set delay_master [$database findMaster BUFx2_ASAP7_75t_L]
 set root_net [lindex $forwarded 1]
 set mux_location [[[$root_net getFirstOutput] getInst] getLocation]
-set partition_net [odb::dbNet_create $block clknet_partitions]
-$partition_net setSigType CLOCK
-set partition_buffer [odb::dbInst_create $block [$database findMaster BUFx12_ASAP7_75t_SL] clkbuf_partitions]
-[$partition_buffer findITerm A] connect $root_net
-[$partition_buffer findITerm Y] connect $partition_net
-$partition_buffer setLocation {*}$mux_location
-$partition_buffer setPlacementStatus PLACED
+set partition_net [clock_buffer [$database findMaster BUFx12_ASAP7_75t_SL] partitions $root_net {*}$mux_location]
+set partition_buffer [[$partition_net getFirstOutput] getInst]
 
 # One chain of buffers to each clock pin, along the pin's row then its column, all chains with
 # the same number of stages so that the five pins see nearly the same delay. The tree builder
@@ -35,6 +44,10 @@ proc internal_insertion {part} {
   }
   return $rise
 }
+set internal {}
+foreach part {zsic_basis zsic_lane} {
+  dict set internal $part [internal_insertion $part]
+}
 
 set chain_master [$database findMaster BUFx12_ASAP7_75t_SL]
 set chain_index 0
@@ -54,14 +67,7 @@ foreach chain $chains {
       set x $pin_x
       set y [expr {$mux_y + ($pin_y > $mux_y ? 1 : -1) * ($walked - $horizontal)}]
     }
-    set buffer [odb::dbInst_create $block $chain_master clkbuf_partition_${chain_index}_$stage]
-    set net [odb::dbNet_create $block clknet_partition_${chain_index}_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set feed $net
+    set feed [clock_buffer $chain_master partition_${chain_index}_$stage $feed [expr {int($x)}] [expr {int($y)}]]
   }
   $iterm connect $feed
   incr chain_index
@@ -69,25 +75,17 @@ foreach chain $chains {
 
 # The basis unit's own tree is longer than the lane's, so each lane pin gets delay buffers
 # beside it for the difference, at about 20 ps a stage at SS.
-set deepest [tcl::mathfunc::max {*}[lmap part {zsic_basis zsic_lane} {internal_insertion $part}]]
-set delay_master [$database findMaster BUFx2_ASAP7_75t_L]
+set deepest [tcl::mathfunc::max {*}[dict values $internal]]
 foreach chain $chains {
   lassign $chain iterm pin_x pin_y
   set part [[[$iterm getInst] getMaster] getName]
-  set missing [expr {round(($deepest - [internal_insertion $part]) / 20.0)}]
+  set missing [expr {round(($deepest - [dict get $internal $part]) / 20.0)}]
   for {set stage 0} {$stage < $missing} {incr stage} {
     set name [[$iterm getInst] getName]_$stage
     regsub -all {[^A-Za-z0-9_]} $name _ name
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_match_$name]
-    set net [odb::dbNet_create $block clknet_match_$name]
-    $net setSigType CLOCK
     set feed [$iterm getNet]
     $iterm disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
+    $iterm connect [clock_buffer $delay_master match_$name $feed [expr {int($pin_x)}] [expr {int($pin_y)}]]
   }
   puts "cts: [[$iterm getInst] getName] clock pin gets $missing matching stages"
 }
@@ -108,9 +106,9 @@ proc register_latencies {} {
 }
 
 # {driver {latest register latency, register clock pins}}
-proc leaf_registers {} {
+proc leaf_registers {latencies} {
   set leaves {}
-  dict for {iterm latency} [register_latencies] {
+  dict for {iterm latency} $latencies {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
@@ -130,34 +128,28 @@ proc percentile {values fraction} {
   lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
 }
 
-proc spread_report {label} {
-  set latencies [dict values [register_latencies]]
+proc spread_report {label latencies} {
+  set latencies [dict values $latencies]
   puts [format "cts: %s, top registers from %.1f to %.1f ps at SS, 85th percentile %.1f ps" $label \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [percentile $latencies 0.85]]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-spread_report "before levelling"
-set level_target [percentile [dict values [register_latencies]] 0.85]
-set level_master [$database findMaster BUFx2_ASAP7_75t_L]
+set latencies [register_latencies]
+spread_report "before levelling" $latencies
+set level_target [percentile [dict values $latencies] 0.85]
+set leaf_copy_master [$database findMaster BUFx8_ASAP7_75t_SL]
 set level_buffers 0
 set level_branches 0
-dict for {inst leaf} [leaf_registers] {
+dict for {inst leaf} [leaf_registers $latencies] {
   lassign $leaf latest pins
   set stages [expr {int(round(($level_target - $latest - 30.0) / 20.0))}]
   if {$stages < 0} continue
   set feed [[$inst getFirstOutput] getNet]
   for {set stage 0} {$stage <= $stages} {incr stage} {
-    set master [expr {$stage == $stages ? [$database findMaster BUFx8_ASAP7_75t_SL] : $level_master}]
-    set buffer [odb::dbInst_create $block $master clkbuf_level_$level_buffers]
-    set net [odb::dbNet_create $block clknet_level_$level_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set feed $net
+    set master [expr {$stage == $stages ? $leaf_copy_master : $delay_master}]
+    set feed [clock_buffer $master level_$level_buffers $feed {*}[$inst getLocation]]
     incr level_buffers
   }
   foreach iterm $pins {
@@ -167,7 +159,7 @@ dict for {inst leaf} [leaf_registers] {
   incr level_branches
 }
 estimate_parasitics -placement
-spread_report "levelled $level_branches leaves with $level_buffers delay buffers"
+spread_report "levelled $level_branches leaves with $level_buffers delay buffers" [register_latencies]
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -175,7 +167,7 @@ proc mean {values} {
 
 # the registers' mean arrival at SS, partitions counted at their own registers
 proc branch_means {} {
-  global partition_clocks
+  global partition_clocks internal
   set top {}
   foreach cell [all_registers -edge_triggered] {
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
@@ -187,17 +179,13 @@ proc branch_means {} {
   foreach iterm $partition_clocks {
     set inst [$iterm getInst]
     set pin [get_pins [$inst getName]/clk]
-    lappend partitions [expr {[get_property $pin arrival_max_rise] + [internal_insertion [[$inst getMaster] getName]]}]
+    lappend partitions [expr {[get_property $pin arrival_max_rise] + [dict get $internal [[$inst getMaster] getName]]}]
   }
   return [list [mean $top] [mean $partitions]]
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # The earlier branch gets delay buffers at its root, one at a time, until the two means
 # lie within 10 ps. LVT buffers give about 20 ps a stage at SS.
-set delay_master [$database findMaster BUFx2_ASAP7_75t_L]
 set top_loads [lmap iterm [$root_net getITerms] {
   expr {[$iterm isInputSignal] && [$iterm getInst] ne $partition_buffer ? $iterm : [continue]}
 }]
@@ -216,17 +204,11 @@ while {1} {
     set loads $partition_loads
     set feed $partition_feed
   }
-  set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delays]
-  set net [odb::dbNet_create $block clknet_delay_$delays]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
+  set net [clock_buffer $delay_master delay_$delays $feed {*}$mux_location]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
-  $buffer setLocation {*}$mux_location
-  $buffer setPlacementStatus PLACED
   if {$top_mean < $partition_mean} {
     set top_feed $net
   } else {

@@ -19,10 +19,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$top_layer 0.2
 
-# The top's channels are the tightest place, and its hold buffers crowd them. It goes on to
-# detailed routing with what overflow is left, and the router's markers show where.
+# The top's channels are the tightest place, and its hold buffers crowd them. Its extra
+# iterations took 30 s each and restarted in rounds of the full count without ending, with 100 or
+# with 10, so it goes on to detailed routing after one with what overflow is left. Most of that
+# overflow lies in gcells with no capacity, at pins under the partitions' and memories' blockages,
+# which the detailed router reaches on its own.
 set congestion [expr {$level eq "zsic" ? "-allow_congestion" : ""}]
-global_route -congestion_iterations 100 -congestion_report_file $build/groute_congestion.rpt -verbose {*}$congestion
+set iterations [expr {$level eq "zsic" ? 1 : 100}]
+global_route -congestion_iterations $iterations -congestion_report_file $build/groute_congestion.rpt -verbose {*}$congestion
 
 # slack from the routed guides, then repair at both corners
 estimate_parasitics -global_routing
