@@ -37,6 +37,7 @@
       "rtl/zsic_basis_terms.sv",
       "rtl/zsic_broadcast.sv",
       "rtl/zsic_cleaned_buffer.sv",
+      "rtl/zsic_cleaned_marks.sv",
       "rtl/zsic_clock_mux.sv",
       "rtl/zsic_control.sv",
       "rtl/zsic_csr_core.sv",

@@ -16,9 +16,11 @@ Port                Dir    Bits  Clock       Meaning
 tx_valid            in     1     core_clk    transmit sample valid
 tx_ready            out    1     core_clk    transmit sample accepted
 tx_data             in     32    core_clk    sample, I in [31:16], Q in [15:0], Q1.15
+tx_first            in     1     core_clk    sample that starts a symbol's transform window
 bt_valid            out    1     core_clk    basis terms valid
 bt_ready            in     1     core_clk    transform engine takes the terms
 bt_data             out    128   core_clk    term k in [32k+31:32k], I upper, Q lower
+bt_first            out    1     core_clk    ``tx_first`` of the sample that the word was formed from
 pb_valid            in     1     core_clk    per-tone basis vector valid
 pb_ready            out    1     core_clk    vector accepted
 pb_data             in     96    core_clk    term k in [24k+23:24k], 12-bit I upper, Q lower
@@ -33,6 +35,9 @@ rx_symbol           in     4     core_clk    symbol number in its slot, 0 to 13
 cl_valid            out    1     core_clk    cleaned tone valid
 cl_ready            in     1     core_clk    demodulator takes the cleaned tone
 cl_data             out    128   core_clk    antenna a in [32a+31:32a], in received order
+cl_tone             out    10    core_clk    ``rx_tone`` of the same tone
+cl_first            out    1     core_clk    ``rx_first`` of the same tone
+cl_symbol           out    4     core_clk    ``rx_symbol`` of the same tone
 csr_req             in     1     reg_clk     register request, four-phase
 csr_we              in     1     reg_clk     write when high, read when low
 csr_addr            in     16    reg_clk     byte address, 32-bit registers
@@ -68,12 +73,16 @@ estimate of a tone uses the coefficient bank that was active when the tone was a
      - Behaviour
    * - ``tx_``, ``bt_``
      - Each accepted sample gives one ``bt_`` word, 7 cycles after acceptance while ``bt_ready``
-       is high. At most 2 samples are outstanding, and ``tx_ready`` is low while 2 are. With
-       ``bt_ready`` high a sample can be accepted about every 4 cycles.
+       is high, and ``bt_first`` repeats the sample's ``tx_first``. At most 2 samples are
+       outstanding, and ``tx_ready`` is low while 2 are. With ``bt_ready`` high a sample can be
+       accepted about every 4 cycles.
    * - ``pb_``
      - ``pb_ready`` is high in one cycle of each tone interval, when the input register will be
        empty and a history bank is free or filling. A ``pb_first`` vector that finds no free bank
-       waits in the input register, which holds ``pb_ready`` low.
+       waits in the input register, which holds ``pb_ready`` low. While no bank is filling and
+       one is free, ``pb_ready`` is also high in every cycle after one in which no ``pb_first``
+       vector was taken, because such vectors are dropped (see History banks in the
+       specification).
    * - ``rx_``
      - ``rx_ready`` is high in one cycle of each tone interval, two cycles after the cycle in which
        ``pb_ready`` can be high, when the input register will be empty and the output FIFOs have
@@ -82,18 +91,28 @@ estimate of a tone uses the coefficient bank that was active when the tone was a
      - The four lanes pop together into a two-entry output buffer at the south edge when all four
        hold a cleaned tone and the buffer's registered ready is high. ``cl_valid`` is high while
        the buffer holds a tone, and ``cl_valid``, ``cl_data`` and the buffer's ready to the lanes
-       are driven from registers, so ``cl_ready`` reaches only the buffer.
+       are driven from registers, so ``cl_ready`` reaches only the buffer. ``cl_tone``,
+       ``cl_first`` and ``cl_symbol`` repeat ``rx_tone``, ``rx_first`` and ``rx_symbol`` of the
+       tone, matched or not, so the demodulator places every cleaned tone by its index.
 
 A received symbol n is matched if, in the cycle before its first tone leaves the input register,
 a history bank is filling or full with n. A bank shows as filling from the second cycle after the
 handshake of its ``pb_first`` vector. With both ready signals on the same phase this means that the
 ``pb_first`` handshake of symbol n must come no later than the tone interval of the ``rx_first``
 handshake of symbol n. A ``pb_first`` vector that is waiting for a free bank does not count.
+When the ``rx_first`` handshake of symbol n comes first, symbol n passes unmatched and its
+vectors are dropped as they arrive, one a cycle, so ``pb_`` catches up and symbol n+1 is matched.
 Otherwise the order of traffic on ``tx_``, ``pb_`` and ``rx_`` is free.
 
 ``tx_ready``, ``pb_ready``, ``rx_ready``, ``bt_valid`` and ``cl_valid`` are gated with the core
 reset, so no stream port accepts or offers a transfer while the core is in reset, from the first
 cycle of the reset.
+
+A core reset drops the tones and samples in flight. After it the rest of an interrupted symbol is
+passed, not dropped: received tones leave unchanged with their own ``cl_tone``, ``cl_first`` and
+``cl_symbol``, and samples keep flowing with ``bt_first`` low until the next ``tx_first``. The
+demodulator finds the lost tones from ``cl_tone``, and the transform engine realigns at the next
+``bt_first``.
 
 Partition ports
 ---------------
@@ -101,7 +120,9 @@ Partition ports
 Both partitions take ``clk`` (``core_clk`` in mode ``func``, ``scan_clk`` in mode ``shift``), a
 synchronous active-low ``rst_n`` from the top's reset synchronizer, ``scan_en``,
 ``scan_in[1:0]`` and ``scan_out[1:0]``. The basis unit also has the ``tx_`` and ``bt_`` ports of the
-top, and each lane its 32-bit slice of ``cl_``.
+top (``tx_first`` and ``bt_first`` included), and each lane its 32-bit slice of ``cl_data``. The
+top keeps the cleaned tones' marks in an 8-entry FIFO beside the south-edge buffer, written when a
+tone is admitted and read when the lanes pop, since a lane holds at most 8 tones in flight.
 
 Broadcast vector (``bv_``, top to every partition, one word per admitted tone, in order):
 

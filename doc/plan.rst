@@ -310,7 +310,8 @@ For a sample with parts I and Q:
 * The delayed terms use the previous accepted sample. After a core reset the previous sample is
   zero.
 
-Each accepted sample gives one ``bt_`` word, in order.
+Each accepted sample gives one ``bt_`` word, in order, and ``bt_first`` repeats the sample's
+``tx_first``.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -515,6 +516,17 @@ A bank is freed after the 1,024th read of its symbol. At the first tone of recei
 full bank tagged neither m nor m+1 (13 wraps to 0) is stale and is freed. This keeps a lagging
 ``pb_`` from deadlocking the history and frees a symbol that was cut short.
 
+An unmatched symbol means that the received stream has overtaken ``pb_``, as when both streams
+resume at the same symbol after a core reset and ``rx_first`` arrives a few cycles before
+``pb_first``. While an unmatched symbol m is in progress, a ``pb_first`` vector whose number is not
+one to seven symbols after m (modulo 14) is dropped with the rest of its symbol, and at the first
+tone of m a bank still filling with such a number stops filling and is freed. Dropped vectors are
+accepted in every cycle, not once a tone interval, so ``pb_`` catches up within the symbol and
+symbol m+1 is matched, its first tones waiting while its bank fills. Without this rule the vectors
+of m would fill a bank that no tone reads, and ``pb_`` would stay a few cycles behind for good, so
+that every later symbol passed unmatched. A matched symbol drops nothing, because after a slip
+the same number can legitimately arrive on ``pb_`` again.
+
 Slots and accumulation banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -655,7 +667,13 @@ merged there into one signal, ``core_run``, which feeds both the core reset sync
 ``PLL_STATUS.CORE_RESET``. Any ``reg_clk`` cycle in which ``rst_n`` or lock (outside test mode) is
 seen low reloads a counter of 12 cycles. ``core_run`` rises 9 cycles after the last such cycle,
 and ``CORE_RESET`` clears 4 cycles after that, so the core has left reset before the register side
-sends it a request.
+sends it a request. The core therefore stays in reset for as long as lock is low, whether the PLL
+is relocking, stopped by ``PLL_CTRL.ENABLE`` or not yet locked after power-up, and leaves it only
+9 ``reg_clk`` cycles after lock returns. ``CORE_RESET`` reads 1 throughout, so an access to a core
+address is acknowledged and reads zero, and software can always reach ``PLL_CTRL``. Note that the
+core's own reset synchronizer runs on ``core_clk``: a PLL that stops with its clock leaves the core
+logic unclocked rather than reset, and when the clock returns the core enters reset within its
+first two cycles, then stays there until lock.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +689,7 @@ sends it a request.
        unwritten, and the stream ports close. The ``reg_clk`` registers keep their values.
    * - Loss of lock
      - One ``reg_clk`` period
-     - As ``rst_n``, and ``LOCK_LOST`` is set.
+     - As ``rst_n``, held for as long as lock is low, and ``LOCK_LOST`` is set.
    * - ``reg_rst_n``
      - 50 ns
      - The ``reg_clk`` logic resets. ``PLL_CTRL`` and ``PLL_FRAC`` return to their defaults,
@@ -698,7 +716,11 @@ At power-up ``reg_clk`` must run for three cycles before the PLL output starts, 
 changes the clock if they had been reprogrammed, and because the lock monitor is itself reset.
 
 After a core reset each tone stream realigns at its next ``*_first``, accumulation restarts at
-the next received symbol 0, and tones leave unchanged until the first solve completes.
+the next received symbol 0, and tones leave unchanged until the first solve completes. The tones
+and samples in flight at the reset are lost, and the rest of an interrupted symbol is passed:
+received tones leave unchanged, each with its ``cl_tone``, ``cl_first`` and ``cl_symbol``, and
+``bt_`` words carry ``bt_first`` low until the next ``tx_first``. The demodulator places every
+cleaned tone by ``cl_tone``, and the transform engine realigns its windows at ``bt_first``.
 
 RTL freeze
 ----------

@@ -4,10 +4,12 @@ module zsic
   input  logic tx_valid,
   output logic tx_ready,
   input  logic [31:0] tx_data,
+  input  logic tx_first,
 
   output logic bt_valid,
   input  logic bt_ready,
   output logic [127:0] bt_data,
+  output logic bt_first,
 
   input  logic pb_valid,
   output logic pb_ready,
@@ -25,6 +27,9 @@ module zsic
   output logic cl_valid,
   input  logic cl_ready,
   output logic [127:0] cl_data,
+  output logic [9:0] cl_tone,
+  output logic cl_first,
+  output logic [3:0] cl_symbol,
 
   input  logic csr_req,
   input  logic csr_we,
@@ -137,6 +142,9 @@ module zsic
   logic basis_bt_valid;
   logic [ANTENNAS-1:0] lane_cl_valid;
   logic lane_cl_ready;
+  logic lane_cl_pop;
+  logic [14:0] tone_mark;
+  logic [14:0] cleaned_mark;
   logic [127:0] lane_cl_data;
   logic cleaned_valid;
 
@@ -206,11 +214,12 @@ module zsic
     .tone_slot_first(tone_slot_first),
     .tone_slot_last(tone_slot_last),
     .bv_credit(bv_credit),
-    .cl_pop((&lane_cl_valid) & lane_cl_ready),
+    .cl_pop(lane_cl_pop),
     .slot_flushed(slot_flushed),
     .tone_valid(tone_valid),
     .tone_data(tone_data),
     .tone_group(tone_group),
+    .tone_mark(tone_mark),
     .order_event(order_event),
     .unmatched_event(unmatched_event)
   );
@@ -393,9 +402,11 @@ module zsic
     .tx_valid(tx_valid),
     .tx_ready(basis_tx_ready),
     .tx_data(tx_data),
+    .tx_first(tx_first),
     .bt_valid(basis_bt_valid),
     .bt_ready(bt_ready),
     .bt_data(bt_data),
+    .bt_first(bt_first),
     .bv_valid(bv_valid),
     .bv_data(bv_data),
     .bv_group(bv_group),
@@ -540,15 +551,29 @@ module zsic
   // cleaned tones
   // The lanes pop into a two-entry buffer at the south edge whose ready is registered, so
   // cl_ready from the port reaches only that buffer and never the north lanes.
-  zsic_cleaned_buffer u_cleaned (
+  assign lane_cl_pop = (&lane_cl_valid) & lane_cl_ready;
+
+  // tone index and symbol marks of the tones in flight, in admission order
+  zsic_cleaned_marks u_marks (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .push(tone_valid),
+    .push_mark(tone_mark),
+    .pop(lane_cl_pop),
+    .head_mark(cleaned_mark)
+  );
+
+  zsic_cleaned_buffer #(
+    .WIDTH(143)
+  ) u_cleaned (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .in_valid(&lane_cl_valid),
     .in_ready(lane_cl_ready),
-    .in_data(lane_cl_data),
+    .in_data({cleaned_mark, lane_cl_data}),
     .out_valid(cleaned_valid),
     .out_ready(cl_ready),
-    .out_data(cl_data)
+    .out_data({cl_symbol, cl_first, cl_tone, cl_data})
   );
 
   assign cl_valid = cleaned_valid & core_rst_n;

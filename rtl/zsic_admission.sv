@@ -44,6 +44,7 @@ module zsic_admission
   output logic tone_valid,
   output logic [127:0] tone_data,
   output logic [4:0] tone_group,
+  output logic [14:0] tone_mark,
 
   output logic order_event,
   output logic unmatched_event
@@ -190,6 +191,7 @@ module zsic_admission
 
   assign tone_valid = dispatch;
   assign tone_data = in_data;
+  assign tone_mark = {in_symbol, in_first, in_tone};
 
   // ready for the next tone
   assign in_full_next = rx_take | (in_full & !dispatch);

@@ -10,10 +10,12 @@ module zsic_basis
   input  logic tx_valid,
   output logic tx_ready,
   input  logic [31:0] tx_data,
+  input  logic tx_first,
 
   output logic bt_valid,
   input  logic bt_ready,
   output logic [127:0] bt_data,
+  output logic bt_first,
 
   input  logic bv_valid,
   input  logic [95:0] bv_data,
@@ -72,9 +74,11 @@ module zsic_basis
     .tx_valid(tx_valid),
     .tx_ready(tx_ready),
     .tx_data(tx_data),
+    .tx_first(tx_first),
     .bt_valid(bt_valid),
     .bt_ready(bt_ready),
-    .bt_data(bt_data)
+    .bt_data(bt_data),
+    .bt_first(bt_first)
   );
 
   // covariance accumulation

@@ -91,17 +91,17 @@ module zsic_basis_covariance
   logic mac_copy_bank;
   logic mac_copy_write;
 
-  logic [TONE_CYCLES-1:0] enable_pipe [DEPTH];
-  logic fresh_pipe [DEPTH];
-  logic copy_pipe [DEPTH];
-  logic [GROUP_W-1:0] copy_group_pipe [DEPTH];
-  logic copy_bank_pipe [DEPTH];
-  logic copy_write_pipe [DEPTH];
+  logic [DEPTH-1:0][TONE_CYCLES-1:0] enable_pipe;
+  logic [DEPTH-1:0] fresh_pipe;
+  logic [DEPTH-1:0] copy_pipe;
+  logic [DEPTH-1:0][GROUP_W-1:0] copy_group_pipe;
+  logic [DEPTH-1:0] copy_bank_pipe;
+  logic [DEPTH-1:0] copy_write_pipe;
 
-  logic [TERM_W-1:0] operand_a [CMACS];
-  logic [TERM_W-1:0] operand_b [CMACS];
-  logic [TERM_W-1:0] operand_a_q [CMACS];
-  logic [TERM_W-1:0] operand_b_q [CMACS];
+  logic [CMACS-1:0][TERM_W-1:0] operand_a;
+  logic [CMACS-1:0][TERM_W-1:0] operand_b;
+  logic [CMACS-1:0][TERM_W-1:0] operand_a_q;
+  logic [CMACS-1:0][TERM_W-1:0] operand_b_q;
   logic signed [SCALED_W-1:0] product_re [CMACS];
   logic signed [SCALED_W-1:0] product_im [CMACS];
 

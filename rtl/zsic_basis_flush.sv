@@ -104,6 +104,12 @@ module zsic_basis_flush
     end
   end
 
+  // admission reserves a holding register for every flush, so a copy always finds one free
+  always_ff @(posedge clk) begin
+    if (rst_n && copy)
+      holding_free : assert (!hold_full[fill]);
+  end
+
   // read-modify-write sequencer
   zsic_clock_gate u_engine_gate (
     .clk(clk),

@@ -7,10 +7,12 @@ module zsic_basis_terms
   input  logic tx_valid,
   output logic tx_ready,
   input  logic [31:0] tx_data,
+  input  logic tx_first,
 
   output logic bt_valid,
   input  logic bt_ready,
-  output logic [127:0] bt_data
+  output logic [127:0] bt_data,
+  output logic bt_first
 );
 
   // a sample holds a place from acceptance until its terms leave, and there
@@ -23,6 +25,13 @@ module zsic_basis_terms
   logic [1:0] occupancy_next;
 
   logic in_valid;
+  logic in_first;
+  logic square_first;
+  logic magnitude_first;
+  logic cube_first;
+  logic scaled_first;
+  logic result_first;
+  logic skid_first;
   logic signed [15:0] in_i;
   logic signed [15:0] in_q;
 
@@ -108,6 +117,7 @@ module zsic_basis_terms
   always_ff @(posedge clk) begin
     in_i <= tx_data[31:16];
     in_q <= tx_data[15:0];
+    in_first <= tx_first;
   end
 
   // admission
@@ -144,6 +154,7 @@ module zsic_basis_terms
 
   always_ff @(posedge clk) begin
     square_i <= in_i;
+    square_first <= in_first;
     square_q <= in_q;
     square_hh_i <= square_high_i[14:0];
     square_hh_q <= square_high_q[14:0];
@@ -172,6 +183,7 @@ module zsic_basis_terms
 
   always_ff @(posedge clk) begin
     magnitude_i <= square_i;
+    magnitude_first <= square_first;
     magnitude_q <= square_q;
     magnitude <= power[31:15];
   end
@@ -200,6 +212,7 @@ module zsic_basis_terms
   always_ff @(posedge clk) begin
     cube_i <= magnitude_i;
     cube_q <= magnitude_q;
+    cube_first <= magnitude_first;
     cube_hh_i <= cube_hh_full_i[15:0];
     cube_hh_q <= cube_hh_full_q[15:0];
     cube_hl_i <= cube_hl_full_i[16:0];
@@ -233,6 +246,7 @@ module zsic_basis_terms
   always_ff @(posedge clk) begin
     scaled_i <= cube_i;
     scaled_q <= cube_q;
+    scaled_first <= cube_first;
     scaled_cube_i <= product_i[32:15];
     scaled_cube_q <= product_q[32:15];
   end
@@ -251,6 +265,7 @@ module zsic_basis_terms
     result[47:32] <= saturate(scaled_cube_q);
     result[31:16] <= scaled_i;
     result[15:0] <= scaled_q;
+    result_first <= scaled_first;
   end
 
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
@@ -281,6 +296,7 @@ module zsic_basis_terms
   always_ff @(posedge clk) begin
     if (skid_take) begin
       skid <= result;
+      skid_first <= result_first;
     end
   end
 
@@ -288,8 +304,10 @@ module zsic_basis_terms
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bt_data[63:0] <= '0;
+      bt_first <= 1'b0;
     end else if (load) begin
       bt_data[63:0] <= skid_valid ? skid : result;
+      bt_first <= skid_valid ? skid_first : result_first;
     end
   end
 

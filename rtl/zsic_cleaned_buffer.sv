@@ -1,16 +1,18 @@
-module zsic_cleaned_buffer (
+module zsic_cleaned_buffer #(
+  parameter int WIDTH = 128
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic in_valid,
   output logic in_ready,
-  input  logic [127:0] in_data,
+  input  logic [WIDTH-1:0] in_data,
   output logic out_valid,
   input  logic out_ready,
-  output logic [127:0] out_data
+  output logic [WIDTH-1:0] out_data
 );
 
   logic spare_valid;
-  logic [127:0] spare_data;
+  logic [WIDTH-1:0] spare_data;
   logic take;
   logic give;
   logic head_valid_next;

@@ -58,6 +58,14 @@ module zsic_history
   logic write_bank;
   logic [9:0] write_address;
   logic [3:0] next_symbol;
+  logic [1:0] bank_stale;
+  logic [1:0] bank_passed;
+
+  logic received_unmatched;
+  logic [3:0] received_symbol;
+  logic keep_first;
+  logic drop_word;
+  logic drop_fast;
 
   // vector input register
   assign pb_ready = pb_ready_q & rst_n;
@@ -76,20 +84,38 @@ module zsic_history
     pb_word_symbol <= pb_symbol;
   end
 
+  // one to seven symbols later in the slot's numbering
+  function automatic logic symbol_ahead(input logic [3:0] later, input logic [3:0] earlier);
+    logic [4:0] distance;
+    distance = (later >= earlier) ? 5'(later - earlier) : 5'(later) + 5'(SYMBOLS) - 5'(earlier);
+    return (distance >= 5'd1) & (distance <= 5'd7);
+  endfunction
+
   // write decision
+  // while the received symbol in progress is unmatched, a pb_ symbol that the received stream
+  // has reached or passed is dropped
+  assign keep_first = !received_unmatched | symbol_ahead(pb_word_symbol, received_symbol);
+
   assign write_slot = pb_full & (phase == WRITE_PHASE);
   assign any_filling = |bank_filling;
   assign fill_bank = bank_filling[1];
   assign bank_free = ~(bank_filling | bank_full);
   assign start_bank = !bank_free[0];
-  assign start_fill = write_slot & pb_word_first & (|bank_free);
+  assign start_fill = write_slot & pb_word_first & keep_first & (|bank_free);
   assign append = write_slot & !pb_word_first & any_filling;
   assign write = start_fill | append;
   assign write_bank = start_fill ? start_bank : fill_bank;
   assign write_address = start_fill ? 10'd0 : write_tone;
 
+  // dropped vectors leave in any cycle, so a lagging pb_ catches up
+  assign drop_word = pb_full & (pb_word_first ? !keep_first : !any_filling);
+
   // a first vector with no free bank waits in the input register, and any other vector moves on
-  assign consume = write_slot & (!pb_word_first | (|bank_free));
+  assign consume = drop_word | (write_slot & (!pb_word_first | (|bank_free)));
+
+  // ready in the next cycle as well when a bank is free and the input register will hold
+  // nothing that can wait
+  assign drop_fast = (|bank_free) & !any_filling & !start_fill & !(pb_full & !consume) & !(pb_take & pb_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,12 +123,28 @@ module zsic_history
       pb_ready_q <= 1'b0;
     end else begin
       pb_full <= pb_take | (pb_full & !consume);
-      pb_ready_q <= (phase == READY_PHASE) & !(pb_full & !consume) & ((|bank_free) | any_filling);
+      pb_ready_q <= drop_fast | ((phase == READY_PHASE) & !pb_take & !(pb_full & !consume) & ((|bank_free) | any_filling));
+    end
+  end
+
+  // received symbol in progress, which read_valid marks as matched at its first tone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      received_unmatched <= 1'b0;
+      received_symbol <= 4'd0;
+    end else if (symbol_start) begin
+      received_unmatched <= !read_valid;
+      received_symbol <= symbol_number;
     end
   end
 
   // bank states
   assign next_symbol = (symbol_number == 4'(SYMBOLS - 1)) ? 4'd0 : symbol_number + 4'd1;
+
+  for (genvar b = 0; b < 2; b++) begin : g_stale
+    assign bank_stale[b] = bank_full[b] & (tag[b] != symbol_number) & (tag[b] != next_symbol);
+    assign bank_passed[b] = bank_filling[b] & !read_valid & !symbol_ahead(tag[b], symbol_number);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,9 +156,12 @@ module zsic_history
         if (read_valid && read_bank == b && last_read[b])
           bank_full[b] <= 1'b0;
 
-        // a full bank that is neither the new symbol's nor the next one's is stale after a slip
-        if (symbol_start && bank_full[b] && tag[b] != symbol_number && tag[b] != next_symbol)
+        // a full bank that is neither the new symbol's nor the next one's is stale after a slip,
+        // and an unmatched symbol also ends the filling of one that it has reached or passed
+        if (symbol_start && (bank_stale[b] || bank_passed[b])) begin
+          bank_filling[b] <= 1'b0;
           bank_full[b] <= 1'b0;
+        end
 
         // a first vector closes a bank that is still filling
         if (write_slot && pb_word_first && bank_filling[b]) begin

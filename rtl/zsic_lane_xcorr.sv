@@ -273,6 +273,12 @@ module zsic_lane_xcorr
     assign hold_add[e] = add;
   end
 
+  // admission reserves a holding register for every flush, so a capture always finds one free
+  always_ff @(posedge clk) begin
+    if (rst_n && capture)
+      holding_free : assert (hold_count != 2'd2);
+  end
+
   // Read-modify-write of words 4g to 4g + 3: word i is read in step 2i and written in step 2i + 3,
   // so reads and writes never share a cycle on the single port.
   assign active = hold_count != 2'd0;
