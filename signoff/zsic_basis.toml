@@ -39,7 +39,7 @@ reason = "scan flops and chains are stitched after placement; the RTL ties scan_
 
 # port budgets, derived from the top-level floorplan in the specification
 [[timing.port]]
-name = ["tx_valid", "tx_data*"]
+name = ["tx_valid", "tx_data*", "tx_first"]
 modes = ["func"]
 input_ns = [0.0, 0.56]
 
@@ -49,7 +49,7 @@ modes = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["bt_valid", "bt_data*"]
+name = ["bt_valid", "bt_data*", "bt_first"]
 modes = ["func"]
 output_ns = [0.0, 0.50]
 

@@ -37,14 +37,14 @@ set outside [at_mean_arrival core_clk]
 set register_side [at_mean_arrival reg_clk]
 
 # transmit samples
-set_input_delay {*}$outside -max 450 [get_ports {tx_valid tx_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {tx_valid tx_data[*] tx_first}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*] tx_first}]
 set_output_delay {*}$outside -max 450 [get_ports tx_ready]
 set_output_delay {*}$outside -min 0 [get_ports tx_ready]
 
 # basis terms
-set_output_delay {*}$outside -max 400 [get_ports {bt_valid bt_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {bt_valid bt_data[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {bt_valid bt_data[*] bt_first}]
+set_output_delay {*}$outside -min 0 [get_ports {bt_valid bt_data[*] bt_first}]
 set_input_delay {*}$outside -max 400 [get_ports bt_ready]
 set_input_delay {*}$outside -min 0 [get_ports bt_ready]
 
@@ -61,8 +61,8 @@ set_output_delay {*}$outside -max 450 [get_ports rx_ready]
 set_output_delay {*}$outside -min 0 [get_ports rx_ready]
 
 # cleaned tones
-set_output_delay {*}$outside -max 550 [get_ports {cl_valid cl_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {cl_valid cl_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {cl_valid cl_data[*] cl_tone[*] cl_first cl_symbol[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cl_valid cl_data[*] cl_tone[*] cl_first cl_symbol[*]}]
 set_input_delay {*}$outside -max 550 [get_ports cl_ready]
 set_input_delay {*}$outside -min 0 [get_ports cl_ready]
 

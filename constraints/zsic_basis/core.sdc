@@ -24,14 +24,14 @@ set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
 
 # transmit samples: the die's port budget plus the wire across the history region
-set_input_delay {*}$outside -max 560 [get_ports {tx_valid tx_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*]}]
+set_input_delay {*}$outside -max 560 [get_ports {tx_valid tx_data[*] tx_first}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*] tx_first}]
 set_output_delay {*}$outside -max 550 [get_ports tx_ready]
 set_output_delay {*}$outside -min 0 [get_ports tx_ready]
 
 # basis terms
-set_output_delay {*}$outside -max 500 [get_ports {bt_valid bt_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {bt_valid bt_data[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {bt_valid bt_data[*] bt_first}]
+set_output_delay {*}$outside -min 0 [get_ports {bt_valid bt_data[*] bt_first}]
 set_input_delay {*}$outside -max 500 [get_ports bt_ready]
 set_input_delay {*}$outside -min 0 [get_ports bt_ready]
 

@@ -23,7 +23,7 @@ set_case_analysis 1 [get_ports scan_en]
 set outside [at_mean_arrival scan_clk]
 
 # every port against the shift clock
-set inputs [get_ports {rst_n scan_in[*] tx_valid tx_data[*] bt_ready bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last sv_read sv_bank sv_addr[*]}]
+set inputs [get_ports {rst_n scan_in[*] tx_valid tx_data[*] tx_first bt_ready bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last sv_read sv_bank sv_addr[*]}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]

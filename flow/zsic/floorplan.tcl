@@ -167,7 +167,7 @@ foreach {column antennas} [list $lane_x0 {0 2} $lane_x1 {1 3}] {
   set_io_pin_constraint -region bottom:$span -pin_names $cl
 }
 set_io_pin_constraint -region top:* -pin_names [port_names {rx_valid rx_ready rx_tone* rx_first rx_symbol*}]
-set_io_pin_constraint -region bottom:* -pin_names [port_names {cl_valid cl_ready}]
+set_io_pin_constraint -region bottom:* -pin_names [port_names {cl_valid cl_ready cl_tone* cl_first cl_symbol*}]
 
 # the reference clock enters beside the PLL
 set_io_pin_constraint -region right:[expr {$pll_y + $pll_height + $keep_out}]-[expr {$pll_y + $pll_height + $keep_out + 10.0}] \

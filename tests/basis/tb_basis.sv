@@ -17,9 +17,11 @@ module tb_basis;
   logic tx_valid = 1'b0;
   logic tx_ready;
   logic [31:0] tx_data = '0;
+  logic tx_first = 1'b0;
   logic bt_valid;
   logic bt_ready = 1'b0;
   logic [127:0] bt_data;
+  logic bt_first;
 
   logic bv_valid = 1'b0;
   logic [95:0] bv_data = '0;
@@ -78,9 +80,11 @@ module tb_basis;
     .tx_valid(tx_valid),
     .tx_ready(tx_ready),
     .tx_data(tx_data),
+    .tx_first(tx_first),
     .bt_valid(bt_valid),
     .bt_ready(bt_ready),
     .bt_data(bt_data),
+    .bt_first(bt_first),
     .bv_valid(bv_valid),
     .bv_data(bv_data),
     .bv_group(bv_group),
