@@ -58,9 +58,26 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into its own zsic_sync reset synchronizer"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_control.u_csr_core.cross_rdata"]
+reason = "read data is held in the core domain until the acknowledge returns, and the register side loads it only once the acknowledge's zsic_sync has seen it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_basis.scan_in", "u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are read only in shift mode; in func mode scan_en is held low, so the partitions' scan inputs select nothing"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_control*"]
 reason = "lock, request, acknowledge and core-reset status cross between the register clock and the core clock through zsic_sync"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that scan stitching puts where a chain passes from one clock domain to another"
 
 # the bump list is written by the power grid stage, and the committed copy must equal it
 [[rebuilt]]
@@ -72,12 +89,17 @@ built = "build/zsic/bumps.toml"
 macro_mw.fakeram7_2048x39 = 4.0
 macro_mw.zsic_pll = 6.0
 
-# scan inputs in functional mode and the forwarded clock in shift mode carry no specified budget;
+# scan ports in functional mode and the forwarded clock in shift mode carry no specified budget;
 # they are held to the scan ports' 4 ns
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["core_clk_out"]
