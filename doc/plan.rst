@@ -737,5 +737,12 @@ and is listed below with it.
 
    * - Commit
      - Change and reason
-   * - (none yet)
-     -
+   * - 9f94855
+     - History: pb_ symbols that an unmatched received symbol has reached or passed are dropped,
+       one vector a cycle (second review, case of ``rx_first`` ahead of ``pb_first`` after a core
+       reset, which left every later symbol unmatched). New ports ``tx_first``, ``bt_first``,
+       ``cl_tone``, ``cl_first`` and ``cl_symbol`` and the top's mark FIFO (second review, a
+       core-only reset misaligned the demodulator and the transform engine). Assertions on the
+       flush holding registers (second review, interleaved groups). Packed pipelines in the
+       covariance unit (sign-off's ``rtl`` check of the basis unit, whose synthesis renamed the
+       unpacked ones).
