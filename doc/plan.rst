@@ -641,7 +641,8 @@ others in the ``reg_clk`` domain. Addresses that are not listed read zero and ig
      - PLL_CTRL
      - RW
      - 0x00001A01
-     - Bit 0 ENABLE. Bits 14:8 DIV_INT.
+     - Bit 0 ENABLE. Bits 14:8 DIV_INT. A change resets the core and reaches the PLL 3 ``reg_clk``
+       cycles later (see Resets).
    * - 0x0104
      - PLL_FRAC
      - RW
@@ -670,10 +671,15 @@ and ``CORE_RESET`` clears 4 cycles after that, so the core has left reset before
 sends it a request. The core therefore stays in reset for as long as lock is low, whether the PLL
 is relocking, stopped by ``PLL_CTRL.ENABLE`` or not yet locked after power-up, and leaves it only
 9 ``reg_clk`` cycles after lock returns. ``CORE_RESET`` reads 1 throughout, so an access to a core
-address is acknowledged and reads zero, and software can always reach ``PLL_CTRL``. Note that the
-core's own reset synchronizer runs on ``core_clk``: a PLL that stops with its clock leaves the core
-logic unclocked rather than reset, and when the clock returns the core enters reset within its
-first two cycles, then stays there until lock.
+address is acknowledged and reads zero, and software can always reach ``PLL_CTRL``.
+
+A write that changes ``ENABLE``, ``DIV_INT`` or ``DIV_FRAC`` holds the core in reset at once, and
+the new setting reaches the PLL 3 ``reg_clk`` cycles later. The core's reset synchronizer runs on
+``core_clk``, so it must see the reset before the PLL stops or changes its clock. With the PLL
+stopped the core therefore sits in reset with its stream ports closed, and it leaves reset 9
+``reg_clk`` cycles after lock returns. A write of the value already held changes nothing. In test
+mode the settings are applied in the same way, but the PLL is bypassed and the core reset does
+not follow them.
 
 .. list-table::
    :header-rows: 1
@@ -746,3 +752,8 @@ and is listed below with it.
        flush holding registers (second review, interleaved groups). Packed pipelines in the
        covariance unit (sign-off's ``rtl`` check of the basis unit, whose synthesis renamed the
        unpacked ones).
+   * - (next commit)
+     - The admission unit's input register loads by enable instead of a clock gate (flat timing of
+       the third pass: ``rx_valid`` missed the gate's earlier clock by 195.8 ps). PLL settings
+       reach the PLL only after the core reset has been asserted (second review, PLL stopped by
+       software: the directed test found the stream ports left open with the clock stopped).

@@ -186,7 +186,6 @@ module zsic
   zsic_admission u_admission (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .phase(phase),
     .rx_valid(rx_valid),
     .rx_ready(rx_ready),

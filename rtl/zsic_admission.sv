@@ -6,7 +6,6 @@ module zsic_admission
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   output logic [1:0] phase,
 
   input  logic rx_valid,
@@ -57,7 +56,6 @@ module zsic_admission
   logic rx_ready_q;
   logic rx_take;
   logic in_full;
-  logic in_clk;
   logic [127:0] in_data;
   logic [9:0] in_tone;
   logic in_first;
@@ -120,18 +118,15 @@ module zsic_admission
   assign rx_ready = rx_ready_q & rst_n;
   assign rx_take = rx_valid & rx_ready;
 
-  zsic_clock_gate u_in_gate (
-    .clk(clk),
-    .enable(rx_take | !rst_n),
-    .test_enable(scan_en),
-    .gclk(in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
-    in_data <= rx_data;
-    in_tone <= rx_tone;
-    in_first <= rx_first;
-    in_symbol <= rx_symbol;
+  // a plain enable, not a clock gate: a gate sits ahead of its registers in the tree, and
+  // rx_valid with its 450 ps input budget then missed the gate's earlier clock
+  always_ff @(posedge clk) begin
+    if (rx_take) begin
+      in_data <= rx_data;
+      in_tone <= rx_tone;
+      in_first <= rx_first;
+      in_symbol <= rx_symbol;
+    end
   end
 
   // flags of the waiting tone are formed a cycle ahead from the tone being taken or the one

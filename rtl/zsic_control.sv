@@ -33,6 +33,9 @@ module zsic_control
   logic pll_enable;
   logic [6:0] pll_div_int;
   logic [15:0] pll_div_frac;
+  logic setting_enable;
+  logic [6:0] setting_div_int;
+  logic [15:0] setting_div_frac;
   logic register_clk;
   logic reg_reset_n;
   logic core_in_reset;
@@ -77,6 +80,8 @@ module zsic_control
     .rst_n(rst_n),
     .reg_rst_n(reg_rst_n),
     .pll_lock(pll_lock),
+    .pll_setting({setting_enable, setting_div_int, setting_div_frac}),
+    .pll_applied({pll_enable, pll_div_int, pll_div_frac}),
     .reg_reset_n(reg_reset_n),
     .core_rst_n(core_rst_n),
     .core_in_reset(core_in_reset),
@@ -97,9 +102,9 @@ module zsic_control
     .core_in_reset(core_in_reset),
     .lock(lock),
     .lock_drop(lock_drop),
-    .pll_enable(pll_enable),
-    .pll_div_int(pll_div_int),
-    .pll_div_frac(pll_div_frac),
+    .pll_enable(setting_enable),
+    .pll_div_int(setting_div_int),
+    .pll_div_frac(setting_div_frac),
     .cross_req(cross_req),
     .cross_we(cross_we),
     .cross_addr(cross_addr),

@@ -5,6 +5,8 @@ module zsic_resets (
   input  logic rst_n,
   input  logic reg_rst_n,
   input  logic pll_lock,
+  input  logic [23:0] pll_setting,
+  output logic [23:0] pll_applied,
   output logic reg_reset_n,
   output logic core_rst_n,
   output logic core_in_reset,
@@ -15,6 +17,7 @@ module zsic_resets (
   // hold and lead lengths in reg_clk cycles
   localparam int HOLD_CYCLES = 12;
   localparam int RELEASE_LEAD = 4;
+  localparam int APPLY_CYCLES = 3;
 
   logic core_pin_n;
   logic lock_last;
@@ -22,6 +25,8 @@ module zsic_resets (
   logic [3:0] hold_count;
   logic core_run;
   logic core_ready;
+  logic setting_change;
+  logic [1:0] apply_count;
 
   // input synchronizers
   zsic_sync u_reg_reset_sync (
@@ -53,9 +58,28 @@ module zsic_resets (
 
   assign lock_drop = lock_last & ~lock;
 
+  // PLL settings
+  // a new enable or divider reaches the PLL only once the core reset has been asserted, so the
+  // core never sees its clock stop or change frequency outside reset, even with the clock stopped
+  assign setting_change = pll_setting != pll_applied;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      apply_count <= 2'd0;
+      pll_applied <= pll_setting;
+    end else if (!setting_change) begin
+      apply_count <= 2'd0;
+    end else if (apply_count == 2'(APPLY_CYCLES - 1)) begin
+      apply_count <= 2'd0;
+      pll_applied <= pll_setting;
+    end else begin
+      apply_count <= apply_count + 2'd1;
+    end
+  end
+
   // core reset stretch
   // lock is ignored in test mode, where the PLL is bypassed
-  assign hold_request = ~core_pin_n | (~lock & ~test_mode);
+  assign hold_request = ~core_pin_n | ((~lock | setting_change) & ~test_mode);
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
