@@ -752,7 +752,7 @@ and is listed below with it.
        flush holding registers (second review, interleaved groups). Packed pipelines in the
        covariance unit (sign-off's ``rtl`` check of the basis unit, whose synthesis renamed the
        unpacked ones).
-   * - (next commit)
+   * - b109e03
      - The admission unit's input register loads by enable instead of a clock gate (flat timing of
        the third pass: ``rx_valid`` missed the gate's earlier clock by 195.8 ps). PLL settings
        reach the PLL only after the core reset has been asserted (second review, PLL stopped by
