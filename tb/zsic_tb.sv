@@ -5,9 +5,11 @@ module zsic_tb;
   logic tx_valid = 1'b0;
   logic tx_ready;
   logic [31:0] tx_data = '0;
+  logic tx_first = 1'b0;
   logic bt_valid;
   logic bt_ready = 1'b0;
   logic [127:0] bt_data;
+  logic bt_first;
   logic pb_valid = 1'b0;
   logic pb_ready;
   logic [95:0] pb_data = '0;
@@ -22,6 +24,9 @@ module zsic_tb;
   logic cl_valid;
   logic cl_ready = 1'b0;
   logic [127:0] cl_data;
+  logic [9:0] cl_tone;
+  logic cl_first;
+  logic [3:0] cl_symbol;
   logic csr_req = 1'b0;
   logic csr_we = 1'b0;
   logic [15:0] csr_addr = '0;
@@ -77,6 +82,9 @@ module zsic_tb;
   realtime core_edge = 0.0;
   int core_periods = 0;
 
+  // set while PLL_CTRL.ENABLE is low, until the first edge after it is set again
+  bit clock_stopped = 1'b0;
+
   always @(posedge core_clk_out) begin
     realtime period;
 
@@ -95,7 +103,7 @@ module zsic_tb;
 
   // the PLL output starts before lock, which takes 32 reference cycles
   always @(posedge port_clk) begin
-    if (monitors_on && $realtime - (core_edge > 0.0 ? core_edge : 1000.0) > 4 * core_period_ns + REG_PERIOD_NS) begin
+    if (monitors_on && !clock_stopped && $realtime - (core_edge > 0.0 ? core_edge : 1000.0) > 4 * core_period_ns + REG_PERIOD_NS) begin
       fail($sformatf("no core_clk_out edge since %t", core_edge));
       core_edge = $realtime;
     end
@@ -108,6 +116,7 @@ module zsic_tb;
   int seed = 1;
   int errors = 0;
   bit monitors_on = 1'b0;
+  bit finishing = 1'b0;
 
   // Stream ports are sampled at a falling edge of core_clk_out for the rising edge that follows.
   // Until the core reset synchronizer has been loaded the ports show their power-up state, so a
@@ -122,7 +131,7 @@ module zsic_tb;
   logic [162:0] rx_words [RX_MAX];
   logic [100:0] pb_words [PB_MAX];
   logic [127:0] cl_expected [RX_MAX];
-  logic [31:0] tx_words [TX_MAX];
+  logic [32:0] tx_words [TX_MAX];
   logic [127:0] bt_expected [TX_MAX];
   logic [127:0] bt_expected_after_reset [TX_MAX];
   logic [127:0] checkpoints [CHECK_MAX];
@@ -130,8 +139,18 @@ module zsic_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 60)
+    // the verdicts at the end are printed whatever came before them
+    if (errors <= 60 || finishing)
       $display("ERROR at %t, core cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  // marker mismatches are all counted, and only the first few are printed
+  int marker_errors = 0;
+
+  task automatic marker_fail(input string message);
+    marker_errors++;
+    if (marker_errors <= MARKER_REPORTS)
+      fail(message);
   endtask
 
   function automatic bit offer(input int percent);
@@ -149,17 +168,19 @@ module zsic_tb;
   bit tx_after_reset = 1'b1;
   int bt_percent = 100;
   int bt_count = 0;
+  int bt_marked = 0;
 
   typedef struct {
     int index;
     bit after_reset;
+    bit first;
   } sample_t;
 
   sample_t bt_queue [$];
 
   always @(negedge core_clk_out) begin
     if (tx_fire) begin
-      bt_queue.push_back('{tx_sent, tx_after_reset});
+      bt_queue.push_back('{tx_sent, tx_after_reset, tx_first});
       tx_after_reset = 1'b0;
       tx_sent++;
       tx_valid = 1'b0;
@@ -173,7 +194,7 @@ module zsic_tb;
         if (tx_paced)
           tx_pace -= 100000;
         tx_valid = 1'b1;
-        tx_data = tx_words[tx_sent];
+        {tx_first, tx_data} = tx_words[tx_sent];
       end
     end
     tx_fire = tx_valid && tx_ready && ports_live;
@@ -192,7 +213,10 @@ module zsic_tb;
         expected = sample.after_reset ? bt_expected_after_reset[sample.index] : bt_expected[sample.index];
         if (bt_data !== expected)
           fail($sformatf("bt_data of sample %0d is %h, expected %h", sample.index, bt_data, expected));
+        if (bt_first !== sample.first)
+          marker_fail($sformatf("bt_first of sample %0d is %b, expected %b", sample.index, bt_first, sample.first));
         bt_count++;
+        bt_marked += sample.first;
       end
     end
   end
@@ -205,18 +229,44 @@ module zsic_tb;
   bit pb_fire = 1'b0;
   int pb_blocked = 0;
 
+  // stalls are counted from the first tone of the steady window, and the count at its last tone kept
+  bit steady_open = 1'b0;
+  longint pb_stalls = 0;
+  longint pb_stalls_steady = 0;
+
+  // the vector at pb_hold_at waits until the tone at pb_hold_until has been accepted and
+  // LEAD_CYCLES have passed
+  int pb_hold_at = -1;
+  int pb_hold_until = -1;
+  longint pb_release = -1;
+  int pb_catch_at = -1;
+  longint pb_held_accepted = -1;
+  longint pb_catch_accepted = -1;
+  longint pb_dropped_by = -1;
+
   always @(negedge core_clk_out) begin
+    bit held;
+
     if (pb_fire) begin
+      if (pb_sent == pb_hold_at)
+        pb_held_accepted = cycle;
+      if (pb_sent == pb_catch_at - 1)
+        pb_dropped_by = cycle;
+      if (pb_sent == pb_catch_at)
+        pb_catch_accepted = cycle;
       pb_sent++;
       pb_valid = 1'b0;
     end
 
-    if (!pb_valid && pb_enable && pb_sent < pb_count && offer(pb_percent)) begin
+    held = pb_sent == pb_hold_at && (pb_release < 0 || cycle < pb_release);
+    if (!pb_valid && pb_enable && pb_sent < pb_count && !held && offer(pb_percent)) begin
       pb_valid = 1'b1;
       {pb_first, pb_symbol, pb_data} = pb_words[pb_sent];
     end
     pb_fire = pb_valid && pb_ready && ports_live;
     pb_blocked = (pb_valid && !pb_ready) ? pb_blocked + 1 : 0;
+    if (steady_open && pb_valid && !pb_ready)
+      pb_stalls++;
   end
 
   // received tones
@@ -235,10 +285,43 @@ module zsic_tb;
 
   tone_t cl_queue [$];
 
+  longint rx_hold_accepted = -1;
+  int rx_catch_at = -1;
+  longint rx_catch_accepted = -1;
+
+  // symbols received whole in stride order, and the cycles from their first tone to their last
+  bit stride_run = 1'b0;
+  longint stride_start = 0;
+  int stride_symbols = 0;
+  longint stride_cycles = 0;
+
   always @(negedge core_clk_out) begin
+    int slot;
+
     // the handshake edge has already been counted in cycle by this falling edge
     if (rx_fire) begin
       cl_queue.push_back('{rx_sent, cycle, 1'b0});
+      if (rx_sent == pb_hold_until) begin
+        rx_hold_accepted = cycle;
+        pb_release = cycle + LEAD_CYCLES - 1;
+      end
+      if (rx_sent == rx_catch_at)
+        rx_catch_accepted = cycle;
+
+      slot = rx_sent % TONES;
+      if (slot == 0) begin
+        stride_run = 1'b1;
+        stride_start = cycle;
+      end
+      if (int'(rx_tone) != (slot % GROUPS) * GROUP_TONES + slot / GROUPS)
+        stride_run = 1'b0;
+      if (slot == TONES - 1 && stride_run) begin
+        stride_symbols++;
+        stride_cycles += cycle - stride_start;
+        $display("stride symbol at tone %0d: %0d cycles over %0d tone intervals", rx_sent - slot,
+                 cycle - stride_start, TONES - 1);
+      end
+
       rx_sent++;
       rx_valid = 1'b0;
     end
@@ -283,11 +366,18 @@ module zsic_tb;
             fail($sformatf("cl_data of tone %0d (symbol %0d, tone index %0d) is %h, expected %h",
                            tone.position, rx_words[tone.position][141:138], rx_words[tone.position][137:128],
                            cl_data, cl_expected[tone.position]));
-          if (tone.position == steady_from)
+          if ({cl_first, cl_symbol, cl_tone} !== rx_words[tone.position][142:128])
+            marker_fail($sformatf("markers of tone %0d are first %b symbol %0d tone %0d, expected first %b symbol %0d tone %0d",
+                                  tone.position, cl_first, cl_symbol, cl_tone, rx_words[tone.position][142],
+                                  rx_words[tone.position][141:138], rx_words[tone.position][137:128]));
+          if (tone.position == steady_from) begin
             steady_first = cycle + 1;
+            steady_open = 1'b1;
+          end
           if (tone.position > steady_from) begin
             steady_last = cycle + 1;
             steady_tones = tone.position - steady_from;
+            pb_stalls_steady = pb_stalls;
           end
           cl_count++;
           progress = cycle;
@@ -297,13 +387,15 @@ module zsic_tb;
   end
 
   // core reset windows
+  // pll_off stands for the PLL being unlocked at power-up or stopped by ENABLE, until LOCK reads 1
   logic reset_source;
+  bit pll_off = 1'b1;
   realtime reset_from = 0.0;
   realtime reset_until = 0.0;
   realtime reset_released = 0.0;
   realtime reset_fell = 0.0;
 
-  assign reset_source = !rst_n || !reg_rst_n || (pll_force_unlock && !test_mode);
+  assign reset_source = !rst_n || !reg_rst_n || (pll_force_unlock && !test_mode) || pll_off;
 
   // called by the reset tasks just before they drive a source low or high
   function automatic void source_falls();
@@ -333,6 +425,19 @@ module zsic_tb;
       if (ports_judged && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid))
         fail($sformatf("stream port active %0.1f ns after a core reset source fell (tx_ready %b pb_ready %b rx_ready %b bt_valid %b cl_valid %b)",
                        $realtime - reset_fell, tx_ready, pb_ready, rx_ready, bt_valid, cl_valid));
+    end
+  end
+
+  // With core_clk stopped the stream ports are sampled on the register clock instead.
+  bit quiet_check = 1'b0;
+  int quiet_misses = 0;
+
+  always @(negedge port_clk) begin
+    if (quiet_check && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid)) begin
+      if (quiet_misses == 0)
+        fail($sformatf("stream port active with the PLL stopped and CORE_RESET set (tx_ready %b pb_ready %b rx_ready %b bt_valid %b cl_valid %b)",
+                       tx_ready, pb_ready, rx_ready, bt_valid, cl_valid));
+      quiet_misses++;
     end
   end
 
@@ -456,6 +561,124 @@ module zsic_tb;
       fail($sformatf("core domain not out of reset after %s", what));
     repeat (4)
       @(negedge core_clk_out);
+  endtask
+
+  // Polls PLL_STATUS from before lock returns until CORE_RESET clears. CORE_RESET must read 1 while
+  // LOCK reads 0, and clear no sooner than LOCK_RELEASE_MIN_NS after the last read of LOCK 0 and no
+  // later than LOCK_RELEASE_MAX_NS after the first read of LOCK 1.
+  task automatic lock_release(input string what);
+    logic [31:0] value;
+    realtime unlocked;
+    realtime locked;
+    bit done;
+    int polls;
+
+    unlocked = -1.0;
+    locked = -1.0;
+    polls = 0;
+    forever begin
+      @(negedge port_clk);
+      csr_access(1'b0, REG_PLL_STATUS, '0, value, done, 1'b1);
+      if (!done) begin
+        fail($sformatf("%s: PLL_STATUS read not completed", what));
+        break;
+      end
+
+      if (!(value & PLL_LOCK)) begin
+        if (locked >= 0.0)
+          fail($sformatf("%s: LOCK fell again %0.1f ns after it was read 1", what, request_sampled - locked));
+        if (!(value & PLL_CORE_RESET))
+          fail($sformatf("%s: CORE_RESET clear with LOCK 0", what));
+        unlocked = request_sampled;
+        locked = -1.0;
+      end else begin
+        if (unlocked < 0.0) begin
+          fail($sformatf("%s: LOCK already 1 at the first read, so the release cannot be timed", what));
+          unlocked = request_sampled;
+        end
+        if (locked < 0.0) begin
+          locked = request_sampled;
+          pll_off = 1'b0;
+          reset_released = unlocked;
+          reset_until = unlocked + LOCK_RUN_NS;
+        end
+        if (!(value & PLL_CORE_RESET)) begin
+          if (request_sampled - unlocked < LOCK_RELEASE_MIN_NS)
+            fail($sformatf("%s: CORE_RESET clear %0.1f ns after the last read of LOCK 0, before the minimum", what,
+                           request_sampled - unlocked));
+          $display("%s: LOCK read 1 %0.1f ns and CORE_RESET clear %0.1f ns after the last read of LOCK 0", what,
+                   locked - unlocked, request_sampled - unlocked);
+          break;
+        end
+        if (request_sampled - locked > LOCK_RELEASE_MAX_NS) begin
+          fail($sformatf("%s: CORE_RESET still set %0.1f ns after LOCK was read 1", what, request_sampled - locked));
+          break;
+        end
+      end
+      if (++polls > 2000) begin
+        fail($sformatf("%s: PLL not locked", what));
+        break;
+      end
+    end
+    pll_off = 1'b0;
+    repeat (4)
+      @(negedge core_clk_out);
+  endtask
+
+  // ENABLE low stops core_clk, and the core must stay in reset until the PLL has locked again.
+  // The transmit stream is left idle, so that tx_ready would show an open port.
+  task automatic pll_stop(input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    bit done;
+
+    tx_enable = 1'b0;
+    while (tx_valid || bt_queue.size() != 0)
+      @(negedge core_clk_out);
+    source_falls();
+    clock_stopped = 1'b1;
+    pll_off = 1'b1;
+    csr_write(REG_PLL_CTRL, PLL_CTRL_RESET & ~PLL_ENABLE);
+
+    // the setting reaches the PLL 3 cycles after the write, and lock then falls at the next
+    // reference edge and passes its synchronizer
+    repeat (12)
+      @(negedge port_clk);
+    core_edge = 0.0;
+    csr_check(REG_PLL_STATUS, PLL_LOCK_LOST | PLL_CORE_RESET, PLL_LOCK | PLL_LOCK_LOST | PLL_CORE_RESET,
+              {what, ", PLL stopped"});
+    quiet_check = 1'b1;
+    quiet_misses = 0;
+
+    csr_access(1'b0, REG_ID, '0, value, done, 1'b1);
+    if (!done || value != 0 || ack_cycles != 1)
+      fail($sformatf("%s: ID read with the core in reset returns %h after %0d cycles (done %0d)", what, value,
+                     ack_cycles, done));
+    csr_access(1'b1, REG_CONTROL, '0, value, done, 1'b1);
+    if (!done || ack_cycles != 1)
+      fail($sformatf("%s: CONTROL write with the core in reset acknowledged after %0d cycles (done %0d)", what,
+                     ack_cycles, done));
+
+    #(PLL_STOP_NS);
+    csr_read(REG_PLL_STATUS, status);
+    quiet_check = 1'b0;
+    if ((status & (PLL_LOCK | PLL_CORE_RESET)) != PLL_CORE_RESET)
+      fail($sformatf("%s: PLL_STATUS reads %h after %0.0f ns stopped", what, status, PLL_STOP_NS));
+    $display("%s: stream ports sampled active in %0d register clock cycles while stopped", what, quiet_misses);
+
+    csr_write(REG_PLL_CTRL, PLL_CTRL_RESET);
+    wait (core_edge > 0.0);
+    clock_stopped = 1'b0;
+    lock_release(what);
+    tx_after_reset = 1'b1;
+    tx_enable = 1'b1;
+
+    csr_check(REG_ID, ID_VALUE, '1, {what, ", ID after the restart"});
+    csr_check(REG_CONTROL, CONTROL_RESET, '1, {what, ", CONTROL after the write in reset"});
+    csr_check(REG_DIAG_LOAD, DIAG_LOAD_RESET, '1, {what, ", DIAG_LOAD after the restart"});
+    csr_check(REG_PLL_STATUS, PLL_LOCK | PLL_LOCK_LOST, '1, {what, ", PLL_STATUS after the restart"});
+    csr_write(REG_PLL_STATUS, PLL_LOCK_LOST);
+    csr_check(REG_PLL_STATUS, PLL_LOCK, '1, {what, ", LOCK_LOST cleared"});
   endtask
 
   task automatic wait_lock_lost(input string what);
@@ -715,6 +938,7 @@ module zsic_tb;
         csr_check(REG_PLL_CTRL, PLL_CTRL_RESET, '1, "PLL_CTRL after both resets");
       end
       OP_SWEEP: sweeps();
+      OP_PLL_STOP: pll_stop($sformatf("the PLL stop at tone %0d", position));
       default: fail($sformatf("unknown checkpoint operation %0d", op));
     endcase
   endtask
@@ -768,14 +992,39 @@ module zsic_tb;
     pb_percent = 100;
   endtask
 
+  // The core reset comes with both streams inside one symbol, and the received stream then starts the
+  // next symbol ahead of its basis vectors, with every stream at full rate.
+  int marked_at_reset [2];
+
   task automatic mid_traffic_resets();
     logic [31:0] value;
     bit done;
+    int percents [3];
+    longint lead;
 
     wait (rx_sent >= int'(settings[SETTING_RESET_AT]) && pb_sent >= int'(settings[SETTING_RESET_PB_AT]));
     @(negedge core_clk_out);
+    percents = '{pb_percent, rx_percent, cl_percent};
+    pb_percent = 100;
+    rx_percent = 100;
+    cl_percent = 100;
     core_reset_pulse(CORE_RESET_MIN_NS);
+    marked_at_reset[0] = bt_marked;
     first_access_after_core_reset("the core reset in mid-traffic");
+
+    wait (rx_sent >= int'(settings[SETTING_FULL_RATE_UNTIL]));
+    pb_percent = percents[0];
+    rx_percent = percents[1];
+    cl_percent = percents[2];
+    lead = pb_held_accepted - rx_hold_accepted;
+    if (rx_hold_accepted < 0 || pb_held_accepted < 0 || lead < LEAD_CYCLES || lead > LEAD_MAX_CYCLES)
+      fail($sformatf("first tone at %0d accepted in cycle %0d and its first vector in cycle %0d, not %0d to %0d cycles apart",
+                     pb_hold_until, rx_hold_accepted, pb_held_accepted, LEAD_CYCLES, LEAD_MAX_CYCLES));
+    if (rx_catch_accepted < 0 || pb_catch_accepted < 0 || pb_catch_accepted > rx_catch_accepted)
+      fail($sformatf("first vector of the next symbol accepted in cycle %0d, after its first tone in cycle %0d",
+                     pb_catch_accepted, rx_catch_accepted));
+    $display("after the core reset: first tone %0d cycles ahead of its first vector, whose symbol was taken in %0d cycles, and the next symbol's first vector %0d cycles ahead of its first tone",
+             lead, pb_dropped_by - pb_held_accepted + 1, rx_catch_accepted - pb_catch_accepted);
 
     wait (rx_sent >= int'(settings[SETTING_REG_RESET_AT]) && pb_sent >= int'(settings[SETTING_REG_RESET_PB_AT]));
     @(negedge port_clk);
@@ -787,6 +1036,7 @@ module zsic_tb;
         reg_reset_with_access("the register reset in mid-access");
       end
     join
+    marked_at_reset[1] = bt_marked;
   endtask
 
   task automatic mid_traffic_lock_loss();
@@ -850,6 +1100,7 @@ module zsic_tb;
       "scan": begin
         test_mode = 1'b1;
         pll_force_unlock = 1'b1;
+        pll_off = 1'b0;
       end
       default: ;
     endcase
@@ -869,6 +1120,12 @@ module zsic_tb;
     $readmemh({"tests/cases/tb_", test, "_settings.hex"}, settings);
     rx_count = int'(settings[SETTING_TONES]);
     pb_count = int'(settings[SETTING_VECTORS]);
+    if (settings[SETTING_PB_HOLD_AT] != 0) begin
+      pb_hold_at = int'(settings[SETTING_PB_HOLD_AT]);
+      pb_hold_until = int'(settings[SETTING_PB_HOLD_UNTIL]);
+      pb_catch_at = int'(settings[SETTING_CATCH_PB_AT]);
+      rx_catch_at = int'(settings[SETTING_CATCH_RX_AT]);
+    end
     tx_count = TX_MAX;
     while (checkpoint_count < CHECK_MAX && checkpoints[checkpoint_count][95:80] != 0)
       checkpoint_count++;
@@ -892,7 +1149,7 @@ module zsic_tb;
         tx_percent = 50;
         rx_percent = 90;
         cl_percent = 80;
-        timeout_ns = 350.0e3;
+        timeout_ns = 600.0e3;
       end
       "order": timeout_ns = 200.0e3;
       "scan": timeout_ns = 300.0e3;
@@ -911,7 +1168,10 @@ module zsic_tb;
     join
     source_rises();
     monitors_on = 1'b1;
-    wait_core_up("power-up");
+    if (test_mode)
+      wait_core_up("power-up");
+    else
+      lock_release("power-up");
     start_cycle = cycle;
 
     tx_enable = 1'b1;
@@ -954,8 +1214,19 @@ module zsic_tb;
       @(negedge core_clk_out);
     if (bt_queue.size() != 0)
       fail($sformatf("%0d basis-term words missing", bt_queue.size()));
-    if (cl_count == 0 || bt_count == 0)
-      fail("no traffic checked");
+    finishing = 1'b1;
+    if (cl_count == 0 || bt_count == 0 || bt_marked == 0)
+      fail($sformatf("no traffic checked (%0d tones, %0d basis-term words, %0d of them marked)", cl_count, bt_count,
+                     bt_marked));
+    if (marker_errors > MARKER_REPORTS)
+      fail($sformatf("%0d marker mismatches in all", marker_errors));
+    if (test == "resets" && (bt_marked <= marked_at_reset[0] || bt_marked <= marked_at_reset[1] || marked_at_reset[1] <= marked_at_reset[0]))
+      fail($sformatf("marked basis-term words %0d, %0d at the two resets, %0d at the end", marked_at_reset[0],
+                     marked_at_reset[1], bt_marked));
+    if ((test == "solver" || test == "order") && stride_symbols == 0)
+      fail("no symbol received in stride order");
+    if (stride_symbols != 0)
+      $display("stride symbols %0d, %0.2f cycles a tone", stride_symbols, real'(stride_cycles) / (stride_symbols * (TONES - 1)));
     if (core_periods == 0)
       fail("no core_clk_out period checked");
 
@@ -966,13 +1237,19 @@ module zsic_tb;
         fail("no steady window");
       else
         $display("FIGURE tone_interval_cycles %0.3f", real'(steady_last - steady_first) / steady_tones);
+      $display("steady window %0d cycles over %0d tone intervals, %0.6f cycles a tone", steady_last - steady_first,
+               steady_tones, real'(steady_last - steady_first) / (steady_tones == 0 ? 1 : steady_tones));
+      $display("FIGURE pb_stall_cycles %0d", pb_stalls_steady);
+      if (pb_stalls_steady == 0)
+        fail("pb_valid never waited for pb_ready in the steady window, so the history banks did not bind");
       $display("FIGURE latency_cycles %0d", latency_max);
       if (latency_max > LATENCY_LIMIT)
         fail($sformatf("latency %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
       if (latency_max != LATENCY_PIPELINE)
         fail($sformatf("latency %0d cycles at full rate, expected the pipeline's %0d", latency_max, LATENCY_PIPELINE));
-      if (steady_tones != 0 && real'(steady_last - steady_first) / steady_tones > TONE_CYCLES + 0.01)
-        fail("tone interval over the target");
+      if (steady_tones != 0 && steady_last - steady_first > longint'(TONE_CYCLES) * steady_tones)
+        fail($sformatf("%0d cycles over %0d tone intervals, more than %0d cycles a tone", steady_last - steady_first,
+                       steady_tones, TONE_CYCLES));
     end
     $display("FIGURE cycles %0d", cycle - start_cycle);
     if (errors == 0)

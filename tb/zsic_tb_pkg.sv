@@ -27,6 +27,14 @@ package zsic_tb_pkg;
   localparam real CORE_RESET_STATUS_SET_NS = 120.0;
   localparam real CORE_RESET_STATUS_CLEAR_NS = 160.0;
 
+  // CORE_RESET clears 13 reg_clk cycles after the last cycle that saw lock low, which lies between
+  // the last read of LOCK 0 and the first read of LOCK 1, and the upper bound allows a cycle for
+  // the read data. The core leaves reset no sooner than 9 cycles after that last cycle.
+  localparam real LOCK_RELEASE_MIN_NS = 130.0;
+  localparam real LOCK_RELEASE_MAX_NS = 150.0;
+  localparam real LOCK_RUN_NS = 80.0;
+  localparam real PLL_STOP_NS = 2000.0;
+
   // limits of the specification
   localparam int LATENCY_LIMIT = 18;
   localparam real PERIOD_TOLERANCE = 0.01;
@@ -37,10 +45,17 @@ package zsic_tb_pkg;
   localparam int CSR_TIMEOUT_CYCLES = 400;
 
   // stimulus sizes
-  localparam int RX_MAX = 65536;
-  localparam int PB_MAX = 65536;
-  localparam int TX_MAX = 16384;
+  localparam int RX_MAX = 69632;
+  localparam int PB_MAX = 69632;
+  localparam int TX_MAX = 32768;
   localparam int CHECK_MAX = 256;
+
+  // a received symbol that leads its basis vectors after a core reset
+  localparam int LEAD_CYCLES = 3;
+  localparam int LEAD_MAX_CYCLES = 10;
+
+  // marker reports printed before only the count is kept
+  localparam int MARKER_REPORTS = 8;
 
   // checkpoint operations
   localparam int OP_READ = 1;
@@ -49,6 +64,7 @@ package zsic_tb_pkg;
   localparam int OP_REG_RESET = 4;
   localparam int OP_BOTH_RESETS = 5;
   localparam int OP_SWEEP = 6;
+  localparam int OP_PLL_STOP = 7;
 
   // setting words
   localparam int SETTING_TONES = 0;
@@ -58,7 +74,12 @@ package zsic_tb_pkg;
   localparam int SETTING_REG_RESET_AT = 4;
   localparam int SETTING_STEADY_FROM = 5;
   localparam int SETTING_REG_RESET_PB_AT = 6;
-  localparam int SETTING_WORDS = 8;
+  localparam int SETTING_PB_HOLD_AT = 7;
+  localparam int SETTING_PB_HOLD_UNTIL = 8;
+  localparam int SETTING_CATCH_PB_AT = 9;
+  localparam int SETTING_CATCH_RX_AT = 10;
+  localparam int SETTING_FULL_RATE_UNTIL = 11;
+  localparam int SETTING_WORDS = 16;
 
   // register fields
   localparam logic [31:0] STATUS_ORDER = 32'h1;
@@ -69,6 +90,7 @@ package zsic_tb_pkg;
   localparam logic [31:0] PLL_CORE_RESET = 32'h4;
   localparam logic [31:0] CONTROL_RESET = 32'h3;
   localparam logic [31:0] PLL_CTRL_RESET = 32'h0000_1A01;
+  localparam logic [31:0] PLL_ENABLE = 32'h1;
   localparam logic [31:0] PLL_FRAC_RESET = 32'h0000_0AAB;
 
 endpackage
