@@ -110,3 +110,73 @@ none), and the test or run that covers it. Bench runs are named by their plusarg
      - Each interface's entry gives both directions, scan ports get 4 ns in mode ``shift``, and a last
        entry gives the driver and load of the clock, reset and test ports.
      - ``signoff run signoff/zsic.toml --early`` in CI (``make ci``).
+
+Second review
+-------------
+
+A second review worked five cases through the specification as it stood at RTL freeze. Each case
+was then turned into a directed test and run on the design. Two found faults that needed RTL
+changes (listed under RTL freeze in the specification), one was a gap in the ports, one was
+already handled, and one did not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - After a core reset both streams resume at the same symbol, with ``rx_first`` a few cycles
+       ahead of ``pb_first``. The symbol passes unmatched, its vectors fill a bank that no tone
+       reads, and ``pb_`` stays a few cycles behind, so every later symbol passes unmatched and
+       nothing is cancelled again.
+     - high
+     - While an unmatched symbol m is in progress, ``pb_`` symbols that are not one to seven ahead
+       of m are dropped, one vector a cycle, and a bank still filling with one is freed
+       (specification, History banks). ``pb_`` then catches up within the symbol and m+1 is
+       matched. The review's own fix (drop m+1 and m+2 too) fails the pivot and solver runs, whose
+       ``pb_`` legitimately runs further ahead.
+     - Bench ``+test=resets``: a 3-cycle lead after a core reset, symbol 6 matched without waiting,
+       exact ``UNMATCHED``, and the next solved slot applied. The RTL at freeze hung in this run.
+   * - 14
+     - A core-only reset (loss of lock) loses the tones and samples in flight. ``cl_`` and ``bt_``
+       carried no position, so the demodulator and the transform engine misplaced every later
+       tone and sample.
+     - high
+     - New ports ``cl_tone``, ``cl_first`` and ``cl_symbol`` repeat the received tone's marks, and
+       ``tx_first`` is carried to ``bt_first``. The rest of an interrupted symbol is passed with its
+       marks (specification, Resets).
+     - Every bench run checks the marks of every cleaned tone and ``bt_`` word, across both resets of
+       ``+test=resets``.
+   * - 15
+     - The core reset could end while the PLL was unlocked or stopped, and a core register access
+       would then hang the register port.
+     - high
+     - Already handled for the register port: lock low reloads the reset counter, so the core stays
+       in reset and ``CORE_RESET`` reads 1 until lock returns. The directed test found that a PLL
+       stopped by ``ENABLE`` froze the core clock before the core saw the reset, leaving the stream
+       ports open. A settings change now resets the core first and reaches the PLL 3 ``reg_clk``
+       cycles later (specification, Resets).
+     - Bench ``+test=pll``: PLL stopped for 2 us with ports checked closed, a register access while
+       stopped, ``CORE_RESET`` held until lock at power-up and at restart.
+   * - 16
+     - Tones in interleaved group order (0, 32, 64, ...) overflow the partitions' two flush holding
+       registers, since the partitions never stall.
+     - medium
+     - Already handled: admission reserves holding registers per partition when a tone is admitted
+       and releases them after write-back. Assertions in the basis unit's and the lanes' flush
+       units now fail on a flush with both holding registers full.
+     - Bench ``+test=solver`` and ``+test=order``: stride symbols in a solved slot, coefficients
+       checked bit-exact, at 12.0 cycles a tone. The assertion fires with admission's check removed.
+   * - 17
+     - One history write per tone interval cannot sustain one tone every three cycles, since the
+       handovers between filling and draining a bank add cycles (3.003 a tone).
+     - --
+     - None needed: the case does not hold. A bank's last read and the next symbol's first write
+       share one tone interval on separate phases of the macro, as do its last write and the first
+       read of the next symbol, so the handovers cost no cycle.
+     - Bench ``+test=workload``: 107,517 cycles over 35,839 tones (exactly 3), with ``pb_`` held
+       back for 69,621 cycles, so the bank loop binds. A one-interval delay per symbol fails it.
