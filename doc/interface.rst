@@ -297,9 +297,12 @@ which ``PLL_STATUS.CORE_RESET`` reads 0. The requester belongs to the ``reg_rst_
 ``csr_req`` must be low while ``reg_rst_n`` is asserted. A request held high through the reset is
 taken as a new access.
 
-A write to ``PLL_CTRL`` or ``PLL_FRAC`` that changes a setting makes the PLL relock, which is a
-loss of lock. Writing ``ENABLE`` low stops ``core_clk`` and holds the core in reset until the PLL
-is enabled and locked again. Rewriting the current values has no effect.
+A write to ``PLL_CTRL`` or ``PLL_FRAC`` that changes a setting holds the core in reset from the
+next cycle, and the setting reaches the PLL 3 cycles later, so the core's reset synchronizer has
+taken the reset before the clock stops or changes. The PLL then relocks, and the core stays in
+reset until 11 to 12 cycles after lock returns. Writing ``ENABLE`` low stops ``core_clk`` with the
+core in reset and every stream port closed, until the PLL is enabled and locked again. Rewriting
+the current values has no effect.
 
 Reset timing at the ports
 -------------------------
@@ -326,6 +329,8 @@ phase of the asynchronous edge against ``reg_clk``.
    * - Loss of lock, until the core is in reset
      - At most 3 cycles and 2 ``core_clk`` cycles, and lasting until 11 to 12 cycles after lock
        returns
+   * - A setting change in ``PLL_CTRL`` or ``PLL_FRAC``, until no stream port accepts a transfer
+     - At most 1 cycle and 2 ``core_clk`` cycles, before the PLL sees the change
    * - Power-up, until no stream port accepts or offers a transfer
      - From the third ``core_clk`` rising edge after the PLL starts (the sixth ``scan_clk`` edge
        in test mode)
