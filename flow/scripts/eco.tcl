@@ -50,6 +50,33 @@ for {set round 0} {$round < 10} {incr round} {
   if {$changed == 0} break
 }
 
+# Routed wires can leave a weak driver over the library's slew limit that the estimates at global
+# route did not show. Its SLVT twin drives harder on the same layout.
+for {set round 0} {$round < 3} {incr round} {
+  with_output_to_variable slew_text { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $slew_text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed]} continue
+    set twin [slvt_twin [[$inst getMaster] getName]]
+    if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} continue
+    puts $report "slew round $round: $name [[$inst getMaster] getName]"
+    replace_cell $name $twin
+    incr changed
+  }
+  incr swaps $changed
+  if {$changed == 0} break
+}
+
 # a swap speeds the launch side of hold paths too, so hold is read again at both corners
 puts $report [format "after %d swaps: setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $swaps \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
