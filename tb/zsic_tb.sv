@@ -128,6 +128,17 @@ module zsic_tb;
   assign ports_live = cycle >= power_up_edges;
   assign ports_judged = monitors_on && ports_live;
 
+  // design assertions
+  // These are off until the falling edge before the first judged rising edge, because until then a
+  // partition's rst_n can read high while its registers hold their power-up state. Later resets
+  // leave them on.
+  initial begin
+    $assertoff;
+    wait (ports_live);
+    @(negedge core_clk_out);
+    $asserton;
+  end
+
   logic [162:0] rx_words [RX_MAX];
   logic [100:0] pb_words [PB_MAX];
   logic [127:0] cl_expected [RX_MAX];
