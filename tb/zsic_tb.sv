@@ -129,13 +129,14 @@ module zsic_tb;
   assign ports_judged = monitors_on && ports_live;
 
   // design assertions
-  // These are off until the falling edge before the first judged rising edge, because until then a
-  // partition's rst_n can read high while its registers hold their power-up state. Later resets
-  // leave them on.
+  // These are off until a stream port first reads ready after the power-up edges, which is once the
+  // core has left its first reset. Before that a partition's pipelined rst_n can read high while its
+  // registers hold their power-up state. Later resets leave them on.
   initial begin
     $assertoff;
-    wait (ports_live);
-    @(negedge core_clk_out);
+    do
+      @(negedge core_clk_out);
+    while (!ports_live || (tx_ready | pb_ready | rx_ready) !== 1'b1);
     $asserton;
   end
 
