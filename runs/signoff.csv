@@ -1,31 +1,33 @@
 name,figure,value
 zsic_basis,bench_cycles,114376
 zsic_basis,bench_latency_cycles,13
+zsic_basis,bench_pb_stall_cycles,69621
 zsic_basis,bench_tone_interval_cycles,3
-zsic_basis,cell_area_um2,5784.28
+zsic_basis,cell_area_um2,5785.83
 zsic_basis,core_area_um2,15035.4
 zsic_basis,die_area_um2,15736.1
 zsic_basis,excepted_endpoints,0
 zsic_basis,exceptions,2
-zsic_basis,hold_slack_ns,0.009471
+zsic_basis,hold_slack_ns,0.006246
 zsic_basis,period_ns,1
-zsic_basis,power_mw,28.5975
-zsic_basis,setup_slack_ns,0.015629
-zsic_basis,synth_cells,39596
-zsic_basis,timed_endpoints,18860
-zsic_basis,wire_length_um,224702
+zsic_basis,power_mw,28.6043
+zsic_basis,setup_slack_ns,0.022106
+zsic_basis,synth_cells,39693
+zsic_basis,timed_endpoints,18894
+zsic_basis,wire_length_um,231406
 zsic_lane,bench_cycles,114376
 zsic_lane,bench_latency_cycles,13
+zsic_lane,bench_pb_stall_cycles,69621
 zsic_lane,bench_tone_interval_cycles,3
-zsic_lane,cell_area_um2,5017.79
+zsic_lane,cell_area_um2,5083.64
 zsic_lane,core_area_um2,10735.5
 zsic_lane,die_area_um2,11197.4
 zsic_lane,excepted_endpoints,0
 zsic_lane,exceptions,2
-zsic_lane,hold_slack_ns,0.011027
+zsic_lane,hold_slack_ns,0.010025
 zsic_lane,period_ns,1
-zsic_lane,power_mw,27.9057
-zsic_lane,setup_slack_ns,0.006408
-zsic_lane,synth_cells,33701
+zsic_lane,power_mw,28.1536
+zsic_lane,setup_slack_ns,0.005693
+zsic_lane,synth_cells,33932
 zsic_lane,timed_endpoints,13718
-zsic_lane,wire_length_um,164576
+zsic_lane,wire_length_um,165658

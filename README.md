@@ -16,14 +16,13 @@ and the plan's review findings with the tests that cover them are doc/design_rev
 
 ## Status
 
-The design is **not signed off**. At the frozen RTL (commit d7c98ea), both partitions have been
-built from an empty build folder to GDS and through `signoff run` in full, in `func` and `shift`
-at SS, TT and FF. The lane gives SIGNOFF PASS. The basis unit gives SIGNOFF OPEN, with only the
-`rtl` check open (see signoff/pending). The top level was built to an assembled GDS with a
-dirty route: its detailed routing was stopped after two iterations with 29,536 markers, and its
-first sign-off run fails several checks (see Top level below). Every miss stands in
-signoff/pending with its figure and cause, and the project's own checks are listed under
-Sign-off.
+The design is **not signed off**. The RTL changed after freeze for the plan's second review
+(commits 9f94855 and b109e03, see RTL freeze below), and every level was built again from it in
+the fourth pass. Both partitions were taken to GDS and through `signoff run` in full, in `func`
+and `shift` at SS, TT and FF: both give SIGNOFF PASS, the basis unit for the first time, since its `rtl` check now passes. The top level was built to an assembled GDS with
+a dirty route: its detailed routing stops after two iterations, and its sign-off fails several
+checks (see Top level below). Every miss stands in signoff/pending with its figure and cause, and
+the project's own checks are listed under Sign-off.
 
 ## Targets and measured results
 
@@ -33,24 +32,24 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one tone every 3 cycles | 3.000 cycles | `signoff run` (bench, `+test=workload`) at every level, third pass |
+| Throughput | one tone every 3 cycles | 3.000 cycles (107,517 cycles over 35,839 tones, with `pb_` held back 69,621 cycles by the history) | `signoff run` (bench, `+test=workload`) at every level, fourth pass |
 | Latency, north edge to south edge | at most 18 cycles | 13 cycles from the `rx_` handshake to `cl_valid` (14 counting the sampling edge) | same |
-| Setup, partitions | met at SS | basis +15.6 ps, lane +6.4 ps | `signoff run signoff/zsic_basis.toml`, `signoff/zsic_lane.toml` (third pass) |
-| Hold, partitions | met at SS and FF | basis +9.5 ps, lane +11.0 ps | same |
-| Insertion inside a partition | at most 280 ps (of 595) | basis 217.3 ps, lane 190.8 ps | same |
-| Skew inside a partition | within 100 ps through the hierarchy | basis 34.1 ps, lane 25.0 ps | same |
+| Setup, partitions | met at SS | basis +22.1 ps, lane +5.7 ps | `signoff run signoff/zsic_basis.toml`, `signoff/zsic_lane.toml` (fourth pass) |
+| Hold, partitions | met at SS and FF | basis +6.2 ps, lane +10.0 ps | same |
+| Insertion inside a partition | at most 280 ps (of 595) | basis 207.6 ps, lane 193.1 ps | same |
+| Skew inside a partition | within 100 ps through the hierarchy | basis 35.5 ps, lane 21.9 ps | same |
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 52.9% at the floorplan | `make floorplan-<partition>` (third pass) |
-| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.30%, lane 0.31% | `signoff run` (third pass) |
+| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.31% | `signoff run` (fourth pass) |
 | Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 4.61%, VSS 3.19%, VDDA 4.77%, VSSA 6.41% (not met) | `signoff run signoff/zsic.toml --only bench,power,ir` (third pass) |
 | Power, whole design (workload, TT) | none | 183.8 mW | same |
-| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.9 mW | same |
+| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 28.2 mW | `signoff run` (fourth pass) |
 | Outline | about 1.5:1, wide side north | 414.72 x 285.12 um, 1.45:1 | `make floorplan-zsic` |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
 | Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
-| Coverage | 90% of lines and branches | top 99.77% and 99.55%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,size`; the partitions' `signoff run` (third pass) |
-| Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 95%, basis 93.3% and 90%, lane 90% and 70% | same runs |
-| Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,596, 33,701, top 20,329 (its own cells, the partitions and PLL aside) | `make synth-<level>` |
+| Coverage | 90% of lines and branches | top 99.77% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only coverage`; the partitions' `signoff run` (fourth pass) |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 95%, basis 90% and 95%, lane 90% and 70% | `--only mutants` at the top; the partitions' runs (fourth pass) |
+| Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,932, top 21,760 (its own cells, the SRAMs, partitions and PLL aside) | `make synth-<level>` (fourth pass) |
 | Setup, top | met at SS | not met: -224.1 ps after global routing, from `rx_valid` into the admission unit's clock gate | `make gds-zsic`, global route (third pass) |
 | Top routing | clean | global route overflow 56,696 after one extra iteration; 29,536 router markers after two detailed-routing iterations and the ECO | same |
 | Setup and hold, top (sign-off) | met at SS and FF | func setup -3.390 ns (115 endpoints, from `scan_in[11]`), func hold -27.7 ps at FF, shift hold -529.8 ps | `signoff run signoff/zsic.toml --only ...` (third pass, three runs) |
@@ -121,6 +120,13 @@ each to be caught; it is run by hand, not in CI.
 
 ## RTL freeze
 
-The RTL is frozen at commit d7c98ea. Coverage at freeze was 99.77% of lines and 99.55% of branches
-at the top over all testbench runs. A later RTL change needs a reason from a report, a review or a
-failing test, and is listed in doc/plan.rst, RTL freeze, with that reason. None has been made.
+The RTL was frozen at commit d7c98ea. Coverage at freeze was 99.77% of lines and 99.55% of
+branches at the top over all testbench runs. A later RTL change needs a reason from a report, a
+review or a failing test, and is listed in doc/plan.rst, RTL freeze, with that reason. Two have
+been made (commits 9f94855 and b109e03): the second review of the plan found a history that never
+recovered when the received stream overtook `pb_` after a core reset, cleaned tones and basis
+terms without position marks, and stream ports left open with the PLL stopped by software (new
+ports `tx_first`, `bt_first`, `cl_tone`, `cl_first`, `cl_symbol`); the third pass's reports asked
+for packed pipelines in the covariance unit (`rtl` check) and an input register without a clock
+gate in the admission unit (`rx_valid` setup). The review's cases and their tests are in
+doc/design_review.rst, Second review.
