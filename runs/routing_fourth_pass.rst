@@ -38,3 +38,48 @@ state. The bench now enables assertions only after reset has acted.
 name the registers alike. Its pending row is removed.
 
 Sign-off figures of the partitions are in runs/signoff/ and runs/signoff.csv.
+
+Top
+---
+
+``make gds-zsic`` (8 threads) from the floorplan, with the third pass's flow. The top was run
+twice: the first run was stopped in detailed routing when the basis unit's ECO changed, since its
+views feed the top's floorplan. The figures below are from the second run.
+
+=============  =========  ==========  ========  ========  ==============  ========================
+Stage          Setup WNS  Setup TNS   Hold      Overflow  Router markers  Notes
+=============  =========  ==========  ========  ========  ==============  ========================
+placed         --         --          --        --        --              22,948 cells
+clock tree     --         --          +8.8 ps   --        --              828 levelling buffers,
+                                                                          4,161 hold buffers
+global route   -222.5 ps  -35.05 ns   -0.2 ps   57,034    --              one extra iteration
+routed         --         --          --        --        141,792, then   two iterations, 3,846 s
+                                                          23,244
+ECO            -156.6 ps  -19.95 ns   -61.2 ps  --        23,244          1,165 SLVT swaps
+=============  =========  ==========  ========  ========  ==============  ========================
+
+Before repair the tree left 1,590 hold misses, the worst -236.8 ps, against 1,982 and -137.4 ps in
+the third pass. The worst setup paths at global route start at ``scan_en``, which the flow's
+constraints leave free and sign-off holds by case analysis. The worst functional ones now come from
+``cl_ready`` into the south-edge buffer (-93.4 ps, against -118.2 ps). ``rx_valid`` no longer
+appears among them, since the admission unit's input register loads by enable instead of through
+a clock gate that sat ahead of it in the tree (third pass: -224.1 ps into the gate).
+
+The route was stopped after its second iteration as in the third pass, with fewer markers (23,244
+against 32,151). The top's sign-off ran in two parts, everything but DRC and LVS with
+``--record``, then DRC and LVS. ``structure``, ``levels``, ``goals`` and ``record`` now pass, and
+their pending rows are gone: the lockup latch is listed under [[allow]], and the top's figures are
+recorded for the first time. Sign-off's figures (runs/signoff/zsic.txt):
+
+==============================  =========================================================
+Check                           Fourth pass
+==============================  =========================================================
+slack, func setup               -3.810 ns, only scan ports held to the 4 ns scan budget
+slack, func hold (FF)           -61.2 ps, 48 endpoints on the solver link's scan links
+slack, shift hold (SS)          -351.0 ps, the register port's request synchronizer
+electrical                      105 pins over the slew limit at SS, worst 603 ps
+clocks                          port-register skew 50.5 ps (limit 50), clock pin slew 442 ps
+IR drop                         VDD 4.68%, VSS 3.23%, VDDA 4.77%, VSSA 6.41% (limit 2%)
+power (workload, TT)            185.7 mW, 173.8 mW of it in macros and partitions
+routing                         23,437 markers on the unfinished route
+==============================  =========================================================

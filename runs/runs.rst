@@ -310,3 +310,43 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - 29,397 markers, 51 LVS shorts
      - 118,245 um2 die
      - routing_third_pass
+   * - ``make views-zsic_basis`` and ``signoff run signoff/zsic_basis.toml --record`` (fourth pass)
+     - basis
+     - sign-off, PASS
+     - +22.1 ps
+     - 0
+     - +6.2 ps
+     - 0
+     - 0
+     - 43,314 cells, 5,786 um2
+     - routing_fourth_pass
+   * - ``make views-zsic_lane`` and ``signoff run signoff/zsic_lane.toml --record`` (fourth pass)
+     - lane
+     - sign-off, PASS
+     - +5.7 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 40,090 cells, 5,084 um2
+     - routing_fourth_pass
+   * - ``make gds-zsic`` (fourth pass, route stopped after two iterations)
+     - top
+     - GDS, ECO
+     - -156.6 ps (flow constraints)
+     - -19,954.4 ps
+     - -61.2 ps
+     - 57,034
+     - 23,244 router markers
+     - 29,682 cells, 4,481 um2
+     - routing_fourth_pass
+   * - ``signoff run signoff/zsic.toml --record`` in three parts (fourth pass)
+     - top
+     - sign-off, FAIL
+     - -3,809.5 ps (scan ports in func)
+     - --
+     - -351.0 ps (shift)
+     - --
+     - 23,437 markers, 48 LVS shorts
+     - 118,245 um2 die
+     - routing_fourth_pass

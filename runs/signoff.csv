@@ -1,4 +1,21 @@
 name,figure,value
+zsic,bench_cycles,114376
+zsic,bench_latency_cycles,13
+zsic,bench_pb_stall_cycles,69621
+zsic,bench_tone_interval_cycles,3
+zsic,cell_area_um2,4480.94
+zsic,core_area_um2,116738
+zsic,die_area_um2,118245
+zsic,excepted_endpoints,208
+zsic,exceptions,14
+zsic,hold_slack_ns,-0.350979
+zsic,max_delays_ns,11
+zsic,period_ns,26.042
+zsic,power_mw,185.653
+zsic,setup_slack_ns,-3.80948
+zsic,synth_cells,21760
+zsic,timed_endpoints,23465
+zsic,wire_length_um,385481
 zsic_basis,bench_cycles,114376
 zsic_basis,bench_latency_cycles,13
 zsic_basis,bench_pb_stall_cycles,69621

@@ -59,6 +59,11 @@ reason = "asynchronous reset pins, each into its own zsic_sync reset synchronize
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_control.u_csr_port.cross_addr", "u_control.u_csr_port.cross_we", "u_control.u_csr_port.cross_wdata"]
+reason = "address, direction and write data are held in the register domain while the request is high, and the core loads them only once the request's zsic_sync has seen it"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_control.u_csr_core.cross_rdata"]
 reason = "read data is held in the core domain until the acknowledge returns, and the register side loads it only once the acknowledge's zsic_sync has seen it"
 
@@ -68,6 +73,13 @@ from = ["scan_in"]
 to = ["u_basis.scan_in", "u_lane*.scan_in"]
 modes = ["func"]
 reason = "scan inputs are read only in shift mode; in func mode scan_en is held low, so the partitions' scan inputs select nothing"
+
+[[crossing]]
+scheme = "static"
+from = ["u_basis.scan_out", "u_lane*.scan_out", "u_solver*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan outputs carry data only in shift mode; in func mode they are held to the scan ports' budget on the register clock and nothing reads them"
 
 [[crossing]]
 scheme = "synchroniser"

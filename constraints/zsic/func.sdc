@@ -7,7 +7,3 @@ set_input_delay {*}[at_mean_arrival reg_clk] -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival reg_clk] -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_out[*]}]
-
-# The PLL's lock pin has no timing arc, so it is made a start point on the register clock; the
-# bound on the lock synchronizer in the core constraints then has a path to act on.
-set_input_delay 0 -clock reg_clk [get_pins -of_objects $pll -filter "name == lock"]

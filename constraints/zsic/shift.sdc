@@ -55,14 +55,6 @@ set_output_delay {*}$outside -min 0 [get_ports {csr_ack csr_rdata[*]}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# lock stays an asynchronous pin into its synchronizer, a start point of its own since it has no arc
-set pll [get_cells -hierarchical -filter "ref_name == zsic_pll"]
-set pll_lock [get_pins -of_objects $pll -filter "name == lock"]
-set lock_sync [get_pins -filter "full_name =~ *sync_first*" [get_pins -of_objects [get_nets -of_objects $pll_lock] -filter "direction == input"]]
-set_input_delay 0 -clock scan_clk $pll_lock
-set_max_delay 10000 -ignore_clock_latency -to $lock_sync
-set_false_path -hold -to $lock_sync
-
 # core_clk_out carries scan_clk through the core clock mux in test mode; it is held to the scan
 # output budget like a data output, since the neighbouring blocks are not clocked from it in shift
 set_output_delay {*}$outside -max 4000 [get_ports core_clk_out]

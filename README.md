@@ -9,7 +9,7 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level with both partitions, assembled GDS of the third pass, M7 and below](runs/zsic_layout.png)
+![Top level with both partitions, assembled GDS of the fourth pass, M7 and below](runs/zsic_layout.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
@@ -39,10 +39,10 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 | Insertion inside a partition | at most 280 ps (of 595) | basis 207.6 ps, lane 193.1 ps | same |
 | Skew inside a partition | within 100 ps through the hierarchy | basis 35.5 ps, lane 21.9 ps | same |
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
-| Starting utilization | 53% in both partitions | basis 52.3%, lane 52.9% at the floorplan | `make floorplan-<partition>` (third pass) |
+| Starting utilization | 53% in both partitions | basis 52.3%, lane 53.0% at the floorplan | `make floorplan-<partition>` (fourth pass) |
 | Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.31% | `signoff run` (fourth pass) |
-| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 4.61%, VSS 3.19%, VDDA 4.77%, VSSA 6.41% (not met) | `signoff run signoff/zsic.toml --only bench,power,ir` (third pass) |
-| Power, whole design (workload, TT) | none | 183.8 mW | same |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 4.68%, VSS 3.23%, VDDA 4.77%, VSSA 6.41% (not met) | `signoff run signoff/zsic.toml --record --only ...` (fourth pass, all but DRC and LVS) |
+| Power, whole design (workload, TT) | none | 185.7 mW | same |
 | Power, partitions (workload, TT) | none | basis 28.6 mW, lane 28.2 mW | `signoff run` (fourth pass) |
 | Outline | about 1.5:1, wide side north | 414.72 x 285.12 um, 1.45:1 | `make floorplan-zsic` |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
@@ -50,31 +50,28 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 | Coverage | 90% of lines and branches | top 99.77% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only coverage`; the partitions' `signoff run` (fourth pass) |
 | Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 95%, basis 90% and 95%, lane 90% and 70% | `--only mutants` at the top; the partitions' runs (fourth pass) |
 | Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,932, top 21,760 (its own cells, the SRAMs, partitions and PLL aside) | `make synth-<level>` (fourth pass) |
-| Setup, top | met at SS | not met: -224.1 ps after global routing, from `rx_valid` into the admission unit's clock gate | `make gds-zsic`, global route (third pass) |
-| Top routing | clean | global route overflow 56,696 after one extra iteration; 29,536 router markers after two detailed-routing iterations and the ECO | same |
-| Setup and hold, top (sign-off) | met at SS and FF | func setup -3.390 ns (115 endpoints, from `scan_in[11]`), func hold -27.7 ps at FF, shift hold -529.8 ps | `signoff run signoff/zsic.toml --only ...` (third pass, three runs) |
+| Setup, top | met at SS | functional paths at global routing: worst -93.4 ps, `cl_ready` into the south-edge buffer (paths from `scan_en`, free in the flow only, reach -222.5 ps) | `make gds-zsic`, global route (fourth pass) |
+| Top routing | clean | global route overflow 57,034 after one extra iteration; 23,244 router markers after two detailed-routing iterations | same |
+| Setup and hold, top (sign-off) | met at SS and FF | func setup -3.810 ns, only on scan ports held to the 4 ns scan budget; func hold -61.2 ps at FF; shift hold -351.0 ps | `signoff run signoff/zsic.toml --record --only ...` (fourth pass) |
 | Insertion and skew from the PLL pin | 595 ps, 100 ps | 748.4 ps and 252.4 ps at SS (not met) | `make clock-insertion` (third pass, unfinished top route) |
-| Flat timing, both levels | every port budget and path met | not met: `rx_valid` -195.8 ps, lanes' `bv_` pins up to -461.4 ps short of budget, shift hold -529.8 ps | `make flat-timing` (third pass, unfinished top route) |
-| Scan shift, top with partitions | every chain shifts | 12 chains, 22,252 stages, PASS | `scripts/scan_flush.py zsic` (third pass) |
-| SLVT share, top | at most 25% | top 15.6%, all levels 17.5% | `scripts/check_floorplan.py --routed zsic` (third pass) |
+| Flat timing, both levels | every port budget and path met | not met: `rx_valid` -5.3 ps, `pb_valid` -32.0 ps, lanes' `bv_` pins up to -326.6 ps short of budget, shift hold -351.0 ps | `make flat-timing` (fourth pass, unfinished top route) |
+| Scan shift, top with partitions | every chain shifts | 12 chains, 22,467 stages, PASS | `make scan-flush-zsic` (fourth pass) |
+| SLVT share, top | at most 25% | top 14.4%, all levels 17.5% | `make check-layout-zsic` (fourth pass) |
 
 ## Top level
 
-The top's clock tree needed two fixes in this pass, and its routing is congested. The tree
-builder balanced the gated branches against the free ones only coarsely, so the top's registers
-spread over 260 ps and hold repair took 8,700 buffers. The top's tree script now moves early
-registers onto delayed branches, and hold repair may use the kit's hold buffers (3,778 cells).
-Global placement had put the solver in the junction of the channels between the partitions, where
-its gated clocks overflowed routing, so its registers are fenced into the east strip for global
-placement. Global routing still overflowed by 56,696 (most of it in gcells with no capacity, at
-pins under blockages), and detailed routing's first iteration left 166,674 markers and its
-second 32,151. The route was stopped there and taken through the ECO (1,080 SLVT swaps) to an
-assembled GDS, so that sign-off could read the whole top once. Sign-off of the top ran in five
-parts with `--only` (function; logic; timing and layout; DRC with LVS; bench with power and IR),
-since a whole run would not have ended in this session. Its misses are in signoff/pending. The worst
-setup paths at global route are inputs into early capture points (`rx_valid` into the admission
-unit's clock gate, -224.1 ps; `cl_ready` into the output buffer, -118.2 ps). The record is
-runs/routing_third_pass.rst.
+The top's flow is the third pass's, with the clock tree's levelling of early registers, the kit's
+hold buffers for hold repair and the solver fenced into the east strip for global placement. Its
+routing is still congested: global routing overflows by 57,034, most of it in gcells with no
+capacity at pins under the partitions' blockages, and detailed routing left 141,792 markers after
+its first iteration and 23,244 after its second (about an hour at 8 threads). The route is stopped
+there and taken through the ECO to an assembled GDS, so that sign-off reads the whole top. Sign-off
+ran in three parts with `--record` where it could (everything but DRC and LVS; the constraint
+checks again after a change; DRC and LVS), and its misses are in signoff/pending. The RTL change
+for the admission unit's input register removed the `rx_valid` miss (-224.1 ps at global route in
+the third pass), and flat timing now reads -5.3 ps there. The lockup latch, the register port's held
+data and the scan ports in `func` are listed in the sign-off configuration, so `structure`,
+`crossings`, `levels`, `goals` and `record` pass at the top. The record is runs/routing_fourth_pass.rst.
 
 ## Sign-off
 
