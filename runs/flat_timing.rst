@@ -175,3 +175,27 @@ their 300 ps budget by up to 461.4 ps and the basis unit's ``bv_`` by 82.4 ps, s
 broadcast wires run the length of the unfinished route. Insertion from the PLL pin reaches 748.4
 ps at SS in ``func`` (limit 595), with 252.4 ps of skew across all levels (limit 100). The top's
 own registers span 407.5 to 596.3 ps at TT.
+
+Fourth pass: RTL after the second review
+----------------------------------------
+
+``make flat-timing`` and ``make clock-insertion`` ran on sign-off's netlists and SPEF of the fourth
+pass, the top again from a route stopped after two iterations. Both fail. Excerpts are in
+flat_timing_fourth_pass.txt.
+
+=====  ======  ============  ============  ===========  ==============  ========================
+Mode   Corner  Setup WNS     Setup TNS     Hold WNS     Ports failing   Partition groups failing
+=====  ======  ============  ============  ===========  ==============  ========================
+func   SS      -3,658.2 ps   -81,552.0 ps  -19.4 ps     6 of 14         22 of 30
+func   FF      -3,426.3 ps   -74,872.2 ps  -61.2 ps     2 of 14         16 of 30
+shift  SS      +886.6 ps     0             -351.0 ps    2 of 14         12 of 30
+shift  FF      +893.8 ps     0             -257.7 ps    3 of 14         12 of 30
+=====  ======  ============  ============  ===========  ==============  ========================
+
+The setup WNS in ``func`` still comes from the scan ports, held to the 4 ns scan budget on the
+register clock. The received tones improved from -195.8 ps to -5.3 ps at ``rx_valid``, since the
+admission unit's input register no longer sits behind an early clock gate. ``pb_valid`` (-32.0 ps),
+``cl_ready`` (-27.1 ps) and ``bt_ready`` (-10.6 ps) miss by less than 35 ps. The lanes' ``bv_``
+pins are still short of their 300 ps budget by up to 326.6 ps (lane 1), where the broadcast runs
+the length of the unfinished route. Insertion from the PLL pin is 655.1 ps at SS in ``func`` (limit
+595, third pass 748.4 ps), with 244.4 ps of skew across all levels (limit 100).

@@ -83,3 +83,14 @@ IR drop                         VDD 4.68%, VSS 3.23%, VDDA 4.77%, VSSA 6.41% (li
 power (workload, TT)            185.7 mW, 173.8 mW of it in macros and partitions
 routing                         23,437 markers on the unfinished route
 ==============================  =========================================================
+
+Flat timing and clock insertion across the levels (runs/flat_timing.rst) still fail: the lanes'
+``bv_`` pins are up to 326.6 ps short of budget, and insertion from the PLL pin is 655.1 ps at SS
+with 244.4 ps of skew. ``make scan-flush-zsic`` passes (12 chains, 22,467 stages), and
+``make check-layout-zsic`` fails the same 3 of 13 items as in the third pass, all from the unfinished
+route or the chain trace at the lockup latch. DRC and LVS were not judged clean: 15 of 18 rules
+fail and LVS finds 48 shorts, all in the unfinished route.
+
+Not done in this pass: a route that converges at the top (the hold buffers crowd the channels, and
+the partitions' pins under blockages carry most of the overflow), a timing arc for the PLL's lock
+pin, the register port's shift-mode hold, and insertion within 595 ps.

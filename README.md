@@ -53,7 +53,7 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 | Setup, top | met at SS | functional paths at global routing: worst -93.4 ps, `cl_ready` into the south-edge buffer (paths from `scan_en`, free in the flow only, reach -222.5 ps) | `make gds-zsic`, global route (fourth pass) |
 | Top routing | clean | global route overflow 57,034 after one extra iteration; 23,244 router markers after two detailed-routing iterations | same |
 | Setup and hold, top (sign-off) | met at SS and FF | func setup -3.810 ns, only on scan ports held to the 4 ns scan budget; func hold -61.2 ps at FF; shift hold -351.0 ps | `signoff run signoff/zsic.toml --record --only ...` (fourth pass) |
-| Insertion and skew from the PLL pin | 595 ps, 100 ps | 748.4 ps and 252.4 ps at SS (not met) | `make clock-insertion` (third pass, unfinished top route) |
+| Insertion and skew from the PLL pin | 595 ps, 100 ps | 655.1 ps and 244.4 ps at SS (not met) | `make clock-insertion` (fourth pass, unfinished top route) |
 | Flat timing, both levels | every port budget and path met | not met: `rx_valid` -5.3 ps, `pb_valid` -32.0 ps, lanes' `bv_` pins up to -326.6 ps short of budget, shift hold -351.0 ps | `make flat-timing` (fourth pass, unfinished top route) |
 | Scan shift, top with partitions | every chain shifts | 12 chains, 22,467 stages, PASS | `make scan-flush-zsic` (fourth pass) |
 | SLVT share, top | at most 25% | top 14.4%, all levels 17.5% | `make check-layout-zsic` (fourth pass) |
