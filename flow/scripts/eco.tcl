@@ -23,6 +23,21 @@ proc slvt_twin {master} {
   return ${stem}SL
 }
 
+# swaps one cell to its twin where it has one, and says whether it did
+proc swap_to_twin {inst label} {
+  global report
+  if {$inst eq "NULL" || [$inst isFixed]} {
+    return 0
+  }
+  set twin [slvt_twin [[$inst getMaster] getName]]
+  if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} {
+    return 0
+  }
+  replace_cell [$inst getName] $twin
+  puts $report "$label: [$inst getName] [[$inst getMaster] getName]"
+  return 1
+}
+
 # 5 ps of margin, since flat timing reads a partition a few ps worse than alone
 set margin 5
 set swaps 0
@@ -37,13 +52,7 @@ for {set round 0} {$round < 10} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst eq "NULL" || [$inst isFixed]} continue
-      set twin [slvt_twin [[$inst getMaster] getName]]
-      if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} continue
-      replace_cell [$inst getName] $twin
-      puts $report "round $round: [$inst getName] [[$inst getMaster] getName]"
-      incr changed
+      incr changed [swap_to_twin [sta::sta_to_db_inst [get_cells -of_objects $pin]] "round $round"]
     }
   }
   incr swaps $changed
@@ -65,13 +74,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set changed 0
   foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isFixed]} continue
-    set twin [slvt_twin [[$inst getMaster] getName]]
-    if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} continue
-    puts $report "slew round $round: $name [[$inst getMaster] getName]"
-    replace_cell $name $twin
-    incr changed
+    incr changed [swap_to_twin [$block findInst $name] "slew round $round"]
   }
   incr swaps $changed
   if {$changed == 0} break
