@@ -30,6 +30,14 @@ Figures name their run; the records are in runs/ (runs/runs.rst is the table of 
 SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at SS and FF with 8 ps, on
 extracted parasitics. The SRAM views are typical only, so paths through the SRAMs are estimates.
 
+The fourth pass's layouts were built with the flow of commit c398442 (RTL of b109e03; the top's
+build ran at e2708c5, whose flow inputs are the same). The partitions' sign-off ran at df88702.
+The top's sign-off ran at bed9bfe (everything but DRC and LVS, and DRC with LVS) and again for its
+constraint checks with the configuration committed in 0636847, whose netlists and parasitics also
+gave flat timing and clock insertion. Third-pass figures are from commit d7c98ea's RTL. Closed:
+both partitions (SIGNOFF PASS), throughput, latency, utilization, channels, M6 bands, SLVT share,
+scan shift. Open: everything that depends on the top's unfinished route, and the rows marked not met.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one tone every 3 cycles | 3.000 cycles (107,517 cycles over 35,839 tones, with `pb_` held back 69,621 cycles by the history) | `signoff run` (bench, `+test=workload`) at every level, fourth pass |
