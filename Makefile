@@ -305,30 +305,43 @@ signoff: signoff-build
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
-# Hand-off views for chip integration. The top's abstract covers every layer that it uses. Its
-# core clock starts inside, at the PLL, so the top gets no timing model: the SDC and the flat
-# timing reports carry its interface timing.
+# Hand-off views for chip integration. The netlists and parasitics are those that sign-off
+# judged, so make signoff must have run. The top's abstract covers every layer that it uses.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+TOP_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/zsic/zsic_$(corner).lib)
 .PHONY: handoff
 $(BUILD)/zsic/zsic.lef: $(BUILD)/zsic/gds.done
 	$(call run,zsic,abstract)
 	cp $(BUILD)/zsic/abstract_raw.lef $@
 
-handoff: $(BUILD)/zsic/zsic.lef $(addprefix views-,$(PARTITIONS))
+# timing view of the top, one corner a session
+$(BUILD)/zsic/zsic_%.lib: $(BUILD)/zsic/eco.done flow/scripts/load.tcl flow/scripts/top_timing_view.tcl $(VIEW_SDC_zsic) \
+  $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.done) $(wildcard $(PLL_VIEWS)/zsic_pll_*.lib)
+	env CORNER=$* $(call STAGE_ENV,zsic) SDC_FILES="$(VIEW_SDC_zsic)" $(OPENROAD) flow/scripts/top_timing_view.tcl \
+	  > $(BUILD)/zsic/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/zsic/timing_view_$*.log; exit 1; }
+	@tail -1 $(BUILD)/zsic/timing_view_$*.log
+
+handoff: $(BUILD)/zsic/zsic.lef $(TOP_VIEWS) $(addprefix views-,$(PARTITIONS))
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/reports \
+	  $(addprefix $(HANDOFF)/spef/,$(HANDOFF_CORNERS)) $(addprefix $(HANDOFF)/sdc/,$(LEVELS))
 	cp $(BUILD)/zsic/final.gds $(HANDOFF)/gds/zsic.gds
 	cp $(BUILD)/zsic/zsic.lef $(PLL_VIEWS)/zsic_pll.lef $(HANDOFF)/lef/
-	cp $(PLL_VIEWS)/zsic_pll_*.lib $(HANDOFF)/lib/
-	cp constraints/zsic/*.sdc $(HANDOFF)/sdc/
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/netlist/$$level.v && \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/spef/$$level.spef || exit 1; \
-	done
+	cp $(TOP_VIEWS) $(PLL_VIEWS)/zsic_pll_ss.lib $(PLL_VIEWS)/zsic_pll_tt.lib $(PLL_VIEWS)/zsic_pll_ff.lib $(HANDOFF)/lib/
 	for part in $(PARTITIONS); do \
-	  cp $(BUILD)/$$part/$$part.lef $(HANDOFF)/lef/ && cp $(BUILD)/$$part/$${part}_*.lib $(HANDOFF)/lib/ && \
-	  mkdir -p $(HANDOFF)/sdc/$$part && cp constraints/$$part/*.sdc $(HANDOFF)/sdc/$$part/ || exit 1; \
+	  cp $(BUILD)/$$part/$$part.lef $(HANDOFF)/lef/ && \
+	  cp $(BUILD)/$$part/$${part}_slow.lib $(BUILD)/$$part/$${part}_typical.lib $(BUILD)/$$part/$${part}_fast.lib $(HANDOFF)/lib/ || exit 1; \
 	done
-	cp $(SIGNOFF_LOGS)/flat-timing.log $(SIGNOFF_LOGS)/clock-insertion.log $(HANDOFF)/ 2> /dev/null || \
-	  echo "handoff: no flat timing reports yet, run make signoff first"
-	@ls -R $(HANDOFF) | head -40
+	for level in $(LEVELS); do \
+	  cp constraints/$$level/core.sdc constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/sdc/$$level/ || exit 1; \
+	  test -d $(BUILD)/signoff/$$level/parasitics || { echo "handoff: no sign-off run of $$level, run make signoff first"; exit 1; }; \
+	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$corner/$$level.spef || exit 1; \
+	  done; \
+	done
+	cp $(SIGNOFF_LOGS)/flat-timing.log $(SIGNOFF_LOGS)/clock-insertion.log $(HANDOFF)/reports/ || \
+	  { echo "handoff: no flat timing reports, run make signoff first"; exit 1; }
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) > $(BUILD)/handoff-check.log 2>&1 || { cat $(BUILD)/handoff-check.log; exit 1; }
+	@tail -1 $(BUILD)/handoff-check.log
