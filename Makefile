@@ -277,7 +277,7 @@ SIGNOFF_CHECKS += flat-timing clock-insertion
 .PHONY: flat-timing clock-insertion
 flat-timing:
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(PYTHON) scripts/flat_timing.py > $(SIGNOFF_LOGS)/flat-timing.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/flat-timing.log; exit 1; }
+	$(PYTHON) scripts/flat_timing.py --reports $(SIGNOFF_LOGS)/flat > $(SIGNOFF_LOGS)/flat-timing.log 2>&1 || { tail -40 $(SIGNOFF_LOGS)/flat-timing.log; exit 1; }
 	@tail -1 $(SIGNOFF_LOGS)/flat-timing.log
 clock-insertion:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -341,7 +341,8 @@ handoff: $(BUILD)/zsic/zsic.lef $(TOP_VIEWS) $(addprefix views-,$(PARTITIONS))
 	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$corner/$$level.spef || exit 1; \
 	  done; \
 	done
-	cp $(SIGNOFF_LOGS)/flat-timing.log $(SIGNOFF_LOGS)/clock-insertion.log $(HANDOFF)/reports/ || \
+	cp $(SIGNOFF_LOGS)/flat-timing.log $(SIGNOFF_LOGS)/clock-insertion.log $(HANDOFF)/reports/ && \
+	  cp -r $(SIGNOFF_LOGS)/flat $(HANDOFF)/reports/ || \
 	  { echo "handoff: no flat timing reports, run make signoff first"; exit 1; }
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF) > $(BUILD)/handoff-check.log 2>&1 || { cat $(BUILD)/handoff-check.log; exit 1; }
 	@tail -1 $(BUILD)/handoff-check.log

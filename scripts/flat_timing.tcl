@@ -342,6 +342,246 @@ foreach {stage kind patterns} $stages {
 }
 close $stage_table
 
+# hand-off reports
+# The warning on ref_clk and reg_clk, which share no period, would land inside the path reports.
+suppress_msg 1010
+set scenes [sta::scenes]
+set manifest_channel [open $flat(out)/reports.tsv w]
+if {abs([sta::time_sta_ui 1e-12] - 1) > 1e-6 || abs([sta::capacitance_sta_ui 1e-15] - 1) > 1e-6} {
+  error "reports are written in ps and fF, but the libraries use other units"
+}
+
+# worst end of a path check, and every violating endpoint once with its worst slack
+proc check_ends {min_max flags} {
+  global scenes
+  set worst {}
+  foreach end [sta::find_path_ends NULL {} NULL 0 $scenes $min_max 1 1 1 0 -1e30 1e30 0 {} {*}$flags] {
+    if {![llength $worst] || [$end slack] < [lindex $worst 0]} {
+      set worst [list [$end slack] [get_full_name [$end pin]]]
+    }
+  }
+  set violators {}
+  foreach end [sta::find_path_ends NULL {} NULL 0 $scenes $min_max $sta::group_path_count_max 1 1 0 -1e30 0.0 0 {} {*}$flags] {
+    set slack [$end slack]
+    set pin [get_full_name [$end pin]]
+    if {$slack < 0 && (![dict exists $violators $pin] || $slack < [dict get $violators $pin])} {
+      dict set violators $pin $slack
+    }
+  }
+  return [list $worst $violators]
+}
+
+# {pin slack} rows of the worst pins of a limit check, in the library's units
+proc limit_rows {flag title count} {
+  sta::redirect_string_begin
+  set code [catch {report_check_types $flag -max_count $count} result]
+  set text [sta::redirect_string_end]
+  if {$code} {
+    error "report_check_types $flag: $result"
+  }
+  set rows {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || $line eq $title || [regexp {^-+$} $line]
+        || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((?:VIOLATED|MET)\)$} $line -> pin slack]} {
+      error "report_check_types $flag: unparsed line: $line"
+    }
+    if {[llength $rows] && $slack < [lindex $rows end 1]} {
+      error "report_check_types $flag: pins not in order of slack at $pin"
+    }
+    lappend rows [list $pin $slack]
+  }
+  return $rows
+}
+
+set checks_table {}
+foreach {check min_max flags} {
+  setup max {1 0 0 0 0 0}
+  hold min {0 1 0 0 0 0}
+  recovery max {0 0 1 0 0 0}
+  removal min {0 0 0 1 0 0}
+  "clock gating setup" max {0 0 0 0 1 0}
+  "clock gating hold" min {0 0 0 0 0 1}
+} {
+  lassign [check_ends $min_max $flags] worst found
+  set violators {}
+  dict for {pin slack} $found {
+    lappend violators $pin [expr {$slack * 1e12}]
+  }
+  set violators [lsort -real -stride 2 -index 1 $violators]
+  if {[llength $worst]} {
+    lassign $worst slack pin
+    set worst [list [expr {$slack * 1e12}] $pin]
+  }
+  lappend checks_table [list $check ps $worst $violators]
+}
+
+foreach {check flag title unit slack_command} {
+  "max slew" -max_slew "max slew" ps sta::max_slew_check_slack
+  "max capacitance" -max_capacitance "max capacitance" fF sta::max_capacitance_check_slack
+  "max fanout" -max_fanout "max fanout" loads sta::max_fanout_check_slack
+} {
+  if {[$slack_command] > 1e29} {
+    lappend checks_table [list $check $unit none {}]
+    continue
+  }
+  # Read the worst pins until the slack turns positive. With -violators the tool leaves out a
+  # capacitance slack under 1 fF, which it compares as zero.
+  set count 100
+  while {1} {
+    set rows [limit_rows $flag $title $count]
+    if {[llength $rows] < $count || [lindex $rows end 1] >= 0} break
+    set count [expr {$count * 10}]
+  }
+  if {![llength $rows]} {
+    error "report_check_types $flag: no pin reported"
+  }
+  set worst [lindex $rows 0]
+  set violators {}
+  foreach row $rows {
+    lassign $row pin slack
+    if {$slack < 0} {
+      lappend violators $pin $slack
+    }
+  }
+  lappend checks_table [list $check $unit [list [lindex $worst 1] [lindex $worst 0]] $violators]
+}
+
+set unconstrained {}
+foreach problem [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  set message [lindex $problem 0]
+  if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?\.$} $message -> count]
+      || $count != [llength $problem] - 1} {
+    error "check_timing: unparsed result: $message"
+  }
+  set unconstrained [lrange $problem 1 end]
+}
+
+set channel [open $flat(reports)/summary.txt w]
+puts $channel "Flat timing of zsic with both partitions, mode $flat(mode), corner $flat(corner)\n"
+puts $channel [format "%-12s %10s  %s" Clock "Period ns" Sources]
+foreach name [lsort [lmap each [all_clocks] {get_name $each}]] {
+  set each [sta::find_clock $name]
+  set sources [lmap pin [$each sources] {get_full_name $pin}]
+  puts $channel [format "%-12s %10.3f  %s" $name [expr {[$each period] * 1e9}] [expr {[llength $sources] ? [join $sources " "] : "virtual"}]]
+}
+puts $channel ""
+puts $channel [format "%-24s  %-9s  %10s  %12s  %9s  %s" Check Unit Worst TNS Violating "Worst endpoint"]
+set violator_channel [open $flat(reports)/violators.txt w]
+puts $violator_channel "Violating endpoints of zsic with both partitions, mode $flat(mode), corner $flat(corner)"
+foreach row $checks_table {
+  lassign $row check unit worst violators
+  if {$worst eq "none"} {
+    puts $channel [format "%-24s  %-9s  %10s  %12s  %9d  %s" $check $unit none - 0 "no limit set"]
+    continue
+  }
+  set total 0.0
+  foreach {pin slack} $violators {
+    set total [expr {$total + $slack}]
+  }
+  set count [expr {[llength $violators] / 2}]
+  if {[llength $worst]} {
+    lassign $worst slack pin
+    puts $channel [format "%-24s  %-9s  %10.1f  %12.1f  %9d  %s" $check $unit $slack $total $count $pin]
+  } else {
+    puts $channel [format "%-24s  %-9s  %10s  %12.1f  %9d  %s" $check $unit none $total $count "no paths"]
+  }
+  if {$count} {
+    puts $violator_channel "\n$check, $count endpoints, slack in $unit"
+    foreach {pin slack} $violators {
+      puts $violator_channel [format "%10.1f  %s" $slack $pin]
+    }
+  }
+}
+puts $channel [format "%-24s  %-9s  %10s  %12s  %9d  %s" "unconstrained endpoints" - - - [llength $unconstrained] [expr {[llength $unconstrained] ? [join $unconstrained " "] : "-"}]]
+close $violator_channel
+close $channel
+puts $manifest_channel [join {summary.txt summary zsic - 0 0} \t]
+puts $manifest_channel [join {violators.txt violators zsic - 0 0} \t]
+
+# worst paths into and out of a group of ports or partition pins
+proc path_report {file title sides} {
+  set channel [open $file w]
+  puts $channel $title
+  close $channel
+  foreach {side option objects noun} $sides {
+    foreach {check delay} {setup max hold min} {
+      set channel [open $file a]
+      set counted [expr {[llength $objects] == 1 ? [string trimright $noun s] : $noun}]
+      puts $channel "\n$side side, $check ([llength $objects] $counted)"
+      if {![llength $objects]} {
+        puts $channel "No $noun on this side."
+      }
+      close $channel
+      if {[llength $objects]} {
+        report_checks $option $objects -path_delay $delay -group_path_count 3 -sort_by_slack \
+          -format full_clock_expanded -fields {slew cap input_pins hier_pins fanout} -digits 1 >> $file
+      }
+    }
+  }
+}
+
+# top ports by name stem, without clock inputs
+set stems {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources} continue
+  set stem $name
+  regexp {^[a-z]+_} $name stem
+  dict lappend stems $stem $port
+}
+dict for {stem ports} $stems {
+  set inputs {}
+  set outputs {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set file paths_[string trimright $stem _].txt
+  puts $manifest_channel [join [list $file ports zsic $stem [llength $inputs] [llength $outputs]] \t]
+  path_report $flat(reports)/$file \
+    "Worst paths of the top ports $stem, mode $flat(mode), corner $flat(corner)" \
+    [list Input -from $inputs ports Output -to $outputs ports]
+}
+
+# partition pins by name stem, without clock pins
+foreach {instance module} $flat(partitions) {
+  set stems {}
+  foreach pin [get_pins $instance/*] {
+    set on_clock 0
+    foreach leaf [sta::net_pins [$pin net]] {
+      if {([$leaf is_leaf] || [$leaf is_top_level_port]) && [sta::is_clock $leaf]} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} continue
+    set name [$pin port_name]
+    set stem $name
+    regexp {^[a-z]+_} $name stem
+    dict lappend stems $stem $pin
+  }
+  dict for {stem pins} $stems {
+    set inputs {}
+    set outputs {}
+    foreach pin $pins {
+      if {[sta::pin_direction $pin] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+    set file paths_${instance}_[string trimright $stem _].txt
+    puts $manifest_channel [join [list $file pins $instance $stem [llength $inputs] [llength $outputs]] \t]
+    path_report $flat(reports)/$file \
+      "Worst paths through the pins $stem of $instance ($module), mode $flat(mode), corner $flat(corner)" \
+      [list Input -through $inputs pins Output -through $outputs pins]
+  }
+}
+close $manifest_channel
+
 } message]} {
   puts "flat timing: tool error: $message"
   puts $::errorInfo
