@@ -346,3 +346,8 @@ handoff: $(BUILD)/zsic/zsic.lef $(TOP_VIEWS) $(addprefix views-,$(PARTITIONS))
 	  { echo "handoff: no flat timing reports, run make signoff first"; exit 1; }
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF) > $(BUILD)/handoff-check.log 2>&1 || { cat $(BUILD)/handoff-check.log; exit 1; }
 	@tail -1 $(BUILD)/handoff-check.log
+
+# the delivered top placed, supplied, routed and timed in a parent outline, as an integrator would
+.PHONY: integration-test
+integration-test:
+	$(PYTHON) scripts/integration_test.py $(HANDOFF) --output $(BUILD)/integration --threads $(NUM_CORES)
