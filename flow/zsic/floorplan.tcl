@@ -1,7 +1,7 @@
 set margin 1.08
 set channel 10.368
 set history_width 86.4
-set east_width 55.296
+set east_width 51.84
 
 proc master_size {inst} {
   set master [$inst getMaster]
@@ -21,9 +21,13 @@ set lane_x0 [on_grid [expr {$basis_x + $basis_width + $channel}] $x_grid]
 set lane_x1 [on_grid [expr {$lane_x0 + $lane_width + $channel}] $x_grid]
 set east_x [on_grid [expr {$lane_x1 + $lane_width + $channel}] $x_grid]
 
-# one band period above and below the partitions holds the north and south port registers
+# One band period below the partitions holds the south port registers, and two above hold the
+# north ones. With one above, the received-tone registers and the lanes' y_ stage over the west
+# lane column overflowed global routing by some 430 (fifth pass). The east strip gives up 3.456 um
+# of width to keep the die under its area goal. Taken from the history region instead, it left
+# the legalizer no room for the memories' write registers between the macros.
 set die_width [expr {$east_x + $east_width}]
-set die_height [expr {$basis_height + 2 * $band_period}]
+set die_height [expr {$basis_height + 3 * $band_period}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -60,7 +64,8 @@ set pll [lindex [lmap inst [$block getInsts] {
 }] 0]
 lassign [master_size $pll] pll_width pll_height
 set pll_x [expr {floor(($die_width - $margin - $pll_width) / 0.432) * 0.432}]
-set pll_y [expr {floor(($die_height - $pll_height) / 2 / 2.16) * 2.16}]
+# level with the lanes' row channel, where the clock chains leave the mux
+set pll_y [expr {floor(($basis_height + 2 * $band_period - $pll_height) / 2 / 2.16) * 2.16}]
 place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0
 
 set keep_out 10.0
@@ -105,6 +110,12 @@ foreach row [$block getRows] {
   }
 }
 $core_mux setPlacementStatus FIRM
+
+# Both clock muxes take the SLVT twin of the RTL's cell, which has the same layout. The RVT cell
+# took 83 ps at SS from its input to the tree's root.
+foreach mux {u_control.u_core_clock_mux.u_cell u_control.u_reg_clock_mux.u_cell} {
+  [$block findInst $mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+}
 puts "floorplan: core clock mux at [$core_mux getLocation], [$core_mux getOrient]"
 
 # no signal over the PLL up to M7; its own supply pins stay open (the PLL is placed R0)
