@@ -60,6 +60,7 @@ if {$forwarded ne ""} {
 # SLVT buffers, since LVT ones came to about 40 ps a level at SS and the tree needs six
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set tree_options {}
+set hold_margin 15
 if {[file exists flow/$level/cts_settings.tcl]} {
   source flow/$level/cts_settings.tcl
 }
@@ -184,7 +185,9 @@ puts "cts: [sta::endpoint_violation_count min] hold misses before repair, worst 
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 # The top's gated branches reach registers spread over the die, so its hold repair needs more buffers
 set hold_buffers [expr {$level eq "zsic" ? 60 : 20}]
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent $hold_buffers
+if {$hold_margin ne ""} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffers
+}
 detailed_placement {*}$displacement
 check_placement -verbose
 estimate_parasitics -placement

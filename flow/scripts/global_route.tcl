@@ -24,6 +24,8 @@ set_global_routing_layer_adjustment M4-$top_layer 0.2
 set iterations 100
 set congestion {}
 set hold_repair 1
+set relevel 0
+set displacement {}
 if {[file exists flow/$level/groute_settings.tcl]} {
   source flow/$level/groute_settings.tcl
 }
@@ -31,13 +33,31 @@ global_route -congestion_iterations $iterations -congestion_report_file $build/g
 
 # slack from the routed guides, then repair at both corners
 estimate_parasitics -global_routing
-repair_design
+if {$relevel} {
+  source flow/scripts/relevel.tcl
+}
+
+# The port budgets count from the register nearest the mean arrival, chosen when the constraints
+# are read. Chosen on placement parasitics, it lay 150 ps off the routed mean, so they are read again.
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# After the levelling's edits the resizer refused to start (EST-0104, inconsistent parasitics
+# state) until the estimate had been made from placement once more.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# Detailed routing added up to 12% to the slew of long nets (a basis unit net of 73 loads came out
+# at 359 ps against sign-off's 320), so the slew is repaired here with a fifth in hand.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 if {$hold_repair} {
   repair_timing -hold -hold_margin 10 -allow_setup_violations
 }
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $build/groute_congestion_incremental.rpt {*}$congestion
 check_placement -verbose
 

@@ -17,3 +17,10 @@ foreach region [$block getRegions] {
 
 # Smaller clusters keep a leaf buffer's load low: one leaf drove its registers 189 ps after its input.
 set tree_options {-sink_clustering_max_diameter 40}
+
+# No hold repair here. The tree is levelled again on global-route parasitics, which moved leaves
+# by up to 270 ps, and hold buffers sized on this estimate went where the routed tree needs none:
+# rx_data[5] got three HB4 cells (333 ps at SS) and the received-tone input paths set the worst
+# setup at global route (-122.8 ps). The top's hold is repaired on the routed database
+# (eco_settings.tcl).
+set hold_margin {}

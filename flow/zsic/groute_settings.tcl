@@ -8,6 +8,16 @@ set iterations 15
 set congestion -allow_congestion
 
 # With global-route parasitics 1,602 endpoints missed hold, the worst by 204.4 ps, against +9.8 ps
-# after the tree, and the repair ran for more than half an hour without a result. The top's hold
-# is repaired on the routed database in the ECO stage instead.
+# after the tree, and the repair ran for more than half an hour without a result. The misses came
+# from the tree, whose levelling did not hold on routed clock wires, so the leaves are levelled
+# again on global-route parasitics ahead of the repair.
+set relevel 1
+
+# the new delay stages and hold buffers go into crowded channels, as after the tree
+set displacement {-max_displacement {2000 400}}
+
+# Hold repair here reroutes every changed net with the whole router once a buffer (FastRoute's
+# congestion history, seen in a stack trace of the resizer): after the levelling 3,024 endpoints
+# missed hold and the repair had not finished a pass in 15 minutes. The top's hold is repaired in
+# the ECO stage on the routed database, whose parasitics the resizer does not reroute.
 set hold_repair 0
