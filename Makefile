@@ -3,7 +3,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 NUM_CORES ?= 4
 
-OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+# Each level's thread count is pinned, so that a rebuild repeats the recorded runs exactly.
+THREADS_zsic_basis ?= 3
+THREADS_zsic_lane ?= 3
+THREADS_zsic ?= 8
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS_$(1)) -exit
 PYTHON := $(or $(PYTHON_EXE),python3)
 
 PARTITIONS := zsic_basis zsic_lane
@@ -40,7 +44,7 @@ define stamp
 endef
 
 STAGE_ENV = LEVEL=$(1) LEVEL_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILES="$(FLOW_SDC_$(1))" \
-  NUM_CORES=$(NUM_CORES) PART_VIEWS=$(BUILD)
+  NUM_CORES=$(THREADS_$(1)) PART_VIEWS=$(BUILD)
 
 # The flow reads no case analysis, so that scan_en and test_mode stay free and the shift
 # paths get hold repair. Views and sign-off take the functional mode.
@@ -122,7 +126,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/groute.done
 	$$(call run,$(1),detail_route,$(REPAIR_CORNERS))
 	touch $$@
 
-$(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/eco.tcl flow/scripts/route_report.tcl
+$(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/eco.tcl flow/scripts/route_report.tcl $$(ECO_INPUTS_$(1))
 	$$(call stamp)
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.done
 	$$(call run,$(1),eco,$(REPAIR_CORNERS))
@@ -151,8 +155,9 @@ PDN_zsic := pdn_top
 CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/zsic/cts_settings.tcl
 
 # the top's router settings
-GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl
+GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl flow/scripts/relevel.tcl
 ROUTE_INPUTS_zsic := flow/zsic/route_settings.tcl
+ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl
 
 FLOORPLAN_INPUTS_zsic_basis := flow/scripts/partition.tcl
 FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl
@@ -318,7 +323,7 @@ $(BUILD)/zsic/zsic.lef: $(BUILD)/zsic/gds.done
 # timing view of the top, one corner a session
 $(BUILD)/zsic/zsic_%.lib: $(BUILD)/zsic/eco.done flow/scripts/load.tcl flow/scripts/top_timing_view.tcl $(VIEW_SDC_zsic) \
   $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.done) $(wildcard $(PLL_VIEWS)/zsic_pll_*.lib)
-	env CORNER=$* $(call STAGE_ENV,zsic) SDC_FILES="$(VIEW_SDC_zsic)" $(OPENROAD) flow/scripts/top_timing_view.tcl \
+	env CORNER=$* $(call STAGE_ENV,zsic) SDC_FILES="$(VIEW_SDC_zsic)" $(call OPENROAD,zsic) flow/scripts/top_timing_view.tcl \
 	  > $(BUILD)/zsic/timing_view_$*.log 2>&1 || { tail -20 $(BUILD)/zsic/timing_view_$*.log; exit 1; }
 	@tail -1 $(BUILD)/zsic/timing_view_$*.log
 

@@ -1,10 +1,5 @@
 source flow/scripts/load.tcl
 read_db $build/route.odb
-set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 if {[llength $corners] > 1} {
   foreach name $corners {
@@ -12,6 +7,28 @@ if {[llength $corners] > 1} {
   }
 } else {
   read_spef $build/route.spef
+}
+
+# constraints after the parasitics, so that port budgets count from the routed mean arrival
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# A level may repair hold here, on the routed database, instead of at global route
+set eco_hold 0
+set route_spef $build/route.spef
+file delete -force $build/eco_drc.rpt
+set route_options {}
+if {[file exists flow/$level/route_settings.tcl]} {
+  source flow/$level/route_settings.tcl
+}
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
+if {$eco_hold} {
+  source flow/scripts/eco_hold.tcl
 }
 
 # The last setup misses are mended by swapping cells on the failing paths to their SLVT
@@ -89,4 +106,4 @@ puts [exec tail -1 $build/eco_report.txt]
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
-file copy -force $build/route.spef $build/final.spef
+file copy -force $route_spef $build/final.spef

@@ -2,11 +2,6 @@
 if {![info exists block]} {
   source flow/scripts/load.tcl
   read_db $build/final.odb
-  set ::clock_tree_built 1
-  foreach sdc $::env(SDC_FILES) {
-    read_sdc $sdc
-  }
-  set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
   if {[llength $corners] > 1} {
     foreach name $corners {
@@ -15,6 +10,11 @@ if {![info exists block]} {
   } else {
     read_spef $build/final.spef
   }
+  set ::clock_tree_built 1
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
 }
 
 # extracted slack: setup at the slow corner, hold at every loaded corner
@@ -25,8 +25,10 @@ puts $report [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $report [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 
 set violations 0
-if {[file exists $build/droute_drc.rpt]} {
-  set input [open $build/droute_drc.rpt]
+# the ECO's own routing, where it ran, is the last word
+set drc_report [expr {[file exists $build/eco_drc.rpt] ? "$build/eco_drc.rpt" : "$build/droute_drc.rpt"}]
+if {[file exists $drc_report]} {
+  set input [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $input]]
   close $input
 }
