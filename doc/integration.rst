@@ -21,13 +21,13 @@ Outline
 The block is a rectangle with its wide side north and is placed R0. The transmit side (``tx_``,
 ``bt_``, ``pb_``) faces west, the received tones enter from the north, the cleaned tones leave to
 the south, and the PLL, clocks, register port and test ports are on the east edge. The figures
-below are from the floorplan of the fifth pass (floorplan stage of the top, commit c11dadc).
+below are from the floorplan of the sixth pass (floorplan stage of the top, commit 6be85cd).
 
 ==================  ===========================================
 Quantity            Value
 ==================  ===========================================
-Die                 411.264 x 285.120 um, 1.44:1
-Core                409.104 x 282.960 um, inset 1.08 um on every side
+Die                 407.808 x 293.760 um, 1.39:1
+Core                405.648 x 291.600 um, inset 1.08 um on every side
 Orientation         R0, wide side north
 Standard-cell rows  asap7sc7p5t, 0.270 um
 ==================  ===========================================
@@ -37,17 +37,17 @@ The hard instances lie as follows, from west to east.
 ===================================  ================  ============================  ===========
 Instance                             Master            Origin (um)                   Orientation
 ===================================  ================  ============================  ===========
-``u_hist0.u_macro``                  fakeram7_2048x39  4.320, 58.320                 MY
-``u_hist1.u_macro``                  fakeram7_2048x39  31.536, 58.320                MY
-``u_hist2.u_macro``                  fakeram7_2048x39  58.752, 58.320                MY
+``u_hist0.u_macro``                  fakeram7_2048x39  4.320, 62.640                 MY
+``u_hist1.u_macro``                  fakeram7_2048x39  31.536, 62.640                MY
+``u_hist2.u_macro``                  fakeram7_2048x39  58.752, 62.640                MY
 ``u_basis``                          zsic_basis        96.768, 8.640                 R0
 ``u_lane2``, ``u_lane3`` (south)     zsic_lane         165.888 and 260.928, 8.640    R0
 ``u_lane0``, ``u_lane1`` (north)     zsic_lane         165.888 and 260.928, 146.880  R0
-``u_control.u_pll``                  zsic_pll          369.792, 120.960              R0
+``u_control.u_pll``                  zsic_pll          366.336, 120.960              R0
 ===================================  ================  ============================  ===========
 
 No standard cell may be placed within 10 um of the PLL. Inside the block the keep-out is a placement
-blockage from x = 359.792 um to the east edge and from y = 110.960 um to 170.960 um. The PLL's
+blockage from x = 356.336 um to the east edge and from y = 110.960 um to 170.960 um. The PLL's
 east side lies 1.472 um inside the east edge, so 8.528 um of the keep-out falls outside the
 block. The chip floorplan must keep the standard cells of the neighbouring block out of that strip
 beside the east edge, between y = 110.960 um and 170.960 um.
@@ -271,7 +271,7 @@ pass's floorplan, and the east-edge spans follow from the PLL's position at y = 
    * - East
      - ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``,
        ``test_mode``
-     - y 182.960 to 282.960
+     - y 182.960 to 291.600
      - M4
 
 No port faces the PLL. The antenna k tones belong to ``u_lane<k>``, with ``u_lane0`` and
