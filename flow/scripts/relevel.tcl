@@ -8,10 +8,12 @@ set delay_master [$database findMaster BUFx2_ASAP7_75t_L]
 set copy_master [$database findMaster BUFx8_ASAP7_75t_SL]
 set trunk_master [$database findMaster BUFx12_ASAP7_75t_SL]
 
+# The net takes a name of its own: named like its driver, its SPEF nodes (net:index) read as
+# the driver's pins, and the parasitics of 135 nets were dropped (STA-1652).
 proc relevel_buffer {master name feed x y} {
   global block
   set buffer [odb::dbInst_create $block $master grlevel_$name]
-  set net [odb::dbNet_create $block grlevel_$name]
+  set net [odb::dbNet_create $block grlevelnet_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
