@@ -390,3 +390,43 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - 411.264 x 285.120 um die
      - closure_fifth_pass
+   * - ``make gds-zsic_basis`` and ``signoff run signoff/zsic_basis.toml`` (sixth pass, rebuilt from global route with the new flow scripts)
+     - basis
+     - sign-off, PASS
+     - +21.0 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0
+     - 39,693 cells, 5,787 um2, 15,736 um2 die
+     - closure_sixth_pass
+   * - ``make gds-zsic_lane`` and ``signoff run signoff/zsic_lane.toml`` (sixth pass, tone pins spread, rebuilt from the floorplan)
+     - lane
+     - sign-off, PASS
+     - +7.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 33,170 cells, 4,810 um2, 10,973 um2 die
+     - closure_sixth_pass
+   * - top stages by hand, floorplan with two north band periods, tree levelled again at global route (sixth pass, run B)
+     - top
+     - global route; hold repair stopped unfinished
+     - -122.8 ps after repair (flow constraints)
+     - --
+     - -102.4 ps before repair
+     - 0
+     - --
+     - 407.808 x 293.760 um die
+     - closure_sixth_pass
+   * - run B without hold repair at the tree stage, then detailed routing (sixth pass, run C)
+     - top
+     - detailed route
+     - -89.7 ps at global route (flow constraints)
+     - -581.5 ps
+     - -210.6 ps (left to the ECO)
+     - 0
+     - 0 router markers
+     - 407.808 x 293.760 um die
+     - closure_sixth_pass
