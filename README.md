@@ -45,17 +45,17 @@ share, scan shift. Open: everything that depends on the top's route, and the row
 |---|---|---|---|
 | Throughput | one tone every 3 cycles | 3.000 cycles (107,517 cycles over 35,839 tones, with `pb_` held back 69,621 cycles by the history) | `signoff run` (bench, `+test=workload`) at every level, fourth pass |
 | Latency, north edge to south edge | at most 18 cycles | 13 cycles from the `rx_` handshake to `cl_valid` (14 counting the sampling edge) | same |
-| Setup, partitions | met at SS | basis +22.1 ps, lane +11.9 ps | `signoff run signoff/zsic_basis.toml`, `signoff/zsic_lane.toml` (fifth pass) |
-| Hold, partitions | met at SS and FF | basis +6.2 ps, lane +10.6 ps | same |
-| Insertion inside a partition | at most 280 ps (of 595) | basis 207.6 ps, lane 193.1 ps | same |
-| Skew inside a partition | within 100 ps through the hierarchy | basis 35.5 ps, lane 21.9 ps | same |
+| Setup, partitions | met at SS | basis +21.0 ps, lane +7.4 ps | `signoff run signoff/zsic_basis.toml --record`, `signoff/zsic_lane.toml --record` (sixth pass) |
+| Hold, partitions | met at SS and FF | basis +6.6 ps, lane +11.0 ps | same |
+| Insertion inside a partition | at most 280 ps (of 595) | basis 207.6 ps, lane 193.1 ps | `signoff run` (fifth pass) |
+| Skew inside a partition | within 100 ps through the hierarchy | basis 35.5 ps, lane 21.9 ps | `signoff run` (fifth pass) |
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 53.0% at the floorplan | `make floorplan-<partition>` (fourth pass) |
-| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | `signoff run` (fifth pass) |
+| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | `signoff run` (sixth pass) |
 | Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 4.68%, VSS 3.23%, VDDA 4.77%, VSSA 6.41% (not met) | `signoff run signoff/zsic.toml --record --only ...` (fourth pass, all but DRC and LVS) |
 | Power, whole design (workload, TT) | none | 185.7 mW | same |
-| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.0 mW | `signoff run` (fifth pass) |
-| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 285.12 um (117,260 um2), 1.44:1; basis 15,736 um2; lane 10,974 um2 | floorplan stage (fifth pass); partitions' `signoff run` (goals) |
+| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | `signoff run` (sixth pass) |
+| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 407.808 x 293.76 um (119,798 um2), 1.39:1; basis 15,736 um2; lane 10,973 um2 | floorplan stage (sixth pass, 6be85cd); partitions' `signoff run` (goals) |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
 | Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
 | Coverage | 90% of lines and branches | top 99.78% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,equiv,rtl`; the partitions' `signoff run` (fifth pass) |
