@@ -253,12 +253,14 @@ SIGNOFF_CHECKS :=
 SCAN_LEVELS_zsic_basis := zsic_basis
 SCAN_LEVELS_zsic_lane := zsic_lane
 SCAN_LEVELS_zsic := zsic zsic_basis zsic_lane
+# the PLL's reference is timed in shift mode for the lock bound, and shifts nothing
+SCAN_FLUSH_OPTIONS_zsic := --idle-clock ref_clk
 SIGNOFF_CHECKS += $(addprefix scan-flush-,$(LEVELS))
 define scan_flush
 .PHONY: scan-flush-$(1)
 scan-flush-$(1): $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/eco.done)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(PYTHON) scripts/scan_flush.py $(1) $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/final.v) \
+	$(PYTHON) scripts/scan_flush.py $(1) $(foreach n,$(SCAN_LEVELS_$(1)),$(BUILD)/$(n)/final.v) $(SCAN_FLUSH_OPTIONS_$(1)) \
 	  > $(SIGNOFF_LOGS)/scan-flush-$(1).log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/scan-flush-$(1).log; exit 1; }
 	@tail -1 $(SIGNOFF_LOGS)/scan-flush-$(1).log
 endef

@@ -142,13 +142,15 @@ def write_cells(masters, library, primitives, path):
     return sorted(sources)
 
 
-def case_analysis(level):
-    # the shift mode's case analysis and clock port, from its constraints
+def case_analysis(level, idle=()):
+    # The shift mode's case analysis and clock port, from its constraints. A clock named as idle
+    # (the top's PLL reference) is held still, and must be one that the constraints create.
     path = os.path.join(ROOT, "constraints", level, "shift.sdc")
     if not os.path.isfile(path):
         raise Failure("shift constraints %s are missing" % path)
     values = {}
     clock = None
+    held = set()
     for line in open(path):
         words = line.split()
         if not words or words[0] not in ("set_case_analysis", "create_clock"):
@@ -157,6 +159,8 @@ def case_analysis(level):
         create = re.match(r"^create_clock\s.*\[get_ports\s+\{?([A-Za-z0-9_]+)\}?\]\s*$", line.strip())
         if case:
             values[case.group(2)] = int(case.group(1))
+        elif create and create.group(1) in idle:
+            held.add(create.group(1))
         elif create and clock is None:
             clock = create.group(1)
         elif create:
@@ -165,6 +169,8 @@ def case_analysis(level):
             raise Failure("line not understood in %s: %s" % (path, line.strip()))
     if clock is None:
         raise Failure("no clock port in %s" % path)
+    if held != set(idle):
+        raise Failure("%s creates no clock on %s" % (path, ", ".join(sorted(set(idle) - held))))
     return clock, values
 
 
@@ -280,6 +286,8 @@ def main():
                              "(default build/LEVEL/final.v)")
     parser.add_argument("--out", help="work folder (default build/scanflush/LEVEL)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
+    parser.add_argument("--idle-clock", action="append", default=[],
+                        help="a clock port of the shift constraints that the shift leaves still")
     arguments = parser.parse_args()
     level = arguments.level
     netlists = arguments.netlists or [os.path.join(ROOT, "build", name, "final.v")
@@ -310,7 +318,7 @@ def main():
     cell_sources = write_cells(cells, library, primitives, cell_file)
     scan_flops = sum(number for master, number in counts.items() if SCAN_FLOP.match(master))
 
-    clock, values = case_analysis(level)
+    clock, values = case_analysis(level, arguments.idle_clock)
     harness = os.path.join(folder, "harness.sv")
     chains = write_harness(level, modules[level]["ports"], clock, values, harness)
     pattern_file = os.path.join(folder, "pattern.txt")
