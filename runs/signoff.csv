@@ -3,48 +3,48 @@ zsic,bench_cycles,114376
 zsic,bench_latency_cycles,13
 zsic,bench_pb_stall_cycles,69621
 zsic,bench_tone_interval_cycles,3
-zsic,cell_area_um2,4480.94
-zsic,core_area_um2,116738
-zsic,die_area_um2,118245
-zsic,excepted_endpoints,208
-zsic,exceptions,14
-zsic,hold_slack_ns,-0.350979
+zsic,cell_area_um2,4491.92
+zsic,core_area_um2,118287
+zsic,die_area_um2,119798
+zsic,excepted_endpoints,376
+zsic,exceptions,18
+zsic,hold_slack_ns,-0.163272
 zsic,max_delays_ns,11
 zsic,period_ns,26.042
-zsic,power_mw,185.653
-zsic,setup_slack_ns,-3.80948
-zsic,synth_cells,21760
-zsic,timed_endpoints,23465
-zsic,wire_length_um,385481
+zsic,power_mw,182.462
+zsic,setup_slack_ns,-0.010352
+zsic,synth_cells,22668
+zsic,timed_endpoints,25293
+zsic,wire_length_um,431697
 zsic_basis,bench_cycles,114376
 zsic_basis,bench_latency_cycles,13
 zsic_basis,bench_pb_stall_cycles,69621
 zsic_basis,bench_tone_interval_cycles,3
-zsic_basis,cell_area_um2,5785.83
+zsic_basis,cell_area_um2,5787.15
 zsic_basis,core_area_um2,15035.4
 zsic_basis,die_area_um2,15736.1
 zsic_basis,excepted_endpoints,0
 zsic_basis,exceptions,2
-zsic_basis,hold_slack_ns,0.006246
+zsic_basis,hold_slack_ns,0.006623
 zsic_basis,period_ns,1
-zsic_basis,power_mw,28.6043
-zsic_basis,setup_slack_ns,0.022106
+zsic_basis,power_mw,28.6085
+zsic_basis,setup_slack_ns,0.020991
 zsic_basis,synth_cells,39693
 zsic_basis,timed_endpoints,18894
-zsic_basis,wire_length_um,231406
+zsic_basis,wire_length_um,231202
 zsic_lane,bench_cycles,114376
 zsic_lane,bench_latency_cycles,13
 zsic_lane,bench_pb_stall_cycles,69621
 zsic_lane,bench_tone_interval_cycles,3
-zsic_lane,cell_area_um2,4793.76
+zsic_lane,cell_area_um2,4809.69
 zsic_lane,core_area_um2,10515.3
 zsic_lane,die_area_um2,10973.5
 zsic_lane,excepted_endpoints,0
 zsic_lane,exceptions,2
-zsic_lane,hold_slack_ns,0.010583
+zsic_lane,hold_slack_ns,0.011039
 zsic_lane,period_ns,1
-zsic_lane,power_mw,26.9661
-zsic_lane,setup_slack_ns,0.011879
+zsic_lane,power_mw,27.0504
+zsic_lane,setup_slack_ns,0.007407
 zsic_lane,synth_cells,33170
 zsic_lane,timed_endpoints,13278
-zsic_lane,wire_length_um,160249
+zsic_lane,wire_length_um,160747

@@ -69,14 +69,7 @@ reason = "read data is held in the core domain until the acknowledge returns, an
 
 [[crossing]]
 scheme = "static"
-from = ["scan_in"]
-to = ["u_basis.scan_in", "u_lane*.scan_in"]
-modes = ["func"]
-reason = "scan inputs are read only in shift mode; in func mode scan_en is held low, so no scan cell selects its SI pin and the functional constraints leave the inputs static"
-
-[[crossing]]
-scheme = "static"
-from = ["u_basis.scan_out", "u_lane*.scan_out", "u_solver*"]
+from = ["u_basis.scan_out", "u_lane*.scan_out", "u_solver*", "u_admission*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry data only in shift mode; in func mode nothing reads them, so the functional constraints leave them static"
@@ -85,11 +78,6 @@ reason = "scan outputs carry data only in shift mode; in func mode nothing reads
 scheme = "synchroniser"
 from = ["u_control*"]
 reason = "lock, request, acknowledge and core-reset status cross between the register clock and the core clock through zsic_sync"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that scan stitching puts where a chain passes from one clock domain to another"
 
 # the bump list is written by the power grid stage, and the committed copy must equal it
 [[rebuilt]]

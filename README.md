@@ -9,23 +9,22 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level with both partitions, assembled GDS of the fourth pass, M7 and below](runs/zsic_layout.png)
+![Top level with both partitions, assembled GDS of the sixth pass, M7 and below](runs/zsic_layout.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. The fifth pass changed the RTL after freeze for the closure of
-the top (one copy of the last broadcast stage per partition, per-lane registers that synthesis had
-merged, and the lane's pairing FIFO reduced to one holding register; see RTL freeze below), and
-rebuilt the top's clock tree, global-route settings, power grid and constraints from the fourth
-pass's reports. Both partitions were rebuilt and give SIGNOFF PASS with the outline goals. The top
-was rebuilt through its clock tree and global routing only: its global route still overflows by
-639, and with global-route parasitics its tree no longer holds and setup misses by 133.8 ps, so
-the top was not detail-routed, and its sign-off, flat-timing and insertion figures below are still
-the fourth pass's, on the old RTL and flow. Every miss stands in signoff/pending with its figure and cause, and the
-project's own checks are listed under Sign-off.
+The design is **not signed off**. Both partitions give SIGNOFF PASS (sixth pass, rebuilt with the
+flow's new scripts). The top routes for the first time without global-route overflow or router
+markers (sixth pass, run C): the north port band has a second band period, the lanes spread their
+tone pins, and the clock tree is levelled again on global-route parasitics. Its sign-off still
+fails: hold misses of up to -163.3 ps (the ECO's hold round did not finish), four setup endpoints
+at -10.4 ps, clock pin slew and port-register skew from the levelling, the PLL supplies' IR drop,
+12 routing shorts of one M2 rail, one LVS short, and the outline's aspect ratio (1.388 against
+about 1.5). Every miss stands in signoff/pending with its figure and cause, and the project's own
+checks are listed under Sign-off.
 
 ## Targets and measured results
 
@@ -33,13 +32,13 @@ Figures name their run; the records are in runs/ (runs/runs.rst is the table of 
 SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at SS and FF with 8 ps, on
 extracted parasitics. The SRAM views are typical only, so paths through the SRAMs are estimates.
 
-The fifth pass's partitions were built and signed off at commit c11dadc (flow and RTL of that
-commit; `signoff run --record`, runs/signoff/). The top's fifth-pass figures (clock tree and global
-route) come from the same commit's flow, run stage by stage (runs/closure_fifth_pass.rst). The
-top's routed figures are the fourth pass's: layouts built with the flow of commit c398442 (RTL of
-b109e03), sign-off at bed9bfe and 0636847, flat timing and clock insertion from those netlists.
-Closed: both partitions (SIGNOFF PASS), throughput, latency, utilization, channels, M6 bands, SLVT
-share, scan shift. Open: everything that depends on the top's route, and the rows marked not met.
+The sixth pass's partitions and top were built with the flow of commit 33cbf83 (RTL of 9e7bf29),
+stage by stage with the Makefile's commands (runs/closure_sixth_pass.rst); the partitions were
+signed off with `signoff run --record` and the top with `signoff run signoff/zsic.toml --record`
+(runs/signoff/). Flat timing, clock insertion, the layout check and the scan shift of the top ran
+on those netlists. Closed: both partitions (SIGNOFF PASS), throughput, latency, utilization,
+channels, M6 bands, SLVT share, scan shift, the top's global and detailed route, the core rails'
+IR drop. Open: the rows marked not met.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,40 +51,37 @@ share, scan shift. Open: everything that depends on the top's route, and the row
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 53.0% at the floorplan | `make floorplan-<partition>` (fourth pass) |
 | Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | `signoff run` (sixth pass) |
-| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 4.68%, VSS 3.23%, VDDA 4.77%, VSSA 6.41% (not met) | `signoff run signoff/zsic.toml --record --only ...` (fourth pass, all but DRC and LVS) |
-| Power, whole design (workload, TT) | none | 185.7 mW | same |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.32%, VSS 1.98%; VDDA 2.40% and VSSA 4.32% (not met) | `signoff run signoff/zsic.toml --record` (sixth pass) |
+| Power, whole design (workload, TT) | none | 182.5 mW | same |
 | Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | `signoff run` (sixth pass) |
-| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 407.808 x 293.76 um (119,798 um2), 1.39:1; basis 15,736 um2; lane 10,973 um2 | floorplan stage (sixth pass, 6be85cd); partitions' `signoff run` (goals) |
+| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 407.808 x 293.76 um (119,798 um2), 1.388:1 (ratio not met); basis 15,736 um2; lane 10,973 um2 | floorplan stage and `make check-layout-zsic` (sixth pass); partitions' `signoff run` (goals) |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
 | Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
 | Coverage | 90% of lines and branches | top 99.78% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,equiv,rtl`; the partitions' `signoff run` (fifth pass) |
 | Mutants | 85% of 30, 70% of 20 in control | top 100% and 95% (the one survivor, `zsic_solver.sv` line 572, is equivalent), basis 90% and 95%, lane 93.3% and 70% | `signoff run signoff/zsic.toml --only mutants` at 9e7bf29; the partitions' runs (fifth pass) |
 | Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,170, top 22,677 (its own cells, the SRAMs, partitions and PLL aside) | `make synth-<level>` (fifth pass) |
-| Setup and hold, top (flow) | met at SS and FF | at global routing, read again in a new session: setup -133.8 ps (TNS -8.04 ns; `cl_ready` into the south-edge buffer, whose registers are clocked 153 ps before the mean arrival), hold -130.7 ps (SI pins of the solver, left to the ECO); the stage's own report read -276.1 ps and -184.7 ps | global-route stage (fifth pass, hold left to the ECO) |
-| Top routing | clean | global route overflow 639 after fifteen rip-up iterations in six rounds (57,034 in the fourth pass); not detail-routed in the fifth pass; the fourth pass's route left 23,244 router markers after two iterations | global-route stage (fifth pass); `make gds-zsic` (fourth pass) |
-| Setup and hold, top (sign-off) | met at SS and FF | func setup -3.810 ns, only on scan ports held to the 4 ns scan budget; func hold -61.2 ps at FF; shift hold -351.0 ps | `signoff run signoff/zsic.toml --record --only ...` (fourth pass) |
-| Insertion and skew from the PLL pin | 595 ps, 100 ps | 655.1 ps and 244.4 ps at SS on the fourth pass's route (not met); the fifth pass's tree, at the clock tree with placement parasitics at SS, clocks the top's registers 428.5 to 523.5 ps after the PLL pin and the partitions' clock pins 247.2 to 289.1 ps (an estimate, not a sign-off figure) | `make clock-insertion` (fourth pass); clock-tree stage (fifth pass) |
-| Flat timing, both levels | every port budget and path met | not met: `rx_valid` -5.3 ps, `pb_valid` -32.0 ps, lanes' `bv_` pins up to -326.6 ps short of budget, shift hold -351.0 ps | `make flat-timing` (fourth pass, unfinished top route) |
-| Scan shift, top with partitions | every chain shifts | 12 chains, 22,467 stages, PASS | `make scan-flush-zsic` (fourth pass) |
-| SLVT share, top | at most 25% | top 14.4%, all levels 17.5% | `make check-layout-zsic` (fourth pass) |
+| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's SLVT swaps: setup -7.7 ps (TNS -12.2 ps), hold -163.3 ps (the ECO's hold round did not finish); at global route setup read -89.7 ps | route report of the top (sixth pass, run C) |
+| Top routing | clean | global route without overflow, detailed route without markers (10,507 to 0 in 50.5 minutes); sign-off: DRC clean, 12 shorts of one VDD M2 rail across macro obstructions at y = 147.150 um, 1 LVS short (VSS inside u_lane0 and u_lane1) (not met) | global-route and detailed-route stages (sixth pass, run C); `signoff run signoff/zsic.toml --record` |
+| Setup and hold, top (sign-off) | met at SS and FF | func setup -10.4 ps (4 endpoints, `pb_valid` into the history's write clock gate); func hold -163.3 ps at FF (2,364 endpoints); shift hold -158.3 ps at SS (not met) | `signoff run signoff/zsic.toml --record` (sixth pass) |
+| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 648.9 ps and 221.9 ps, TT 538.6 ps and 188.1 ps, FF 496.7 ps and 186.3 ps; shift SS 728.0 ps (not met; fourth pass 655.1 ps and 244.4 ps) | `scripts/flat_timing.py --insertion` (`make clock-insertion`, sixth pass) |
+| Flat timing, both levels | every port budget and path met | not met: func SS setup -19.6 ps (`pb_valid`), `rx_valid` -7.0 ps, `cl_ready` -16.4 ps; hold -138.3 ps at SS and -163.3 ps at FF, shift hold -163.3 ps | `scripts/flat_timing.py` (`make flat-timing`, sixth pass) |
+| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, PASS | `scripts/scan_flush.py` (`make scan-flush-zsic`, sixth pass) |
+| SLVT share, top | at most 25% | top 14.2%, all levels 16.6% | `make check-layout-zsic` (sixth pass) |
 
 ## Top level
 
-The fourth pass's top overflowed global routing by 57,034. The fifth pass's overflow map
-(scripts/congestion_map.py) showed that it lay over the lanes' interiors, not at the partitions'
-pins, because the route had stopped after one rip-up iteration; the top now takes fifteen
-(flow/zsic/groute_settings.tcl) and overflows by 639, in the north port band over the west lane
-column and at the east end of the lanes' row channel. The clock tree is built from the PLL's mux,
-fixed beside the PLL, with the clock gates on chains of their own, the tree builder's delay buffers
-removed, early branches levelled to the 95th percentile of the ungated registers, and the
-register clock's tree delayed to the core tree under `scan_clk` (doc/plan.rst, Clocks). The flow's
-constraints now time shift mode as sign-off does. The power grid has two 2 um M8 straps and three
-2 um M9 straps per net, and sign-off feeds each bump over its 12 um pad. The top was not detail-routed
-in the fifth pass. With global-route parasitics the tree no longer holds (the south-edge buffer's
-registers come 153 ps before the mean arrival, where the placement estimate put every top register
-within 95 ps), the global-route stage's hold repair ran over half an hour without a result, and
-with hold left to the ECO, setup reads -133.8 ps. Detailed routing was therefore not started. The records are runs/closure_fifth_pass.rst and, for the fourth
-pass's routed top, runs/routing_fourth_pass.rst.
+The fourth pass's top overflowed global routing by 57,034 and the fifth pass's by 639. The sixth
+pass read the fifth pass's overflow map (scripts/congestion_map.py) and fixed its two hotspots: the
+north port band got a second band period, and the lane's `y_` and `cl_` pins, which faced each
+other across the lanes' row channel within 4 um, are spread at ten M5 tracks. The top then routes
+globally without overflow and in detail without markers. The clock tree is built as before at the
+tree stage and levelled a second time at global route on the router's parasitics
+(flow/scripts/relevel.tcl), since the placement estimate moved leaves by up to 270 ps. Hold is
+no longer repaired at the tree stage, whose buffers went on input paths that the routed tree does
+not need them on; the ECO stage's hold round on the routed database (flow/scripts/eco_hold.tcl) is
+written but turned off, since its router stopped at a blocked pin 37 minutes in. The records are
+runs/closure_sixth_pass.rst and, for the earlier passes, runs/closure_fifth_pass.rst and
+runs/routing_fourth_pass.rst.
 
 ## Sign-off
 
@@ -119,13 +115,17 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 | `make gds-<level>` | synthesis to GDS of `zsic_basis`, `zsic_lane` or `zsic`, one database per stage (synth, floorplan, tap, pdn, scan, gplace, place, cts, groute, route, eco, gds) |
 | `make views-<partition>` | abstract (LEF with the reserved M6 bands open) and Liberty of a routed partition, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks; hours |
-| `make handoff` | the hand-off views in build/handoff: assembled GDS, LEFs, Liberty, netlists, SPEF, SDC and the flat timing reports |
+| `make handoff` | the hand-off views in build/handoff: assembled GDS, LEFs, the top's Liberty at SS, TT and FF, netlists, SPEF per level and corner, SDC by mode and the flat timing reports, read back by scripts/check_handoff.py |
+| `make integration-test` | the delivered top placed as a macro in a parent outline, supplied, routed to pins on every edge and timed with its SS view, in a fresh OpenROAD session |
+| `$PYTHON_EXE scripts/check_gds_assembly.py` | the top's GDS read back with KLayout: every partition present at the DEF's placement, the SRAMs and PLL referenced |
+| `python3 scripts/budget_table.py` | writes doc/budgets.rst, the partition budgets by port group, from the constraints |
 | `python3 model/test_model.py`, `python3 model/test_solver.py` | the reference model's own checks |
 | `tests/<unit>/run.sh` | unit benches of the basis unit, lane, solver, control and top |
 | `python3 scripts/congestion_map.py RPT DEF LEF... --png MAP` | the global router's congestion report by region and layer direction, with a map (runs/congestion_*.png) |
 
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
-(`NUM_CORES`, 4 by default), so that a build repeats exactly. Build output goes to build/, which is
+by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
+repeats exactly. Build output goes to build/, which is
 never committed. `make ci` took 505 s at commit 2e8216c from a clean clone with an empty HOME (.ci/run, 6 parallel
 jobs). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
