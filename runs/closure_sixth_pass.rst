@@ -213,7 +213,10 @@ ends at ``u_admission.tone_data[58]``. The stitch sees every register on ``scan_
 flow's constraints create on both clock muxes since the fifth pass, so it treats the top as one
 clock domain and mixes register-clock registers into core chains without lockup latches; shift
 hold at ``u_control.u_csr_core.access_wdata[27]`` from ``u_control.u_csr_port.csr_rdata[8]``
-(-149.4 ps at TT) is one result. That is a fault of the flow, open for the next pass.
+(-149.4 ps at TT) is one result. That is a fault of the flow, open for the next pass. With those entries mended and the three
+pending rows removed, ``signoff run --only structure,crossings,constrained,exceptions,drc`` and
+``--only crossings`` passed all five groups on the same database, so every item that still fails
+on the top stands in signoff/pending. A full run after the mends was not made.
 
 ==================================  ===========================  ===========================
 Figure                              Fourth pass                  Sixth pass

@@ -23,7 +23,7 @@ tone pins, and the clock tree is levelled again on global-route parasitics. Its 
 fails: hold misses of up to -163.3 ps (the ECO's hold round did not finish), four setup endpoints
 at -10.4 ps, clock pin slew and port-register skew from the levelling, the PLL supplies' IR drop,
 12 routing shorts of one M2 rail, one LVS short, and the outline's aspect ratio (1.388 against
-about 1.5). Every miss stands in signoff/pending with its figure and cause, and the project's own
+about 1.5). DRC, constraints, exceptions, structure and crossings pass on the routed top. Every miss stands in signoff/pending with its figure and cause, and the project's own
 checks are listed under Sign-off.
 
 ## Targets and measured results
@@ -126,7 +126,7 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 505 s at commit 2e8216c from a clean clone with an empty HOME (.ci/run, 6 parallel
+never committed. `make ci` took 448 s at commit b03a4bc from a clean clone with an empty HOME (.ci/run, 6 parallel
 jobs). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
 
