@@ -152,10 +152,10 @@ PDN_zsic_lane := pdn_partition
 PDN_zsic := pdn_top
 
 # the top's tree has a branch of its own for the partitions, and settings of its own
-CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/zsic/cts_settings.tcl
+CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/scripts/clock_levels.tcl flow/zsic/cts_settings.tcl
 
 # the top's router settings
-GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl flow/scripts/relevel.tcl
+GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl flow/scripts/relevel.tcl flow/scripts/clock_levels.tcl
 ROUTE_INPUTS_zsic := flow/zsic/route_settings.tcl
 ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl
 

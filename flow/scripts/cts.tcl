@@ -71,17 +71,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers -sink_clus
 # their own in cts_partitions.tcl, so those delay buffers come out again here.
 if {$level eq "zsic"} {
   set removed 0
+  source flow/scripts/clock_levels.tcl
   foreach inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} continue
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    odb::dbInst_destroy $inst
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbNet_destroy $output_net
+    remove_buffer $inst
     incr removed
   }
   puts "cts: $removed delay buffers of the tree builder removed"

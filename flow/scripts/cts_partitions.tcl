@@ -1,15 +1,4 @@
-# a placed clock buffer fed from a net, driving a clock net of its own, which is returned
-proc clock_buffer {master name feed x y} {
-  global block
-  set buffer [odb::dbInst_create $block $master clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
+source flow/scripts/clock_levels.tcl
 
 # partition branch: a buffer beside the clock mux and a tree of its own to the five clock pins
 set database [ord::get_db]
@@ -34,20 +23,7 @@ foreach iterm $partition_clocks {
   lappend chains [list $iterm $pin_x $pin_y]
 }
 
-# insertion inside a partition, from the clock tree arcs of its slow timing view
-proc internal_insertion {part} {
-  set input [open $::env(PART_VIEWS)/$part/${part}_slow.lib]
-  set text [read $input]
-  close $input
-  if {![regexp {max_clock_tree_path;.*?cell_rise[^\n]*\n\s*values\("([0-9.]+)"\)} $text -> rise]} {
-    error "cts: no max_clock_tree_path in the slow view of $part"
-  }
-  return $rise
-}
-set internal {}
-foreach part {zsic_basis zsic_lane} {
-  dict set internal $part [internal_insertion $part]
-}
+set internal [partition_insertion]
 
 set chain_master [$database findMaster BUFx12_ASAP7_75t_SL]
 
@@ -136,39 +112,6 @@ foreach chain $chains {
 # Each leaf's registers that come early are moved to a branch of their own behind delay buffers,
 # up to the 95th percentile of the registers' latency. A stage adds about 20 ps at SS, and the
 # last one, a copy of the leaf, about 30.
-proc register_latencies {} {
-  set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    dict set found $iterm [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
-  }
-  return $found
-}
-
-# {driver {latest register latency, register clock pins}}
-proc leaf_registers {latencies} {
-  set leaves {}
-  dict for {iterm latency} $latencies {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} continue
-    if {[dict exists $leaves $inst]} {
-      lassign [dict get $leaves $inst] latest pins
-      dict set leaves $inst [list [expr {max($latest, $latency)}] [linsert $pins end $iterm]]
-    } else {
-      dict set leaves $inst [list $latency [list $iterm]]
-    }
-  }
-  return $leaves
-}
-
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
-}
-
 proc spread_report {label latencies} {
   set latencies [dict values $latencies]
   puts [format "cts: %s, top registers from %.1f to %.1f ps at SS, 95th percentile %.1f ps" $label \
@@ -257,10 +200,6 @@ dict for {inst leaf} [leaf_registers $latencies] {
 }
 estimate_parasitics -placement
 spread_report "levelled $level_branches leaves with $level_buffers delay buffers" [register_latencies]
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
 
 # The registers' mean core_clk arrival at SS, partitions counted at their own registers. The shift
 # clock reaches the same pins through the muxes, so arrivals are read for core_clk alone.

@@ -2,7 +2,8 @@
 # wires. Routed globally, the long branches came out up to 180 ps faster than the levelling's
 # delay buffers, so the top's registers spread from 244 to 447 ps again. The leaves are levelled
 # once more here, on global-route parasitics, and the partitions' branch is brought to the top's
-# mean. Delay stages are only ever added.
+# mean. The tree stage's delay stages above late registers come out first.
+source flow/scripts/clock_levels.tcl
 set database [ord::get_db]
 set delay_master [$database findMaster BUFx2_ASAP7_75t_L]
 set copy_master [$database findMaster BUFx8_ASAP7_75t_SL]
@@ -11,26 +12,7 @@ set trunk_master [$database findMaster BUFx12_ASAP7_75t_SL]
 # The net takes a name of its own: named like its driver, its SPEF nodes (net:index) read as
 # the driver's pins, and the parasitics of 135 nets were dropped (STA-1652).
 proc relevel_buffer {master name feed x y} {
-  global block
-  set buffer [odb::dbInst_create $block $master grlevel_$name]
-  set net [odb::dbNet_create $block grlevelnet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-# core_clk latency of every top register's clock pin at the slowest loaded corner, in ps
-proc top_latencies {} {
-  set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    dict set found $iterm [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
-  }
-  return $found
+  clock_buffer $master $name $feed $x $y grlevel_ grlevelnet_
 }
 
 proc pin_latency {pin} {
@@ -38,49 +20,29 @@ proc pin_latency {pin} {
   return [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
 }
 
-# insertion inside each partition, from the clock tree arc of its slow view
-set internal {}
-foreach part {zsic_basis zsic_lane} {
-  set input [open $::env(PART_VIEWS)/$part/${part}_slow.lib]
-  set text [read $input]
-  close $input
-  if {![regexp {max_clock_tree_path;.*?cell_rise[^\n]*\n\s*values\("([0-9.]+)"\)} $text -> rise]} {
-    error "relevel: no max_clock_tree_path in the slow view of $part"
-  }
-  dict set internal $part $rise
-}
+set internal [partition_insertion]
 
+# {clock pin, latency of the partition's registers} of each partition
 proc partition_sinks {} {
   global block internal
   set sinks {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {zsic_basis zsic_lane}} continue
-    lappend sinks [expr {[pin_latency [get_pins [$inst getName]/clk]] + [dict get $internal $master]}]
+    lappend sinks [list [$inst findITerm clk] [expr {[pin_latency [get_pins [$inst getName]/clk]] + [dict get $internal $master]}]]
   }
   return $sinks
 }
 
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
-}
-
 proc relevel_report {label} {
-  set top [dict values [top_latencies]]
-  set parts [partition_sinks]
+  set top [dict values [register_latencies]]
+  set parts [lmap entry [partition_sinks] {lindex $entry 1}]
   puts [format "relevel: %s, top registers %.1f to %.1f ps (5th %.1f, 95th %.1f, mean %.1f), partition registers %.1f to %.1f ps at SS" \
     $label [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [percentile $top 0.05] [percentile $top 0.95] \
     [mean $top] [tcl::mathfunc::min {*}$parts] [tcl::mathfunc::max {*}$parts]]
   return [list [percentile $top 0.95] [mean $top] [mean $parts]]
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 lassign [relevel_report "global route"] top_95th top_mean partition_mean
 
 # The delay stages that the tree stage put ahead of gate groups and leaves were sized on its
@@ -126,7 +88,7 @@ proc sinks_below {inst} {
   return $found
 }
 
-set latencies [top_latencies]
+set latencies [register_latencies]
 set removable {}
 dict for {iterm latency} $latencies {
   if {$latency <= $top_95th + 15.0} continue
@@ -146,15 +108,7 @@ foreach stage [dict keys $removable] {
     }
   }
   if {$earliest - 20.0 < $top_95th} continue
-  set input_net [[$stage findITerm A] getNet]
-  set output_net [[$stage findITerm Y] getNet]
-  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  odb::dbInst_destroy $stage
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbNet_destroy $output_net
+  remove_buffer $stage
   foreach sink $affected {
     if {[dict exists $latencies $sink]} {
       dict set latencies $sink [expr {[dict get $latencies $sink] - 20.0}]
@@ -165,31 +119,12 @@ foreach stage [dict keys $removable] {
 global_route -end_incremental {*}$congestion
 estimate_parasitics -global_routing
 lassign [relevel_report "$removed delay stages of late registers removed"] top_95th top_mean partition_mean
-set partition_latest 0.0
-set partition_pins {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni {zsic_basis zsic_lane}} continue
-  set sink [expr {[pin_latency [get_pins [$inst getName]/clk]] + [dict get $internal $master]}]
-  lappend partition_pins [list [$inst findITerm clk] $sink]
-  set partition_latest [expr {max($partition_latest, $sink)}]
-}
+set partition_pins [partition_sinks]
+set partition_latest [tcl::mathfunc::max {*}[lmap entry $partition_pins {lindex $entry 1}]]
 set target [expr {max($top_95th, $partition_latest)}]
 
 # each leaf's registers, with the latest of them
-set leaves {}
-dict for {iterm latency} [top_latencies] {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[dict exists $leaves $inst]} {
-    lassign [dict get $leaves $inst] latest pins
-    dict set leaves $inst [list [expr {max($latest, $latency)}] [linsert $pins end $iterm]]
-  } else {
-    dict set leaves $inst [list $latency [list $iterm]]
-  }
-}
+set leaves [leaf_registers [register_latencies]]
 
 # The forwarded clock's leaf copy is levelled with the registers, so that core_clk_out leaves
 # with them.
@@ -273,7 +208,7 @@ if {$trunk_stages > 0} {
 }
 
 # the latest registers, for the record
-set latest [lrange [lsort -real -decreasing -stride 2 -index 1 [top_latencies]] 0 19]
+set latest [lrange [lsort -real -decreasing -stride 2 -index 1 [register_latencies]] 0 19]
 foreach {iterm latency} $latest {
   set driver [[$iterm getNet] getFirstOutput]
   puts [format "relevel: late %.1f ps %s/%s on %s" $latency [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
