@@ -126,7 +126,7 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 448 s at commit b03a4bc from a clean clone with an empty HOME (.ci/run, 6 parallel
+never committed. `make ci` took 362 s at commit 63337bc from a clean clone with an empty HOME (.ci/run, 6 parallel
 jobs). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
 
