@@ -69,7 +69,7 @@ reason = "read data is held in the core domain until the acknowledge returns, an
 
 [[crossing]]
 scheme = "static"
-from = ["u_basis.scan_out", "u_lane*.scan_out", "u_solver*", "u_admission*"]
+from = ["u_basis.scan_out", "u_lane*.scan_out", "u_solver*", "u_control*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry data only in shift mode; in func mode nothing reads them, so the functional constraints leave them static"
@@ -79,15 +79,20 @@ scheme = "synchroniser"
 from = ["u_control*"]
 reason = "lock, request, acknowledge and core-reset status cross between the register clock and the core clock through zsic_sync"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that scan stitching puts where a chain passes from one clock domain to another"
+
 # the bump list is written by the power grid stage, and the committed copy must equal it
 [[rebuilt]]
 committed = "signoff/zsic_bumps.toml"
 built = "build/zsic/bumps.toml"
 
-# the 256x64 and 128x64 lie inside the partitions, whose own runs count them
+# the 256x64 and 128x64 lie inside the partitions, whose own runs count them; the PLL's 6 mW is
+# its Liberty's leakage on VDDA, which sign-off counts already
 [power]
 macro_mw.fakeram7_2048x39 = 4.0
-macro_mw.zsic_pll = 6.0
 
 # the PLL's reference keeps running in shift mode, where it times only the lock synchronizer
 [[timing.clock]]

@@ -78,9 +78,13 @@ if {$level eq "zsic"} {
     incr removed
   }
   puts "cts: $removed delay buffers of the tree builder removed"
+
+  # The tree builder leaves the upper nets unbuffered where they cross the partitions, up to
+  # 415 um with one BUFx12 driving them, and the leaves below came out at 0.5 to 0.7 ns of slew.
+  repair_clock_nets -max_wire_length 100
 }
 
-# leaf buffers of the tree below a net, as {buffer x y}
+# leaf buffers of the tree below a net, as {buffer x y}; the long-wire repair adds other buffer sizes
 proc tree_leaves {net buffers} {
   set leaves {}
   set pending [list $net]
@@ -90,7 +94,7 @@ proc tree_leaves {net buffers} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] in $buffers} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
@@ -100,7 +104,7 @@ proc tree_leaves {net buffers} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$drives_register && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $buffers} {
+    if {$drives_register && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation]]
     }
   }

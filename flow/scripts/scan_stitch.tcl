@@ -36,11 +36,21 @@ if {[llength $chains] == 0} {
   error "scan: no tied scan_out port to stitch"
 }
 
-# each register's clock decides its place in a chain
+# each register's functional clock decides its place in a chain. The flow's SDC puts scan_clk on
+# both clock muxes, so every register also sees scan_clk: that clock is skipped here, or all
+# registers would fall into one domain and no lockup latch would stand between the core and the
+# register-clock trees, which have different insertion in shift mode too.
 set clock_of [dict create]
 foreach clock [all_clocks] {
+  if {[get_name $clock] in {scan_clk core_clk_out}} {
+    continue
+  }
   foreach cell [all_registers -clock $clock -cells] {
-    dict set clock_of [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $clock_of $name] && [dict get $clock_of $name] ne [get_name $clock]} {
+      error "scan: register $name is clocked by both [dict get $clock_of $name] and [get_name $clock]"
+    }
+    dict set clock_of $name [get_name $clock]
   }
 }
 

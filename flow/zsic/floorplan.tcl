@@ -1,7 +1,7 @@
 set margin 1.08
 set channel 10.368
 set history_width 86.4
-set east_width 51.84
+set east_width 55.296
 
 proc master_size {inst} {
   set master [$inst getMaster]
@@ -21,13 +21,15 @@ set lane_x0 [on_grid [expr {$basis_x + $basis_width + $channel}] $x_grid]
 set lane_x1 [on_grid [expr {$lane_x0 + $lane_width + $channel}] $x_grid]
 set east_x [on_grid [expr {$lane_x1 + $lane_width + $channel}] $x_grid]
 
-# One band period below the partitions holds the south port registers, and two above hold the
-# north ones. With one above, the received-tone registers and the lanes' y_ stage over the west
-# lane column overflowed global routing by some 430 (fifth pass). The east strip gives up 3.456 um
-# of width to keep the die under its area goal. Taken from the history region instead, it left
-# the legalizer no room for the memories' write registers between the macros.
+# One band period below the partitions holds the south port registers, and one and a half above
+# hold the north ones. With one above, the received-tone registers and the lanes' y_ stage over
+# the west lane column overflowed global routing by some 430 (fifth pass), and two made the die
+# 1.39:1, outside the outline's ratio. The lanes' tone pins have since been spread along their
+# edge, which took the last overflow away. The north band need not end on a band period, since
+# only the partitions' origins must meet the top's bands.
 set die_width [expr {$east_x + $east_width}]
-set die_height [expr {$basis_height + 3 * $band_period}]
+set north_band [expr {1.5 * $band_period}]
+set die_height [expr {$basis_height + $band_period + $north_band}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
