@@ -272,14 +272,14 @@ period is the least common multiple of the row height, the M6 pitch and the M4 p
 135 tracks), and the reserved band is its lowest 45 tracks (2.88 um). Positions, straps and
 orientations are in the run record "Floorplan figures".
 
-==========  ==================  ==================================================
+==========  ==================  ===================================================================================
 Level       Die (um)            Placement in the top
-==========  ==================  ==================================================
-Top         411.264 x 285.120   outline 1.44:1, core inset 1.08 um
+==========  ==================  ===================================================================================
+Top         411.264 x 289.440   outline 1.42:1, core inset 1.08 um, port bands 8.640 um south and 12.960 um north
 Basis unit  58.752 x 267.840    31 band periods tall, origin 96.768, 8.640
 Lane        84.672 x 129.600    15 band periods tall, two rows of two, channels 10.368 and 8.640 um
 PLL         40 x 40             origin 369.792, 120.960, keep-out 10 um
-==========  ==================  ==================================================
+==========  ==================  ===================================================================================
 
 Memories
 --------

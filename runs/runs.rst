@@ -430,3 +430,23 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - 0 router markers
      - 407.808 x 293.760 um die
      - closure_sixth_pass
+   * - top stages by hand with the flow of a8c9b5c: rows cut at macros, lockup latches, long clock nets buffered, 1.5 north band periods, full strap sets (seventh pass)
+     - top
+     - detailed route
+     - -119.4 ps at global route (flow constraints)
+     - -13.2 ns
+     - -151.6 ps (left to the ECO)
+     - 75
+     - 0 router markers
+     - 411.264 x 289.440 um die
+     - closure_seventh_pass
+   * - ECO without the hold round, then ``signoff run`` of the top on that database (seventh pass)
+     - top
+     - sign-off, FAIL (slack, clocks, electrical)
+     - -102.0 ps (sign-off)
+     - -9.9 ns
+     - -140.6 ps at FF
+     - --
+     - routing and LVS pass
+     - 119,036 um2 die
+     - closure_seventh_pass

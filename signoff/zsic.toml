@@ -69,7 +69,7 @@ reason = "read data is held in the core domain until the acknowledge returns, an
 
 [[crossing]]
 scheme = "static"
-from = ["u_basis.scan_out", "u_lane*.scan_out", "u_solver*", "u_control*"]
+from = ["u_basis.scan_out", "u_lane*.scan_out", "u_solver*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry data only in shift mode; in func mode nothing reads them, so the functional constraints leave them static"

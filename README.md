@@ -9,22 +9,24 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level with both partitions, assembled GDS of the sixth pass, M7 and below](runs/zsic_layout.png)
+![Top level with both partitions, assembled GDS of the seventh pass, M7 and below](runs/zsic_layout.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS (sixth pass, rebuilt with the
-flow's new scripts). The top routes for the first time without global-route overflow or router
-markers (sixth pass, run C): the north port band has a second band period, the lanes spread their
-tone pins, and the clock tree is levelled again on global-route parasitics. Its sign-off still
-fails: hold misses of up to -163.3 ps (the ECO's hold round did not finish), four setup endpoints
-at -10.4 ps, clock pin slew and port-register skew from the levelling, the PLL supplies' IR drop,
-12 routing shorts of one M2 rail, one LVS short, and the outline's aspect ratio (1.388 against
-about 1.5). DRC, constraints, exceptions, structure and crossings pass on the routed top. Every miss stands in signoff/pending with its figure and cause, and the project's own
-checks are listed under Sign-off.
+The design is **not signed off**. Both partitions give SIGNOFF PASS (sixth pass). The seventh pass
+rebuilt the top from the floorplan with the causes of the sixth pass's sign-off findings mended
+(runs/closure_seventh_pass.rst): rows are cut at every macro, so the M2 rail across the macros and
+the LVS short are gone; scan chains change clock domain behind a lockup latch; long clock nets are
+buffered; the outline is 1.421:1; and the power grid has all its straps, so the PLL supplies drop
+0.38% and 0.44%. On the routed top without the ECO's hold round, sign-off fails only on hold
+(-140.6 ps at FF), setup (-102.0 ps at the `rx_valid` input registers), clock pin slew (167.5 ps
+against 60 ps) and 11 pins over slew; routing, LVS, IR drop, constraints, crossings and every other
+group pass. Flat timing and clock insertion (629.9 ps, 197.8 ps of skew) are not met. Every miss
+stands in signoff/pending with its figure and cause, and the project's own checks are listed under
+Sign-off.
 
 ## Targets and measured results
 
@@ -32,13 +34,15 @@ Figures name their run; the records are in runs/ (runs/runs.rst is the table of 
 SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at SS and FF with 8 ps, on
 extracted parasitics. The SRAM views are typical only, so paths through the SRAMs are estimates.
 
-The sixth pass's partitions and top were built with the flow of commit 33cbf83 (RTL of 9e7bf29),
-stage by stage with the Makefile's commands (runs/closure_sixth_pass.rst); the partitions were
-signed off with `signoff run --record` and the top with `signoff run signoff/zsic.toml --record`
-(runs/signoff/). Flat timing, clock insertion, the layout check and the scan shift of the top ran
-on those netlists. Closed: both partitions (SIGNOFF PASS), throughput, latency, utilization,
-channels, M6 bands, SLVT share, scan shift, the top's global and detailed route, the core rails'
-IR drop. Open: the rows marked not met.
+The partitions were built with the flow of commit 33cbf83 (RTL of 9e7bf29) and signed off with
+`signoff run --record` (sixth pass, runs/closure_sixth_pass.rst). The seventh pass's top was built
+with the flow of commit a8c9b5c from the same netlist, stage by stage with the Makefile's commands
+and without the ECO's hold round (runs/closure_seventh_pass.rst), and `signoff run` of
+signoff/zsic.toml ran on it with only the database and GDS paths pointed at that build. Flat
+timing, clock insertion, the layout check and the scan shift of the top ran on its sign-off
+netlists. Closed: both partitions (SIGNOFF PASS), throughput, latency, utilization, outline,
+channels, M6 bands, SLVT share, scan shift, the top's routing, LVS and IR drop. Open: the rows
+marked not met.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,22 +55,22 @@ IR drop. Open: the rows marked not met.
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 53.0% at the floorplan | `make floorplan-<partition>` (fourth pass) |
 | Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | `signoff run` (sixth pass) |
-| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.32%, VSS 1.98%; VDDA 2.40% and VSSA 4.32% (not met) | `signoff run signoff/zsic.toml --record` (sixth pass) |
-| Power, whole design (workload, TT) | none | 182.5 mW | same |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
+| Power, whole design (workload, TT) | none | 175.3 mW (the PLL's 6 mW now counted once) | `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
 | Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | `signoff run` (sixth pass) |
-| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 407.808 x 293.76 um (119,798 um2), 1.388:1 (ratio not met); basis 15,736 um2; lane 10,973 um2 | floorplan stage and `make check-layout-zsic` (sixth pass); partitions' `signoff run` (goals) |
+| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 289.440 um (119,036 um2), 1.421:1; basis 15,736 um2; lane 10,973 um2 | floorplan stage and `scripts/check_floorplan.py --routed zsic` (seventh pass, 12 of 12 items); partitions' `signoff run` (goals) |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
 | Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
 | Coverage | 90% of lines and branches | top 99.78% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,equiv,rtl`; the partitions' `signoff run` (fifth pass) |
 | Mutants | 85% of 30, 70% of 20 in control | top 100% and 95% (the one survivor, `zsic_solver.sv` line 572, is equivalent), basis 90% and 95%, lane 93.3% and 70% | `signoff run signoff/zsic.toml --only mutants` at 9e7bf29; the partitions' runs (fifth pass) |
 | Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,170, top 22,677 (its own cells, the SRAMs, partitions and PLL aside) | `make synth-<level>` (fifth pass) |
-| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's SLVT swaps: setup -7.7 ps (TNS -12.2 ps), hold -163.3 ps (the ECO's hold round did not finish); at global route setup read -89.7 ps | route report of the top (sixth pass, run C) |
-| Top routing | clean | global route without overflow, detailed route without markers (10,507 to 0 in 50.5 minutes); sign-off: DRC clean, 12 shorts of one VDD M2 rail across macro obstructions at y = 147.150 um, 1 LVS short (VSS inside u_lane0 and u_lane1) (not met) | global-route and detailed-route stages (sixth pass, run C); `signoff run signoff/zsic.toml --record` |
-| Setup and hold, top (sign-off) | met at SS and FF | func setup -10.4 ps (4 endpoints, `pb_valid` into the history's write clock gate); func hold -163.3 ps at FF (2,364 endpoints); shift hold -158.3 ps at SS (not met) | `signoff run signoff/zsic.toml --record` (sixth pass) |
-| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 648.9 ps and 221.9 ps, TT 538.6 ps and 188.1 ps, FF 496.7 ps and 186.3 ps; shift SS 728.0 ps (not met; fourth pass 655.1 ps and 244.4 ps) | `scripts/flat_timing.py --insertion` (`make clock-insertion`, sixth pass) |
-| Flat timing, both levels | every port budget and path met | not met: func SS setup -19.6 ps (`pb_valid`), `rx_valid` -7.0 ps, `cl_ready` -16.4 ps; hold -138.3 ps at SS and -163.3 ps at FF, shift hold -163.3 ps | `scripts/flat_timing.py` (`make flat-timing`, sixth pass) |
-| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, PASS | `scripts/scan_flush.py` (`make scan-flush-zsic`, sixth pass) |
-| SLVT share, top | at most 25% | top 14.2%, all levels 16.6% | `make check-layout-zsic` (sixth pass) |
+| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's SLVT swaps: setup -95.9 ps (TNS -9.07 ns), hold -140.6 ps (no hold round); at global route setup read -119.4 ps | route report of the top (seventh pass, ECO without the hold round) |
+| Top routing | clean | detailed route without markers (11,495 to 0 in 90 minutes), started with 75 global-route overflow; sign-off: routing and LVS pass | detailed-route stage and `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
+| Setup and hold, top (sign-off) | met at SS and FF | func setup -102.0 ps (138 endpoints, `rx_valid` into `u_admission`); func hold -140.6 ps at FF (2,071 endpoints); shift hold -131.0 ps at SS (not met) | `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
+| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 629.9 ps and 197.8 ps, TT 518.0 ps and 168.5 ps, FF 458.3 ps and 166.6 ps; shift SS 707.3 ps (not met; sixth pass 648.9 ps and 221.9 ps) | `scripts/flat_timing.py --insertion` on the seventh pass's sign-off netlist and SPEF |
+| Flat timing, both levels | every port budget and path met | not met: func SS setup -96.7 ps (`rx_valid`), hold -131.0 ps at SS and -140.6 ps at FF, shift hold -140.6 ps | `scripts/flat_timing.py` on the seventh pass's sign-off netlist and SPEF (no hold round) |
+| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, one lockup latch between the top's core and register-clock registers, PASS | `scripts/scan_flush.py` on the seventh pass's routed netlist |
+| SLVT share, top | at most 25% | top 13.1%, all levels 16.5% | `scripts/check_floorplan.py --routed zsic` (seventh pass) |
 
 ## Top level
 
