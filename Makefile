@@ -157,7 +157,7 @@ CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/scripts/clock_levels.tcl
 # the top's router settings
 GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl flow/scripts/relevel.tcl flow/scripts/clock_levels.tcl
 ROUTE_INPUTS_zsic := flow/zsic/route_settings.tcl
-ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl
+ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl
 
 FLOORPLAN_INPUTS_zsic_basis := flow/scripts/partition.tcl
 FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl

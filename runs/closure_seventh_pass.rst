@@ -148,3 +148,92 @@ Sign-off's DRC passed on 244 of the die's 1,218 windows (166,019 markers in 16 r
 blocks break too, not judged). Power on the workload at TT is 175.3 mW, against 182.5 mW in the
 sixth pass, of which 6 mW is the PLL no longer counted twice. The ``record`` group failed because
 these figures moved and the run was not recorded.
+
+The hold round on the routed database
+-------------------------------------
+
+The ECO stage then ran with its hold round (flow/zsic/eco_settings.tcl, ``eco_hold 1``) on the
+same routed database. Its first start stopped at the incremental route's end with GRT-0116
+(congestion after the new cells), and ``global_route -end_incremental`` now allows that small
+overflow. The second start, from the stage's report (flow's constraints, routed parasitics read
+per corner, new nets estimated)::
+
+    before: slow hold_wns_ps -131.0 hold_tns_ps -34503.7 fast hold_wns_ps -140.6 hold_tns_ps -58956.7 hold_endpoints 2210
+    round 1: slow hold_wns_ps -48.0 hold_tns_ps -106.1 fast hold_wns_ps -66.8 hold_tns_ps -305.7 hold_endpoints 11
+    delay cells at 16 pins: slow hold_wns_ps 10.9 hold_tns_ps 0.0 fast hold_wns_ps -23.2 hold_tns_ps -33.6 hold_endpoints 2
+    repair took 523 s
+    added HB4xp67_ASAP7_75t_R 3495, 356.70 um2
+    nets changed: 6609 of 31089, every signal net routed again
+    detailed route took 7519 s in 1 attempts
+    after: slow hold_wns_ps 8.4 hold_tns_ps 0.0 fast hold_wns_ps -12.5 hold_tns_ps -16.3 hold_endpoints 2 setup_wns_ps -124.4
+
+The fresh route went 13,908, 2,707, 1,843, 110, 43, 20, 20 and 0 violations, in 125 minutes at 8
+threads (25.7 GB peak), longer than the first route (90 minutes), since the hold cells fill the
+channels. After the round, the stage's SLVT swaps (1,303) took setup from -124.4 to -90.0 ps. The
+route report read setup -89.8 ps (TNS -10.07 ns), hold -12.6 ps (TNS -23.2 ps) and no router
+violations.
+
+The round extracts the block after its route and before the stage writes the final database,
+and the detailed-route stage writes its database before extraction because extraction drops the
+router's patches. Whether the final database of a hold round lacks those patches was not checked
+by the flow; sign-off's routing and DRC checks below ran on it.
+
+The round's delay cells in front of pins took the same name for cell and net (``insert_buffer``
+numbers both alike), which Icarus refused in the scan shift (``'hold_pin10145' has already been
+declared``). The 15 nets were renamed on the final database by a one-off step that is not part of
+the flow (it also wrote the DEF, netlist and SPEF again, with the database written before
+extraction), GDS was streamed again, and eco_hold.tcl now names the nets apart.
+
+Sign-off of the top after the hold round
+----------------------------------------
+
+``signoff run signoff/zsic.toml -j 14 --record`` on the final database (runs/signoff/zsic.txt)::
+
+    SIGNOFF FAIL zsic (not signed off): 24 passed; failed: routing, drc, lvs; open: slack, clocks,
+    electrical
+
+==================================  ===========================  ===========================
+Figure                              Without the hold round       After the hold round
+==================================  ===========================  ===========================
+func setup at SS                    -102.0 ps (138 endpoints)    -90.9 ps (229 endpoints)
+func hold at FF                     -140.6 ps (2,071)            -8.1 ps (2)
+shift hold at FF                    -140.6 ps                    -14.1 ps (4)
+slew pins over at SS                11                           17
+clock pin slew at TT                167.5 ps (110 pins)          171.9 ps (120 pins)
+routing markers (sign-off)          0                            3,916 (Corner_Spacing)
+DRC                                 clean                        24,609 markers in 5 rules
+LVS                                 clean                        2 wires missing from the GDS
+insertion / skew, func SS           629.9 / 197.8 ps             628.5 / 196.3 ps
+flat timing, func SS setup          -96.7 ps                     -91.5 ps
+flat timing, hold (worst)           -140.6 ps at FF              -12.4 ps (shift, SS)
+power on the workload at TT         175.3 mW                     175.6 mW
+==================================  ===========================  ===========================
+
+The routing, DRC and LVS failures share one cause. The hold round extracts the block in the
+session that then swaps cells and writes the final database, and extraction drops the router's
+patches: the final DEF holds 691 RECT patches against 52,135 in the same route without the round,
+and the markers lie where patches were (corner spacing and V1 enclosure on M2 to M4). The round
+now writes the routed database and extracts it in a session of its own
+(flow/scripts/extract.tcl), so the database that the stage keeps has its patches. That change was
+tested on its own (the child session extracted the final database and wrote a full SPEF) but the
+round was not run again. The remaining hold misses are ``cl_ready`` into
+``u_cleaned.spare_valid``: its capture leaf is late and its setup slack leaves no room for delay.
+
+The layout check passed 12 of 12 items on the final database, the scan shift passed 12 chains and
+22,488 stages, and ``scripts/flat_timing.py`` failed in both modes (func SS setup -91.5 ps at
+``rx_valid``; 15 of 25 partition budget groups short at SS, the worst ``u_basis`` ``tx_`` at
+-204.2 ps).
+
+Not done in this pass, and why
+------------------------------
+
+* The hold round was not run again after its extraction was moved, so routing, DRC and LVS fail
+  on the final database (above). The route alone takes about two hours on this top.
+* Setup at the ``rx_valid`` input registers: their leaf is about 105 ps early against the
+  budget's reference, and one 175 ps wire stage remains. The levelling at global route does not
+  hold such leaves at the mean, and the repair's buffering is lost in the incremental route.
+* Clock pin slew of 120 pins over 60 ps at TT, and clock insertion 628.5 ps with 196.3 ps of skew
+  (latest the solver link's delay stages, earliest the history macros).
+* The partitions' budgets in flat timing, the global-route overflow of 75 under M7 straps, and the
+  partitions' rebuild with the changed shared scripts (tapcell, scan stitch), which make would
+  run and which was not run here: the partitions are those of the sixth pass.

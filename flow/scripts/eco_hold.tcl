@@ -62,7 +62,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   set count 0
   foreach pin $pins {
-    insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $pin -buffer_name hold_pin -net_name hold_pin
+    # insert_buffer numbers cell and net alike, so their names differ in the stem
+    insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $pin -buffer_name hold_pin -net_name hold_pin_net
     incr count
   }
   puts $report [hold_figures "delay cells at $count pins:"]
@@ -194,8 +195,11 @@ if {!$routed} {
 }
 puts $report "detailed route took [expr {[clock seconds] - $route_start}] s in [expr {$attempt + 1}] attempts"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+# Extraction drops the router's patches from the database that it runs on (the seventh pass's
+# final database kept 691 of about 52,000, and two wires went missing from its GDS), and this
+# session still writes the final database. The routed database is extracted in a session of its own.
+write_db $build/eco_route.odb
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
 if {[llength $corners] > 1} {
   foreach name $corners {
     read_spef -corner $name $build/eco.spef

@@ -20,12 +20,14 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS (sixth pass)
 rebuilt the top from the floorplan with the causes of the sixth pass's sign-off findings mended
 (runs/closure_seventh_pass.rst): rows are cut at every macro, so the M2 rail across the macros and
 the LVS short are gone; scan chains change clock domain behind a lockup latch; long clock nets are
-buffered; the outline is 1.421:1; and the power grid has all its straps, so the PLL supplies drop
-0.38% and 0.44%. On the routed top without the ECO's hold round, sign-off fails only on hold
-(-140.6 ps at FF), setup (-102.0 ps at the `rx_valid` input registers), clock pin slew (167.5 ps
-against 60 ps) and 11 pins over slew; routing, LVS, IR drop, constraints, crossings and every other
-group pass. Flat timing and clock insertion (629.9 ps, 197.8 ps of skew) are not met. Every miss
-stands in signoff/pending with its figure and cause, and the project's own checks are listed under
+buffered; the outline is 1.421:1; the power grid has all its straps, so the PLL supplies drop
+0.38% and 0.44%; and the ECO stage's hold round now works (3,495 delay cells, then a fresh route
+without markers). Sign-off of that top (`signoff run signoff/zsic.toml --record`) fails on setup
+(-90.9 ps at the `rx_valid` input registers), hold (-8.1 ps at FF, 2 endpoints; -163.3 ps before),
+clock pin slew (171.9 ps against 60 ps) and 17 pins over slew, and its routing, DRC and LVS fail
+on the router's patches, which the hold round's extraction dropped from the final database (the
+same route without the round passed all three; mended in the flow, not yet rerun). Flat timing and clock insertion (628.5 ps, 196.3 ps of skew) are not met. Every miss stands
+in signoff/pending with its figure and cause, and the project's own checks are listed under
 Sign-off.
 
 ## Targets and measured results
@@ -36,13 +38,13 @@ extracted parasitics. The SRAM views are typical only, so paths through the SRAM
 
 The partitions were built with the flow of commit 33cbf83 (RTL of 9e7bf29) and signed off with
 `signoff run --record` (sixth pass, runs/closure_sixth_pass.rst). The seventh pass's top was built
-with the flow of commit a8c9b5c from the same netlist, stage by stage with the Makefile's commands
-and without the ECO's hold round (runs/closure_seventh_pass.rst), and `signoff run` of
-signoff/zsic.toml ran on it with only the database and GDS paths pointed at that build. Flat
-timing, clock insertion, the layout check and the scan shift of the top ran on its sign-off
-netlists. Closed: both partitions (SIGNOFF PASS), throughput, latency, utilization, outline,
-channels, M6 bands, SLVT share, scan shift, the top's routing, LVS and IR drop. Open: the rows
-marked not met.
+from the same netlist with the flow of commit c7e9519 (its ECO hold round included), stage by
+stage with the Makefile's commands, and signed off with `signoff run signoff/zsic.toml --record`
+(runs/closure_seventh_pass.rst); the figures before the hold round come from a `signoff run` of
+the same configuration on the routed database without it. Flat timing, clock insertion, the layout
+check and the scan shift of the top ran on its sign-off netlists. Closed: both partitions (SIGNOFF
+PASS), throughput, latency, utilization, outline, channels, M6 bands, SLVT share, scan shift and
+the top's IR drop. Open: the rows marked not met.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,8 +57,8 @@ marked not met.
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 53.0% at the floorplan | `make floorplan-<partition>` (fourth pass) |
 | Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | `signoff run` (sixth pass) |
-| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
-| Power, whole design (workload, TT) | none | 175.3 mW (the PLL's 6 mW now counted once) | `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
+| Power, whole design (workload, TT) | none | 175.6 mW (the PLL's 6 mW now counted once) | `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
 | Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | `signoff run` (sixth pass) |
 | Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 289.440 um (119,036 um2), 1.421:1; basis 15,736 um2; lane 10,973 um2 | floorplan stage and `scripts/check_floorplan.py --routed zsic` (seventh pass, 12 of 12 items); partitions' `signoff run` (goals) |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
@@ -64,12 +66,12 @@ marked not met.
 | Coverage | 90% of lines and branches | top 99.78% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,equiv,rtl`; the partitions' `signoff run` (fifth pass) |
 | Mutants | 85% of 30, 70% of 20 in control | top 100% and 95% (the one survivor, `zsic_solver.sv` line 572, is equivalent), basis 90% and 95%, lane 93.3% and 70% | `signoff run signoff/zsic.toml --only mutants` at 9e7bf29; the partitions' runs (fifth pass) |
 | Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,170, top 22,677 (its own cells, the SRAMs, partitions and PLL aside) | `make synth-<level>` (fifth pass) |
-| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's SLVT swaps: setup -95.9 ps (TNS -9.07 ns), hold -140.6 ps (no hold round); at global route setup read -119.4 ps | route report of the top (seventh pass, ECO without the hold round) |
-| Top routing | clean | detailed route without markers (11,495 to 0 in 90 minutes), started with 75 global-route overflow; sign-off: routing and LVS pass | detailed-route stage and `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
-| Setup and hold, top (sign-off) | met at SS and FF | func setup -102.0 ps (138 endpoints, `rx_valid` into `u_admission`); func hold -140.6 ps at FF (2,071 endpoints); shift hold -131.0 ps at SS (not met) | `signoff run` of the top (seventh pass, routed top without the ECO's hold round) |
-| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 629.9 ps and 197.8 ps, TT 518.0 ps and 168.5 ps, FF 458.3 ps and 166.6 ps; shift SS 707.3 ps (not met; sixth pass 648.9 ps and 221.9 ps) | `scripts/flat_timing.py --insertion` on the seventh pass's sign-off netlist and SPEF |
-| Flat timing, both levels | every port budget and path met | not met: func SS setup -96.7 ps (`rx_valid`), hold -131.0 ps at SS and -140.6 ps at FF, shift hold -140.6 ps | `scripts/flat_timing.py` on the seventh pass's sign-off netlist and SPEF (no hold round) |
-| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, one lockup latch between the top's core and register-clock registers, PASS | `scripts/scan_flush.py` on the seventh pass's routed netlist |
+| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's hold round and 1,303 SLVT swaps: setup -89.8 ps (TNS -10.07 ns), hold -12.6 ps (TNS -23.2 ps); at global route setup read -119.4 ps | route report of the top (seventh pass) |
+| Top routing | clean | detailed route without markers (11,495 to 0 in 90 minutes, started with 75 global-route overflow), and again after the hold round (13,908 to 0 in 125 minutes); sign-off before the hold round: routing, DRC and LVS pass; after it: 3,916 spacing markers, 24,609 DRC markers and 2 wires missing from the GDS, all from the router's patches that the round's extraction dropped (mended in the flow, not rerun) (not met) | detailed-route and ECO stages; `signoff run` before and `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
+| Setup and hold, top (sign-off) | met at SS and FF | func setup -90.9 ps (229 endpoints, `rx_valid` into `u_admission`); func hold -8.1 ps at FF (2 endpoints); shift hold -14.1 ps at FF (not met) | `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
+| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 628.5 ps and 196.3 ps, TT 516.9 ps and 167.4 ps, FF 457.2 ps and 165.3 ps; shift SS 705.9 ps (not met; sixth pass 648.9 ps and 221.9 ps) | `scripts/flat_timing.py --insertion` on the seventh pass's sign-off netlist and SPEF |
+| Flat timing, both levels | every port budget and path met | not met: func SS setup -91.5 ps (`rx_valid`), hold -4.5 ps at FF, shift hold -12.4 ps at SS; 15 of 25 partition budget groups short at SS (`u_basis` `tx_` setup -204.2 ps) | `scripts/flat_timing.py` on the seventh pass's sign-off netlist and SPEF |
+| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, one lockup latch between the top's core and register-clock registers, PASS | `scripts/scan_flush.py` on the seventh pass's final netlist |
 | SLVT share, top | at most 25% | top 13.1%, all levels 16.5% | `scripts/check_floorplan.py --routed zsic` (seventh pass) |
 
 ## Top level
@@ -82,10 +84,12 @@ globally without overflow and in detail without markers. The clock tree is built
 tree stage and levelled a second time at global route on the router's parasitics
 (flow/scripts/relevel.tcl), since the placement estimate moved leaves by up to 270 ps. Hold is
 no longer repaired at the tree stage, whose buffers went on input paths that the routed tree does
-not need them on; the ECO stage's hold round on the routed database (flow/scripts/eco_hold.tcl) is
-written but turned off, since its router stopped at a blocked pin 37 minutes in. The records are
-runs/closure_sixth_pass.rst and, for the earlier passes, runs/closure_fifth_pass.rst and
-runs/routing_fourth_pass.rst.
+not need them on; the ECO stage's hold round on the routed database (flow/scripts/eco_hold.tcl) repairs hold with
+delay cells and routes the top afresh. The seventh pass mended the sixth pass's sign-off findings
+at their causes (rows cut at macros, lockup latches between clock domains, long clock nets
+buffered, a 1.42:1 outline, the dropped power straps) and ran that round for the first time. The
+records are runs/closure_seventh_pass.rst and, for the earlier passes,
+runs/closure_sixth_pass.rst, runs/closure_fifth_pass.rst and runs/routing_fourth_pass.rst.
 
 ## Sign-off
 
@@ -130,7 +134,7 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 362 s at commit 63337bc from a clean clone with an empty HOME (.ci/run, 6 parallel
+never committed. `make ci` took 394 s at commit c7e9519 from a clean clone with an empty HOME (.ci/run, 6 parallel
 jobs). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
 
