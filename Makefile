@@ -130,6 +130,7 @@ $(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/eco.tcl flow/s
 	$$(call stamp)
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.done
 	$$(call run,$(1),eco,$(REPAIR_CORNERS))
+	$$(if $$(ECO_WIRES_$(1)),$$(call run,$(1),eco_wires,$(REPAIR_CORNERS)))
 	$$(call run,$(1),route_report,$(REPAIR_CORNERS))
 	touch $$@
 
@@ -157,7 +158,9 @@ CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/scripts/clock_levels.tcl
 # the top's router settings
 GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl flow/scripts/relevel.tcl flow/scripts/clock_levels.tcl
 ROUTE_INPUTS_zsic := flow/zsic/route_settings.tcl
-ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl
+ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl \
+  flow/scripts/eco_wires.tcl
+ECO_WIRES_zsic := 1
 
 FLOORPLAN_INPUTS_zsic_basis := flow/scripts/partition.tcl
 FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl
@@ -331,10 +334,14 @@ $(BUILD)/zsic/zsic_%.lib: $(BUILD)/zsic/eco.done flow/scripts/load.tcl flow/scri
 
 handoff: $(BUILD)/zsic/zsic.lef $(TOP_VIEWS) $(addprefix views-,$(PARTITIONS))
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/reports \
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/reports $(HANDOFF)/model \
 	  $(addprefix $(HANDOFF)/spef/,$(HANDOFF_CORNERS)) $(addprefix $(HANDOFF)/sdc/,$(LEVELS))
 	cp $(BUILD)/zsic/final.gds $(HANDOFF)/gds/zsic.gds
+	$(PYTHON) scripts/check_gds_assembly.py --gds $(BUILD)/zsic/final.gds --def $(BUILD)/zsic/final.def \
+	  > $(HANDOFF)/reports/gds-assembly.log 2>&1 || { cat $(HANDOFF)/reports/gds-assembly.log; exit 1; }
 	cp $(BUILD)/zsic/zsic.lef $(PLL_VIEWS)/zsic_pll.lef $(HANDOFF)/lef/
+	cp macros/models/zsic_pll.sv $(HANDOFF)/model/
+	cp doc/budgets.rst $(HANDOFF)/reports/partition_budgets.rst
 	cp $(TOP_VIEWS) $(PLL_VIEWS)/zsic_pll_ss.lib $(PLL_VIEWS)/zsic_pll_tt.lib $(PLL_VIEWS)/zsic_pll_ff.lib $(HANDOFF)/lib/
 	for part in $(PARTITIONS); do \
 	  cp $(BUILD)/$$part/$$part.lef $(HANDOFF)/lef/ && \

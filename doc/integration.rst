@@ -20,37 +20,44 @@ Outline
 
 The block is a rectangle with its wide side north and is placed R0. The transmit side (``tx_``,
 ``bt_``, ``pb_``) faces west, the received tones enter from the north, the cleaned tones leave to
-the south, and the PLL, clocks, register port and test ports are on the east edge. The figures
-below are from the floorplan of the sixth pass (floorplan stage of the top, commit 6be85cd).
+the south, and the PLL, clocks, register port and test ports are on the east edge. The figures in
+this section come from the floorplan stage of the seventh pass (flow of commit a8c9b5c) and were
+read back from that pass's routed DEF.
 
-==================  ===========================================
+==================  ==================================================================
 Quantity            Value
-==================  ===========================================
-Die                 407.808 x 293.760 um, 1.39:1
-Core                405.648 x 291.600 um, inset 1.08 um on every side
+==================  ==================================================================
+Die                 411.264 x 289.440 um (119,036 um2), 1.421:1
+Core                409.104 x 287.280 um, inset 1.08 um on every side
 Orientation         R0, wide side north
-Standard-cell rows  asap7sc7p5t, 0.270 um
-==================  ===========================================
+Standard-cell rows  asap7sc7p5t, 0.270 um, 1,064 rows from y = 1.080 um, cut at every
+                    macro and at the PLL's keep-out into 5,958 row segments
+==================  ==================================================================
+
+The width is the history region (86.4 um), the basis unit (58.752 um), two lane columns (84.672
+um each), four channels of 10.368 um and the east strip (55.296 um). The height is that of the
+basis unit (267.84 um, two lane rows of 129.6 um and an 8.64 um row channel between them), with
+one 8.64 um band period of port registers below it and one and a half (12.96 um) above.
 
 The hard instances lie as follows, from west to east.
 
 ===================================  ================  ============================  ===========
-Instance                             Master            Origin (um)                   Orientation
+Instance                             Master            Lower-left corner (um)        Orientation
 ===================================  ================  ============================  ===========
-``u_hist0.u_macro``                  fakeram7_2048x39  4.320, 62.640                 MY
-``u_hist1.u_macro``                  fakeram7_2048x39  31.536, 62.640                MY
-``u_hist2.u_macro``                  fakeram7_2048x39  58.752, 62.640                MY
+``u_hist0.u_macro``                  fakeram7_2048x39  4.320, 60.480                 MY
+``u_hist1.u_macro``                  fakeram7_2048x39  31.536, 60.480                MY
+``u_hist2.u_macro``                  fakeram7_2048x39  58.752, 60.480                MY
 ``u_basis``                          zsic_basis        96.768, 8.640                 R0
 ``u_lane2``, ``u_lane3`` (south)     zsic_lane         165.888 and 260.928, 8.640    R0
 ``u_lane0``, ``u_lane1`` (north)     zsic_lane         165.888 and 260.928, 146.880  R0
-``u_control.u_pll``                  zsic_pll          366.336, 120.960              R0
+``u_control.u_pll``                  zsic_pll          369.792, 120.960              R0
 ===================================  ================  ============================  ===========
 
 No standard cell may be placed within 10 um of the PLL. Inside the block the keep-out is a placement
-blockage from x = 356.336 um to the east edge and from y = 110.960 um to 170.960 um. The PLL's
-east side lies 1.472 um inside the east edge, so 8.528 um of the keep-out falls outside the
-block. The chip floorplan must keep the standard cells of the neighbouring block out of that strip
-beside the east edge, between y = 110.960 um and 170.960 um.
+blockage from x = 359.792 um to the east edge and from y = 110.960 um to 170.960 um, and the rows
+end at its west side. The PLL's east side lies 1.472 um inside the east edge, so 8.528 um of the
+keep-out falls outside the block. The chip floorplan must keep the standard cells of the
+neighbouring block out of that strip beside the east edge, between y = 110.960 um and 170.960 um.
 
 Layers
 ~~~~~~
@@ -60,10 +67,12 @@ Level                          Signal routing    Power                          
 =============================  ================  ==========================================  ==========================================
 ``zsic``                       M1 to M7          M1 and M2 rails, M5 and M6 straps in the    Signals on M4 (east and west edges) and
                                                  top's own area, M7 across the block, M8     M5 (north and south edges). ``VDD`` and
-                                                 and M9 mesh under the bumps                 ``VSS`` on M9
-``zsic_basis``, ``zsic_lane``  M1 to M6          M5 and M6 straps                            Signals on M4 (west edge) and M5 (north
-                                                                                             and south edges). ``VDD`` and ``VSS`` on
-                                                                                             M6, reached from the top's M7
+                                                 and M9 mesh under the bumps                 ``VSS`` on M9, ``VDDA`` and ``VSSA`` on
+                                                                                             M8 and M9 over the PLL
+``zsic_basis``, ``zsic_lane``  M1 to M6          M5 and M6 straps                            Signals on M4 (west edge), and in the
+                                                                                             lane also on M5 (north and south edges).
+                                                                                             ``VDD`` and ``VSS`` on M6, reached from
+                                                                                             the top's M7
 ``zsic_pll``                   none over it      ``VDDA`` and ``VSSA`` on M7 stripes         Signals on M4 on its west side
 =============================  ================  ==========================================  ==========================================
 
@@ -88,11 +97,11 @@ reaches the block only through its bumps (see Supplies).
 Pins
 ----
 
-The block has 674 signal pins. The edges are those of the floorplan script
-``flow/zsic/floorplan.tcl``, and the bit counts those of the Zealandia-SIC interface (Top-level
-ports). A stream's handshake signal that runs
-against the stream's direction takes the stream's budget. Budgets are for mode ``func``, and
-those of mode ``shift`` are given under Port budgets and timing views.
+The block has 674 signal pins (269 west, 145 north, 145 south and 115 east) and the supply pins
+given under Supplies. The bit counts are those of the Zealandia-SIC interface (Top-level ports).
+A stream's handshake signal that runs against the stream's direction takes the stream's budget.
+Budgets are for mode ``func``, and those of mode ``shift`` are given under Port budgets and timing
+views.
 
 .. list-table::
    :header-rows: 1
@@ -225,53 +234,95 @@ those of mode ``shift`` are given under Port budgets and timing views.
      - ``scan_clk``
      - output 4 ns in ``shift``
 
-Along each edge the pins are placed as below. The spans over the lanes are those of the fifth
-pass's floorplan, and the east-edge spans follow from the PLL's position at y = 120.960 um.
+The floorplan gives each group a region of its edge. The transmit side may use the whole west
+edge. Each antenna's received and cleaned tones stay over its lane column, 2 um in from either
+side of it, and the other north and south pins may use the whole edge. On the east edge the
+register port lies below the PLL's keep-out, ``ref_clk`` and ``core_clk_out`` in the 10 um just
+above it, and the resets, test and scan ports from 12 um above it to 2.16 um from the north-east
+corner. The pin placer packs each group inside its region, so the spans below can move within these
+regions from one pass to the next. Every pin is a 0.024 um wide shape on the die edge, reaching
+0.084 um into the block. The spans below are those of the same floorplan stage of the seventh pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 26 14
+   :widths: 8 50 6 24 12
 
    * - Edge
      - Ports
+     - Bits
      - Span along the edge (um)
      - Layer
    * - West
-     - ``tx_``, ``bt_`` and ``pb_``, each data bus as one ordered group
-     - whole edge
+     - ``tx_data``, bit 0 at the north end
+     - 32
+     - y 133.932 to 136.908
+     - M4
+   * - West
+     - ``pb_data``, bit 0 at the north end
+     - 96
+     - y 137.196 to 146.316
+     - M4
+   * - West
+     - ``bt_data``, bit 0 at the north end
+     - 128
+     - y 150.444 to 162.636
+     - M4
+   * - West
+     - ``tx_valid``, ``tx_first``, ``tx_ready``, ``bt_valid``, ``bt_first``, ``bt_ready``,
+       ``pb_valid``, ``pb_first``, ``pb_symbol``, ``pb_ready``
+     - 13
+     - y 132.780 to 147.852
      - M4
    * - North
      - ``rx_data`` of antennas 0 and 2 (over the west lane column)
-     - x 167.888 to 248.560
+     - 64
+     - x 201.900 to 209.100
      - M5
    * - North
      - ``rx_data`` of antennas 1 and 3 (over the east lane column)
-     - x 262.928 to 343.600
+     - 64
+     - x 262.956 to 269.292
      - M5
    * - North
      - ``rx_valid``, ``rx_ready``, ``rx_tone``, ``rx_first``, ``rx_symbol``
-     - whole edge
+     - 17
+     - x 200.076 to 210.348
      - M5
    * - South
-     - ``cl_data`` of antennas 0 and 2, and of antennas 1 and 3, as on the north edge
-     - as ``rx_data``
+     - ``cl_data`` of antennas 0 and 2 (under the west lane column)
+     - 64
+     - x 202.092 to 208.812
+     - M5
+   * - South
+     - ``cl_data`` of antennas 1 and 3 (under the east lane column)
+     - 64
+     - x 262.956 to 269.004
      - M5
    * - South
      - ``cl_valid``, ``cl_ready``, ``cl_tone``, ``cl_first``, ``cl_symbol``
-     - whole edge
+     - 17
+     - x 201.036 to 209.964
      - M5
    * - East
      - ``csr_`` (below the PLL's keep-out)
-     - y 2.160 to 108.960
+     - 83
+     - y 100.908 to 108.876
      - M4
    * - East
-     - ``ref_clk``, ``core_clk_out`` (just above the keep-out)
-     - y 170.960 to 180.960
+     - ``ref_clk`` (just above the keep-out)
+     - 1
+     - y 170.988
+     - M4
+   * - East
+     - ``core_clk_out``
+     - 1
+     - y 173.676
      - M4
    * - East
      - ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``,
        ``test_mode``
-     - y 182.960 to 291.600
+     - 30
+     - y 182.988 to 244.620
      - M4
 
 No port faces the PLL. The antenna k tones belong to ``u_lane<k>``, with ``u_lane0`` and
@@ -280,62 +331,111 @@ No port faces the PLL. The antenna k tones belong to ``u_lane<k>``, with ``u_lan
 Supplies
 --------
 
-========  =======  ============================================  ===============================
+========  =======  ============================================  ==================================
 Net       Voltage  Serves                                        Pins in the abstract
-========  =======  ============================================  ===============================
-``VDD``   0.7 V    every standard cell, SRAM and partition       M9 straps
-``VSS``   0 V      as ``VDD``                                    M9 straps
-``VDDA``  0.7 V    the PLL only                                  none, M8 and M9 straps over the
-                                                                 PLL
+========  =======  ============================================  ==================================
+``VDD``   0.7 V    every standard cell, SRAM and partition       30 M9 straps, 2 um wide
+``VSS``   0 V      as ``VDD``                                    27 M9 straps, 2 um wide
+``VDDA``  0.7 V    the PLL only                                  4 M9 and 6 M8 straps over the PLL
 ``VSSA``  0 V      the PLL only                                  as ``VDDA``
-========  =======  ============================================  ===============================
+========  =======  ============================================  ==================================
 
-The block is fed from a bump array of 25 um pitch on its own M9. The columns alternate between
-``VDD`` and ``VSS``, starting with a ``VDD`` column at the west edge, and the rows start half a
-pitch (12.5 um) in from the south edge. Each bump has a 12 um pad on the M9 straps below it. M8
-and M9 are 0.4 ohm a square in the sign-off extraction and the rules allow them 2 um at most, so
-each net has two 2 um M8 straps side by side every 25 um and three 2 um M9 straps under every bump
-column (Zealandia-SIC specification, Clocking). No core bump lies over the PLL and its keep-out.
-The PLL has two bumps of ``VDDA`` and two of ``VSSA`` over its own M8 and M9 straps. The power
-grid stage writes the position of every bump into ``signoff/zsic_bumps.toml``, and sign-off takes
-the IR drop with these bumps as its sources, so the chip's bump plan must place a bump of the
-same net at each of them.
+The block is fed from bumps on its own M9. The core bumps lie on an array of 25 um pitch whose
+columns alternate between ``VDD`` and ``VSS``, starting with a ``VDD`` column at the west edge,
+and whose rows start half a pitch (12.5 um) in from the south edge. Each bump has a 12 um pad on
+the M9 straps below it. M8 and M9 are 0.4 ohm a square in the sign-off extraction and the rules
+allow them 2 um at most, so each net has two 2 um M8 straps side by side every 25 um and three 2 um
+M9 straps under every bump column (Zealandia-SIC specification, Clocking). The PLL has two bumps
+of ``VDDA`` and two of ``VSSA`` over its own M8 and M9 straps, off the core array.
 
-``VDDA`` and ``VSSA`` are never joined to the core grid, inside the block or outside it. They
-need bumps and package routing of their own, and the chip must not connect them to ``VDD`` or
-``VSS`` anywhere. They carry no pin in the abstract, because the PLL's straps are left without
-pins until its bumps are drawn, so the chip's bump plan has to land them on the straps over the
-PLL.
-
-Static IR drop of 3% per core rail is shared as 2% for the top and 1% inside a partition, and the
-PLL supply is held to 2% from its own bumps. The IR analysis assumes 4 mW for each 2048x39, 1.5
-mW for each 256x64 and 1.0 mW for each 128x64.
+The bumps of the seventh pass's power grid (flow of commit a8c9b5c) are these. A column is given
+by the x of its middle strap, or for the PLL by the middle of its four straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 28 30
+   :widths: 10 36 44 10
+
+   * - Net
+     - Columns, x (um)
+     - Rows, y (um)
+     - Bumps
+   * - ``VDD``
+     - 8.18 + 50k for k = 0 to 8
+     - 12.5 + 25j for j = 0 to 10, except y = 112.5, 137.5 and 162.5 at x = 408.18
+     - 96
+   * - ``VSS``
+     - 33.18 + 50k for k = 0 to 7
+     - 12.5 + 25j for j = 0 to 10, except y = 112.5, 137.5 and 162.5 at x = 383.18
+     - 85
+   * - ``VDDA``
+     - 377.29 (straps from x = 371.49 to 383.09)
+     - 128.46 and 153.46
+     - 2
+   * - ``VSSA``
+     - 402.29 (straps from x = 396.49 to 408.09)
+     - 128.46 and 153.46
+     - 2
+
+The core M9 straps east of x = 357 um are cut between y = 109.960 and 171.960 um to leave room for
+the PLL's grid. The core bumps that would land there are left out (the exceptions in the table), and
+the ``VDD`` bumps at x = 358.18 in those three rows reach only the west strap of their column
+(x = 354.08). The easternmost ``VDD`` column has two straps (x = 404.08 and 408.18), because its
+third would lie outside the die. Sign-off takes the IR drop with these bumps as its sources, given
+as points 2 um apart where each pad meets its straps, so the chip's bump plan must place a bump of
+the same net at each of them.
+
+``VDDA`` and ``VSSA`` are never joined to the core grid, inside the block or outside it. They
+need bumps and package routing of their own, and the chip must not connect them to ``VDD`` or
+``VSS`` anywhere. The block's DEF gives them no port, but its abstract carries each as a pin on
+the PLL's M8 and M9 straps, with the vias between them, and the chip's bump plan lands them on
+those M9 straps. Inside the block each extracts as one net that touches no other supply
+(``scripts/check_floorplan.py --routed zsic``, seventh pass, after the ECO's hold round).
+
+Static IR drop of 3% per core rail is shared as 2% for the top and 1% inside a partition, and the
+PLL supply is held to 2% from its own bumps. The analysis assumes 4 mW for each 2048x39, 1.5 mW for
+each 256x64 and 1.0 mW for each 128x64, and takes the PLL's 6 mW from its Liberty views, so the
+power and drop figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
 
    * - Quantity
      - Limit
      - Measured
+     - Run
    * - Static IR drop, ``VDD``
      - 2% in the top (3% with the partitions)
-     - 4.68%, not met (fourth pass, unfinished route; the grid has been strengthened since)
+     - 1.01%
+     - ``signoff run signoff/zsic.toml --record``, seventh pass, after the ECO's hold round
    * - Static IR drop, ``VSS``
      - 2% in the top (3% with the partitions)
-     - 3.23%, not met (fourth pass, as above)
+     - 1.52%
+     - as above
    * - Static IR drop, ``VDDA``
      - 2%
-     - 4.77%, not met (fourth pass, with ``VDDA`` shorted to register-port nets in the unfinished route)
+     - 0.38%
+     - as above
    * - Static IR drop, ``VSSA``
      - 2%
-     - 6.41%, not met (fourth pass, as above)
+     - 0.44%
+     - as above
+   * - Static IR drop inside a partition
+     - 1%
+     - basis unit 0.26%, lane 0.29%
+     - ``signoff run`` of each partition, sixth pass
    * - Power, whole block, workload at TT
      - none
-     - 185.7 mW (fourth pass, ``signoff run``)
-   * - Power, PLL from ``VDDA``
+     - 175.6 mW
+     - ``signoff run signoff/zsic.toml --record``, seventh pass, after the ECO's hold round
+   * - Power of the partitions, counted in the whole block's figure
+     - none
+     - basis unit 28.6 mW, each lane 27.05 mW
+     - ``signoff run`` of each partition, sixth pass
+   * - Power of the PLL from ``VDDA``, counted in the whole block's figure
      - none
      - 6 mW, the constant figure of the PLL views
+     - --
 
 Clocking
 --------
@@ -377,12 +477,12 @@ asynchronous and is read as ``PLL_STATUS.LOCK``. PLL jitter is covered by the 30
 uncertainty on ``core_clk``. The setup uncertainty on ``reg_clk`` is 300 ps, and the hold
 uncertainty is 8 ps on every clock.
 
-Two clock muxes, each a kit AO22x2 with an INVx2 on its select, choose the clocks. The core clock
-mux sits just outside the PLL's keep-out, level with ``clk_out``, and passes either the PLL
-output or ``scan_clk``. The register clock mux passes either ``reg_clk`` or ``scan_clk``. When
-``test_mode`` is high both select ``scan_clk``, the PLL is bypassed and its lock no longer holds
-the core in reset. ``test_mode`` is static and must be held low in functional operation, with
-``scan_en`` low.
+Two clock muxes, each a kit AO22x2 (its SLVT variant in the layout) with an INVx2 on its select,
+choose the clocks. The core clock mux sits just outside the PLL's keep-out, level with ``clk_out``,
+and passes either the PLL output or ``scan_clk``. The register clock mux passes either ``reg_clk``
+or ``scan_clk``. When ``test_mode`` is high both select ``scan_clk``, the PLL is bypassed and its
+lock no longer holds the core in reset. ``test_mode`` is static and must be held low in functional
+operation, with ``scan_en`` low.
 
 ``reg_clk`` is asynchronous to ``core_clk``. Inside the block every crossing between them goes
 through a ``zsic_sync`` synchronizer or carries data that the register port's handshake holds
@@ -395,16 +495,20 @@ registers and the partitions' registers are balanced to the same mean arrival at
 budgets below are written against that mean arrival, so a neighbouring block that balances its
 tree to ``core_clk_out`` sees the budgets as written. Insertion from the PLL pin to every sink and
 to ``core_clk_out`` is limited to 595 ps at every corner, and skew across all levels to 100 ps
-(Zealandia-SIC specification, Clocking). In test mode ``core_clk_out`` carries
-``scan_clk`` and is timed as a data output.
+(Zealandia-SIC specification, Clocking). In test mode ``core_clk_out`` carries ``scan_clk`` and
+is timed as a data output.
 
-=======  ==================================================
-Corner   Insertion, PLL output pin to ``core_clk_out``
-=======  ==================================================
-SS       544.4 ps (fourth pass, ``make clock-insertion``)
-TT       439.8 ps (fourth pass)
-FF       380.1 ps (fourth pass)
-=======  ==================================================
+The arrivals below are from ``make clock-insertion`` (``scripts/flat_timing.py --insertion``) on
+the seventh pass's sign-off netlists and SPEF, after the ECO's hold round. The mean is taken over
+every register of the top and the partitions.
+
+=======  ===============================================  =====================================
+Corner   Insertion, PLL output pin to ``core_clk_out``    Mean insertion at the registers
+=======  ===============================================  =====================================
+SS       515.7 ps                                         521.7 ps
+TT       411.5 ps                                         405.9 ps
+FF       356.5 ps                                         342.8 ps
+=======  ===============================================  =====================================
 
 Resets
 ------
@@ -465,7 +569,7 @@ The resets are applied in this order:
    while ``reg_rst_n`` is asserted, because the requester belongs to the ``reg_rst_n`` domain.
 3. The resets may be released in either order. Stream transfers can resume 11 to 12 ``reg_clk``
    cycles and 2 ``core_clk`` cycles after the later release, once the PLL has locked. While lock
-   is low the core stays in reset, and it leaves reset 9 ``reg_clk`` cycles after lock returns.
+   is low the core stays in reset, until 11 to 12 ``reg_clk`` cycles after lock returns.
    Software can read ``PLL_STATUS.CORE_RESET`` before it accesses a core register.
 
 In test mode ``rst_n`` or ``reg_rst_n`` is held low from power-up, and PLL lock no longer holds the
@@ -490,25 +594,27 @@ Scan
 The block has full scan on 12 chains. ``scan_clk`` shifts at 100 MHz with ``test_mode`` high,
 which selects ``scan_clk`` in both clock muxes and bypasses the PLL, and with ``scan_en`` high,
 which selects the scan input of every flip-flop and opens every clock gate. The scan ports are
-budgeted at 4 ns in and out of ``scan_clk``. Every scan flop has only an inverting output, so each
-stage inverts and a chain's output parity equals its length modulo 2. Chain 11 passes through a
-lockup latch between the ``core_clk`` and ``reg_clk`` flip-flops. The first stages of the
-synchronizers (``sync_first``) are not on the chains (Zealandia-SIC interface, Test mode).
+budgeted at 4 ns in and out of ``scan_clk``. Chains 0 to 9 run through the partitions, two in
+each, and chains 10 and 11 through the top's own flip-flops. Every scan flop has only an
+inverting output, so each stage inverts and a chain's output parity equals its length modulo 2.
+Chain 11 passes through a lockup latch between the top's ``core_clk`` and ``reg_clk``
+flip-flops. The first stages of the synchronizers (``sync_first``) are not on the chains
+(Zealandia-SIC interface, Test mode).
 
-The chains hold 22,467 stages, one for each scan flop in the three netlists
-(``make scan-flush-zsic``, fourth pass).
+The chains hold 22,488 stages, one for each scan flop in the three netlists
+(``make scan-flush-zsic`` on the seventh pass's final netlist, after the ECO's hold round).
 
 ======  ================  ======  ======
 Chain   Level             Length  Parity
 ======  ================  ======  ======
 0       ``u_basis``       2,237   odd
 1       ``u_basis``       2,236   even
-2, 3    ``u_lane0``       1,616   even
-4, 5    ``u_lane1``       1,616   even
-6, 7    ``u_lane2``       1,616   even
-8, 9    ``u_lane3``       1,616   even
-10      top               2,463   odd
-11      top               2,603   odd
+2, 3    ``u_lane0``       1,561   odd
+4, 5    ``u_lane1``       1,561   odd
+6, 7    ``u_lane2``       1,561   odd
+8, 9    ``u_lane3``       1,561   odd
+10      top               2,694   even
+11      top               2,833   odd
 ======  ================  ======  ======
 
 Port budgets and timing views
@@ -596,9 +702,9 @@ Partitions   shift   ``shift.sdc``
 ===========  ======  ======================================
 
 ``flow.sdc`` at each level is read by the implementation flow only, in place of the mode files. It
-leaves ``scan_en`` and ``test_mode`` free, so it is not a sign-off mode. ``core.sdc`` and
-``shift.sdc`` source ``/opt/signoff/sdc.tcl`` from the sign-off installation, which defines
-``at_mean_arrival``. A tool that reads these files needs that file at the same path.
+leaves ``scan_en`` and ``test_mode`` free, so it is not a sign-off mode and is not delivered.
+``core.sdc`` and ``shift.sdc`` source ``/opt/signoff/sdc.tcl`` from the sign-off installation,
+which defines ``at_mean_arrival``. A tool that reads these files needs that file at the same path.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -615,149 +721,31 @@ Setup and hold are checked at SS with 5% OCV, and hold also at FF. The fakeram L
 the kit ships are typical-only views, so every corner uses them with the wider derate, and
 paths through the SRAMs are estimates.
 
-The partitions' Liberty views (``zsic_basis_slow``, ``_typical`` and ``_fast``, the same for
+The top's views (``zsic_slow``, ``zsic_typical`` and ``zsic_fast``) are timing models written from
+the routed top with the parasitics that the flow extracted, in mode ``func``. ``core_clk`` starts
+inside the block at the PLL, so every arc of a ``core_clk`` port is related to ``core_clk_out`` and
+counted from the edge that leaves the block there. A parent design creates ``core_clk`` on
+``core_clk_out`` with no further latency and reads the port timing as written. The register port's
+arcs are related to ``reg_clk``. The models leave out the port drivers, the loads (apart from the
+10 fF on ``core_clk_out``) and the derates, and they hold only the latest clock-to-output, so
+output hold must be read from the flat timing reports. Mode ``shift`` has no model and is carried
+by its SDC and the flat timing reports.
+
+The partitions' views (``zsic_basis_slow``, ``_typical`` and ``_fast``, the same for
 ``zsic_lane``) are timing models written from each routed partition with its parasitics in mode
 ``func``, without the port drivers. The PLL's views (``zsic_pll_ss``, ``_tt`` and ``_ff``) are
-written by the project and carry one timing arc, from ``ref_clk`` to ``lock``. The top has no
-Liberty model, because its core clock starts inside at the PLL. Its interface timing is carried by
-its SDC and by the flat timing reports.
-
-Delivered views
-~~~~~~~~~~~~~~~
-
-``make handoff`` collects the views below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 44 42
-
-   * - View
-     - Files
-     - Content
-   * - GDS
-     - ``gds/zsic.gds``
-     - The assembled block with both partitions' layouts
-   * - LEF
-     - ``lef/zsic.lef``, ``zsic_basis.lef``, ``zsic_lane.lef``, ``zsic_pll.lef``
-     - The block's abstract, and the abstracts of the partitions and the PLL
-   * - Liberty
-     - ``lib/zsic_basis_*.lib``, ``zsic_lane_*.lib``, ``zsic_pll_*.lib``
-     - Partitions and PLL at three corners. There is no model of the top.
-   * - Netlist
-     - ``netlist/zsic.v``, ``zsic_basis.v``, ``zsic_lane.v``
-     - Routed netlist of each level
-   * - SPEF
-     - ``spef/zsic.spef``, ``zsic_basis.spef``, ``zsic_lane.spef``
-     - Extracted parasitics of each level
-   * - SDC
-     - ``sdc/*.sdc``, ``sdc/zsic_basis/``, ``sdc/zsic_lane/``
-     - Constraints of the top and of each partition, by mode
-   * - Reports
-     - ``flat-timing.log``, ``clock-insertion.log``
-     - Flat timing across both levels, and insertion and skew from the PLL pin, when ``make
-       signoff`` has run
-
-The kit's standard-cell and SRAM views are not part of the delivery. Chip timing reads the three
-netlists with their parasitics, the kit's libraries and the views above.
+written by the project and carry one timing arc, from ``ref_clk`` to ``lock``. None of the models
+carries the 5% OCV derate, which the chip's timing must add.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-A partition's budgets are input and output delays on ``core_clk``, which its constraints create on
-its ``clk`` port (1,000 ps). They are written with ``at_mean_arrival``, so each budget is the
-time used outside the partition, counted from the mean arrival of ``clk`` at the partition's own
-registers. Before the clock tree is built the delays stand on the ideal clock. The top's tree
-balances the partitions' registers and the top's registers to the same mean arrival at SS, so a
-partition budget and the top's path to it share one reference. Every minimum delay is 0 ps. In
-mode ``shift`` every port of a partition but ``clk`` and ``scan_en`` is budgeted at 4 ns in and
-out of ``scan_clk`` on ``clk``, with ``scan_en`` held at 1. Flat timing across both levels checks the budgets against the
-top's paths.
-
-The budgets of the basis unit (``zsic_basis``) are these.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 10 50
-
-   * - Ports
-     - Input
-     - Output
-     - Derivation
-   * - ``rst_n``, ``scan_en``
-     - 300 ps
-     - --
-     - ``rst_n`` comes from the top's reset synchronizer and ``scan_en`` from the die port.
-       ``scan_en`` is held by case analysis in both sign-off modes. The specification gives no
-       derivation of the 300 ps beyond leaving the partition the rest of the period.
-   * - ``tx_valid``, ``tx_data[31:0]``, ``tx_first``, and ``tx_ready``
-     - 560 ps
-     - 550 ps
-     - The die's 450 ps plus the wire across the history region, 110 ps for the inputs and 100 ps
-       for ``tx_ready``.
-   * - ``bt_valid``, ``bt_data[127:0]``, ``bt_first``, and ``bt_ready``
-     - 500 ps
-     - 500 ps
-     - 100 ps above the die's 400 ps, for the wire across the history region. No finer derivation
-       is written down.
-   * - ``bv_valid``, ``bv_data[95:0]``, ``bv_group[4:0]``, ``bv_bank``, ``bv_accumulate``,
-       ``bv_slot_first``, ``bv_slot_last``, and ``bv_credit``
-     - 250 ps
-     - 400 ps
-     - Launched by the basis unit's own copy of the second broadcast register in the top's channel
-       (Zealandia-SIC specification, Derived sizes and margins). The fourth pass's flat timing missed
-       this budget by up to 102.1 ps, from one register for all partitions, which led to the copies.
-   * - ``sv_read``, ``sv_bank``, ``sv_addr[8:0]``, and ``sv_rdata[63:0]``
-     - 250 ps
-     - 300 ps
-     - The top registers the solver port once in each direction. The solver has about 1,000 cycles
-       a group, so the budgets are not tight; no finer derivation is written down.
-   * - ``scan_in[1:0]``, ``scan_out[1:0]``
-     - 300 ps
-     - 300 ps
-     - Scan shifts at 10 ns; the budget is the same as the reset's and leaves most of the period
-       to the top's 4 ns port budgets. No finer derivation is written down.
-
-The budgets of the antenna lane (``zsic_lane``) are these.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 10 50
-
-   * - Ports
-     - Input
-     - Output
-     - Derivation
-   * - ``rst_n``, ``scan_en``
-     - 300 ps
-     - --
-     - As in the basis unit.
-   * - ``y_valid``, ``y_data[31:0]``, ``y_group[4:0]``, ``y_coef_bank``, ``y_apply``
-     - 300 ps
-     - --
-     - Launched by the lane's own ``y_`` register in the top's channel. No finer derivation is
-       written down.
-   * - ``bv_valid``, ``bv_data[95:0]``, ``bv_group[4:0]``, ``bv_bank``, ``bv_accumulate``,
-       ``bv_slot_first``, ``bv_slot_last``, and ``bv_credit``
-     - 300 ps
-     - 400 ps
-     - Launched by the lane's own copy of the second broadcast register in the top's channel.
-       The fourth pass's flat timing missed this budget by up to 326.6 ps (``u_lane1``), from one
-       register for all partitions, which led to the copies.
-   * - ``cl_valid``, ``cl_data[31:0]``, and ``cl_ready``
-     - 650 ps
-     - 700 ps
-     - Written as the die's 550 ps plus the wire across the south lane, 150 ps for the outputs
-       and 100 ps for ``cl_ready``. These pins now meet the top's south-edge output
-       buffer, whose ready to the lanes is a register, and no longer the die port.
-   * - ``sv_read``, ``sv_write``, ``sv_bank``, ``sv_coef_bank``, ``sv_addr[6:0]``,
-       ``sv_wdata[63:0]``, and ``sv_rdata[63:0]``
-     - 250 ps
-     - 300 ps
-     - As in the basis unit.
-   * - ``scan_in[1:0]``, ``scan_out[1:0]``
-     - 300 ps
-     - 300 ps
-     - As in the basis unit.
+Every partition port carries an input or output delay in the partition's own constraints, written
+like the top's with ``at_mean_arrival`` on the partition's ``clk``. The delays, their references
+and their derivations are tabulated by port group and mode in Zealandia-SIC partition budgets. An
+integrator needs them only to time the block hierarchically from the partitions' Liberty views.
+They stand in the partitions' delivered SDC, and flat timing across both levels checks them
+against the top's paths (see Open items).
 
 Black-boxed macros
 ------------------
@@ -765,12 +753,13 @@ Black-boxed macros
 The SRAMs and the PLL have no layout in the kit or in the project. The kit ships each fakeram as
 an abstract and a typical-only Liberty file, and the project writes the PLL's abstract, Liberty
 files and simulation model. The GDS therefore holds an empty cell under each of these names at
-every placement, and DRC and LVS of the block see no devices in them.
+every placement, and sign-off's DRC and LVS take each as its abstract's pins and see no devices in
+it.
 
 ==================  ==============  ===================================  ============
 Macro               Level           Instances                            In the GDS
 ==================  ==============  ===================================  ============
-fakeram7_2048x39    top             3 (``u_hist0`` to ``u_hist2``)       empty cell
+fakeram7_2048x39    top             3 (``u_hist0`` to ``u_hist2``, MY)   empty cell
 fakeram_256x64      ``zsic_basis``  4                                    empty cell
 fakeram7_128x64     ``zsic_lane``   4 in each lane, 16 in all            empty cell
 ``zsic_pll``        top             1 (``u_control.u_pll``)              empty cell
@@ -784,18 +773,115 @@ Timing through the SRAMs rests on the typical-only views, and the PLL's analog b
 bandwidth, phase noise, supply sensitivity) is not modelled, so the real macros' views must
 replace these before chip sign-off.
 
+Delivered views
+---------------
+
+``make handoff`` collects the views below in ``build/handoff``. The netlists and parasitics are
+those that sign-off judged, so ``make signoff`` must have run first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``gds/zsic.gds``
+     - The assembled block with both partitions' layouts and the empty macro cells
+   * - LEF
+     - ``lef/zsic.lef``, ``zsic_basis.lef``, ``zsic_lane.lef``, ``zsic_pll.lef``
+     - The block's abstract, and the abstracts of the partitions (M6 bands open) and the PLL
+   * - Liberty
+     - ``lib/zsic_slow.lib``, ``zsic_typical.lib``, ``zsic_fast.lib``, ``zsic_basis_*.lib``,
+       ``zsic_lane_*.lib``, ``zsic_pll_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - The top, the partitions and the PLL at SS, TT and FF
+   * - Netlist
+     - ``netlist/zsic.v``, ``zsic_basis.v``, ``zsic_lane.v``
+     - Routed netlist of each level
+   * - SPEF
+     - ``spef/SS/``, ``spef/TT/`` and ``spef/FF/``, each with ``zsic.spef``, ``zsic_basis.spef``
+       and ``zsic_lane.spef``
+     - Extracted parasitics of each level at each corner
+   * - SDC
+     - ``sdc/zsic/``, ``sdc/zsic_basis/`` and ``sdc/zsic_lane/``, each with ``core.sdc``,
+       ``func.sdc`` and ``shift.sdc``
+     - Constraints of each level by mode
+   * - Reports
+     - ``reports/flat-timing.log``, ``reports/clock-insertion.log``, ``reports/flat/``
+     - Flat timing across both levels and insertion and skew from the PLL pin. ``flat/index.txt``
+       lists the inputs and, for each mode at SS, TT and FF, a summary, the violating endpoints
+       and the worst paths of every top port group and partition pin group.
+
+The kit's standard-cell and SRAM views and the PLL's simulation model are not part of the
+delivery. Chip timing reads either the top's Liberty view or the three netlists with their
+parasitics, the kit's libraries and the PLL's views.
+
+The collection is read back before it is used. ``scripts/check_handoff.py``, which ``make handoff``
+runs last, checks that every file is present and not empty, that the abstract, the Liberty views and
+the netlist of each level agree in port names, directions and widths (the abstract and Liberty views
+for the PLL), and that each SPEF names its own level. ``scripts/check_gds_assembly.py`` reads the
+GDS in KLayout and checks each partition reference at its DEF placement, the content of each
+partition, the references to the SRAMs and the PLL, and the top cell's extent against the die.
+``make integration-test`` places the delivered block as a macro in a parent outline in a fresh
+OpenROAD session, supplies it with ``VDDA`` and ``VSSA`` on nets of their own, routes registers to
+pins on every edge and times them with the SS view.
+
 Open items
 ----------
 
-The block is not signed off. The partitions pass sign-off; the top does not, and the figures above
-that come from the fourth pass describe a top whose detailed routing was stopped unfinished. The
-open items, each with its figure, are listed in the project's sign-off pending list and README.
-The ones that matter to integration are these.
+The block is not signed off. Both partitions give SIGNOFF PASS (sixth pass). On the seventh
+pass's top, ``signoff run signoff/zsic.toml --record`` after the ECO's hold round gives SIGNOFF
+FAIL, with routing, DRC and LVS failed and slack, clocks and electrical open. The routing, DRC and
+LVS failures have one cause. The hold round extracted the block in the session that then wrote the
+final database, and extraction dropped the router's patches. The same route without the round
+passed all three. The flow now extracts in a session of its own, but the round has not been run
+again, so the GDS of this pass carries these markers. Every open item stands with its figure in
+the project's sign-off pending list and in the README, as below.
 
-* The top's route: the fifth pass's global route overflows by 639 and was not detail-routed.
-* Clock insertion from the PLL pin and skew across the levels: 655.1 ps and 244.4 ps at SS on the
-  fourth pass's route, against 595 ps and 100 ps.
-* Static IR drop at the top and on the PLL supply, above 2% on the fourth pass's route.
-* Flat timing across the levels, which fails on the fourth pass's route.
-* The top has no Liberty model yet, so its interface timing is given by the budgets above and the
-  constraints by mode.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Item
+     - Figure on the seventh pass's top, after the ECO's hold round
+     - Limit
+   * - Setup and hold (sign-off)
+     - ``func`` setup -90.9 ps at SS (229 endpoints, ``rx_valid`` into
+       ``u_admission.tone_data``). ``func`` hold -8.1 ps at FF (2 endpoints, ``cl_ready`` into
+       ``u_cleaned.spare_valid``). ``shift`` hold -14.1 ps at FF (4 endpoints, the same path).
+       ``shift`` output hold -8.7 ps at ``core_clk_out``.
+     - setup met at SS, hold at SS and FF
+   * - Slew
+     - 17 pins over at SS, worst 424.4 ps at the input of a leaf buffer on the solver link's gated
+       clock, others on the ``rx_valid`` net
+     - 320 ps
+   * - Clock pin slew
+     - 171.9 ps at TT, 120 of 5,534 pins over
+     - 60 ps
+   * - Routing (sign-off)
+     - 3,916 spacing markers (Corner_Spacing on M2 to M7), where the router itself ended with none
+     - none
+   * - DRC
+     - M2.S.6 272, M3.S.6 1,697, M4.S.2 4, V1.M2.EN.2 22,623 and V1.S.3 13 markers
+     - none beyond a stock block's
+   * - LVS
+     - 2 wires of the database missing from the GDS (M2 at 405.834, 91.683 um and 357.954, 181.863
+       um)
+     - clean
+   * - Global route
+     - detail-routed with 75 global-route overflow (61 on M7 under the supply straps over the lanes)
+       and global-route setup at -119.4 ps. The router ended with no violations.
+     - --
+   * - Flat timing across both levels
+     - ``func`` setup -91.5 ps at SS (``rx_valid``), ``func`` hold -4.5 ps at FF, ``shift`` hold
+       -12.4 ps at SS and -5.5 ps at FF. 15 of 25 partition budget groups short at SS, the worst
+       ``u_basis`` ``tx_`` at -204.2 ps.
+     - every budget and path met
+   * - Clock insertion and skew from the PLL pin
+     - ``func`` 628.5 ps and 196.3 ps at SS, 516.9 ps and 167.4 ps at TT, 457.2 ps and 165.3 ps
+       at FF. ``shift`` 705.9 ps at SS.
+     - 595 ps and 100 ps
+   * - Cell counts
+     - basis unit 39,693, lane 33,170, top 22,677 (fifth pass's synthesis)
+     - estimates of 24,000, 19,000 and 11,000, not bars

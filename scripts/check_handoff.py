@@ -25,7 +25,8 @@ class Failure(Exception):
 
 
 def expected_files():
-    files = ["gds/zsic.gds", "reports/flat-timing.log", "reports/clock-insertion.log"]
+    files = ["gds/zsic.gds", "reports/flat-timing.log", "reports/clock-insertion.log", "reports/gds-assembly.log",
+             "reports/partition_budgets.rst", "model/zsic_pll.sv"]
     for views in CELLS.values():
         files += views
     for level in LEVELS:

@@ -40,6 +40,22 @@ foreach inst [$block getInsts] {
 # or two passes, so it is called again while the hold TNS improves. On the sixth pass it reported
 # 26 buffers and had added 4,977 cells. -allow_setup_violations took setup there to -766 ps.
 global_route -start_incremental
+
+# Routed wires show what the estimates at global route did not. On the seventh pass's top, a
+# 148 um net on rx_valid (211 um routed, most on M5) took 170 ps and a 424 ps slew, and the
+# resizer's incremental route at global route had put it back after its repair. Data slew and
+# setup are repaired here first, on the extracted parasitics, without the hold cells.
+if {![info exists eco_setup]} {
+  set eco_setup 0
+}
+if {$eco_setup} {
+  set_dont_use $eco_hold_cells
+  repair_design -slew_margin 20
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  unset_dont_use $eco_hold_cells
+  puts $report [hold_figures "setup and slew repair:"]
+}
+
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set tns [sta::total_negative_slack -min]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20
