@@ -130,7 +130,6 @@ $(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/eco.tcl flow/s
 	$$(call stamp)
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.done
 	$$(call run,$(1),eco,$(REPAIR_CORNERS))
-	$$(if $$(ECO_WIRES_$(1)),$$(call run,$(1),eco_wires,$(REPAIR_CORNERS)))
 	$$(call run,$(1),route_report,$(REPAIR_CORNERS))
 	touch $$@
 
@@ -158,9 +157,7 @@ CTS_INPUTS_zsic := flow/scripts/cts_partitions.tcl flow/scripts/clock_levels.tcl
 # the top's router settings
 GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl flow/scripts/relevel.tcl flow/scripts/clock_levels.tcl
 ROUTE_INPUTS_zsic := flow/zsic/route_settings.tcl
-ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl \
-  flow/scripts/eco_wires.tcl
-ECO_WIRES_zsic := 1
+ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl
 
 FLOORPLAN_INPUTS_zsic_basis := flow/scripts/partition.tcl
 FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl

@@ -19,9 +19,3 @@ set eco_hold_fresh_share 0.1
 # Setup and data slew are repaired on the routed parasitics ahead of hold (see eco_hold.tcl).
 set eco_setup 1
 
-# Wire stages slower than this (ps, at the slow corner) on failing setup paths get a repeater
-# halfway (see eco_wires.tcl).
-set eco_wire_delay 60
-set eco_wire_repeater BUFx12f_ASAP7_75t_SL
-set eco_wire_slew 250
-set eco_wire_fanout 16
