@@ -389,7 +389,7 @@ need bumps and package routing of their own, and the chip must not connect them 
 ``VSS`` anywhere. The block's DEF gives them no port, but its abstract carries each as a pin on
 the PLL's M8 and M9 straps, with the vias between them, and the chip's bump plan lands them on
 those M9 straps. Inside the block each extracts as one net that touches no other supply
-(``scripts/check_floorplan.py --routed zsic``, seventh pass, after the ECO's hold round).
+(``scripts/check_floorplan.py --routed zsic``, eighth pass).
 
 Static IR drop of 3% per core rail is shared as 2% for the top and 1% inside a partition, and the
 PLL supply is held to 2% from its own bumps. The analysis assumes 4 mW for each 2048x39, 1.5 mW for
@@ -407,7 +407,7 @@ power and drop figures below are estimates.
    * - Static IR drop, ``VDD``
      - 2% in the top (3% with the partitions)
      - 1.01%
-     - ``signoff run signoff/zsic.toml --record``, seventh pass, after the ECO's hold round
+     - ``signoff run signoff/zsic.toml --record``, eighth pass
    * - Static IR drop, ``VSS``
      - 2% in the top (3% with the partitions)
      - 1.52%
@@ -427,7 +427,7 @@ power and drop figures below are estimates.
    * - Power, whole block, workload at TT
      - none
      - 175.6 mW
-     - ``signoff run signoff/zsic.toml --record``, seventh pass, after the ECO's hold round
+     - ``signoff run signoff/zsic.toml --record``, eighth pass
    * - Power of the partitions, counted in the whole block's figure
      - none
      - basis unit 28.6 mW, each lane 27.05 mW
@@ -499,15 +499,15 @@ to ``core_clk_out`` is limited to 595 ps at every corner, and skew across all le
 is timed as a data output.
 
 The arrivals below are from ``make clock-insertion`` (``scripts/flat_timing.py --insertion``) on
-the seventh pass's sign-off netlists and SPEF, after the ECO's hold round. The mean is taken over
+the eighth pass's sign-off netlists and SPEF. The mean is taken over
 every register of the top and the partitions.
 
 =======  ===============================================  =====================================
 Corner   Insertion, PLL output pin to ``core_clk_out``    Mean insertion at the registers
 =======  ===============================================  =====================================
-SS       515.7 ps                                         521.7 ps
-TT       411.5 ps                                         405.9 ps
-FF       356.5 ps                                         342.8 ps
+SS       517.0 ps                                         520.4 ps
+TT       412.7 ps                                         404.7 ps
+FF       357.7 ps                                         341.7 ps
 =======  ===============================================  =====================================
 
 Resets
@@ -602,7 +602,7 @@ flip-flops. The first stages of the synchronizers (``sync_first``) are not on th
 (Zealandia-SIC interface, Test mode).
 
 The chains hold 22,488 stages, one for each scan flop in the three netlists
-(``make scan-flush-zsic`` on the seventh pass's final netlist, after the ECO's hold round).
+(``scripts/scan_flush.py`` on the eighth pass's final netlist).
 
 ======  ================  ======  ======
 Chain   Level             Length  Parity
@@ -830,57 +830,44 @@ pins on every edge and times them with the SS view.
 Open items
 ----------
 
-The block is not signed off. Both partitions give SIGNOFF PASS (sixth pass). On the seventh
-pass's top, ``signoff run signoff/zsic.toml --record`` after the ECO's hold round gives SIGNOFF
-FAIL, with routing, DRC and LVS failed and slack, clocks and electrical open. The routing, DRC and
-LVS failures have one cause. The hold round extracted the block in the session that then wrote the
-final database, and extraction dropped the router's patches. The same route without the round
-passed all three. The flow now extracts in a session of its own, but the round has not been run
-again, so the GDS of this pass carries these markers. Every open item stands with its figure in
-the project's sign-off pending list and in the README, as below.
+The block is not signed off. Both partitions give SIGNOFF PASS (sixth pass). On the eighth
+pass's top, ``signoff run signoff/zsic.toml --record`` gives SIGNOFF OPEN: routing, DRC, LVS, IR
+drop and every other check pass, and slack, clocks and electrical are open. Every open item stands
+with its figure in the project's sign-off pending list and in the README, as below.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 56 24
 
    * - Item
-     - Figure on the seventh pass's top, after the ECO's hold round
+     - Figure on the eighth pass's top
      - Limit
    * - Setup and hold (sign-off)
-     - ``func`` setup -90.9 ps at SS (229 endpoints, ``rx_valid`` into
-       ``u_admission.tone_data``). ``func`` hold -8.1 ps at FF (2 endpoints, ``cl_ready`` into
-       ``u_cleaned.spare_valid``). ``shift`` hold -14.1 ps at FF (4 endpoints, the same path).
-       ``shift`` output hold -8.7 ps at ``core_clk_out``.
+     - ``func`` setup -133.1 ps at SS (139 endpoints, ``rx_valid`` into ``u_admission``) and
+       -13.9 ps at TT. ``func`` hold -8.4 ps at FF (29 endpoints, ``cl_ready`` into
+       ``u_cleaned.spare_valid``). ``shift`` hold -14.7 ps at FF (38 endpoints, the same path).
+       ``shift`` output hold -7.7 ps at ``core_clk_out``.
      - setup met at SS, hold at SS and FF
-   * - Slew
-     - 17 pins over at SS, worst 424.4 ps at the input of a leaf buffer on the solver link's gated
-       clock, others on the ``rx_valid`` net
-     - 320 ps
+   * - Slew and capacitance
+     - 28 pins over slew at SS, worst 630.6 ps at ``u_solver_link.lane_coef_bank[2]``, and one
+       driver over capacitance (``hold6852``, 32.3 fF)
+     - 320 ps, 23.0 fF
    * - Clock pin slew
-     - 171.9 ps at TT, 120 of 5,534 pins over
+     - 170.3 ps at TT, 118 of 5,534 pins over
      - 60 ps
-   * - Routing (sign-off)
-     - 3,916 spacing markers (Corner_Spacing on M2 to M7), where the router itself ended with none
-     - none
-   * - DRC
-     - M2.S.6 272, M3.S.6 1,697, M4.S.2 4, V1.M2.EN.2 22,623 and V1.S.3 13 markers
-     - none beyond a stock block's
-   * - LVS
-     - 2 wires of the database missing from the GDS (M2 at 405.834, 91.683 um and 357.954, 181.863
-       um)
-     - clean
    * - Global route
-     - detail-routed with 75 global-route overflow (61 on M7 under the supply straps over the lanes)
-       and global-route setup at -119.4 ps. The router ended with no violations.
+     - the route that the eighth pass's ECO starts from was detail-routed with 75 global-route
+       overflow (61 on M7 under the supply straps over the lanes) and global-route setup at
+       -119.4 ps. The router ended with no violations, and again after the hold round.
      - --
    * - Flat timing across both levels
-     - ``func`` setup -91.5 ps at SS (``rx_valid``), ``func`` hold -4.5 ps at FF, ``shift`` hold
-       -12.4 ps at SS and -5.5 ps at FF. 15 of 25 partition budget groups short at SS, the worst
-       ``u_basis`` ``tx_`` at -204.2 ps.
+     - ``func`` setup -131.8 ps at SS (``rx_valid``), ``func`` hold -1.0 ps at FF, ``shift`` hold
+       -9.1 ps at SS and -6.6 ps at FF. 15 of 25 partition budget groups short at SS, the worst
+       ``u_basis`` ``tx_`` at -186.5 ps.
      - every budget and path met
    * - Clock insertion and skew from the PLL pin
-     - ``func`` 628.5 ps and 196.3 ps at SS, 516.9 ps and 167.4 ps at TT, 457.2 ps and 165.3 ps
-       at FF. ``shift`` 705.9 ps at SS.
+     - ``func`` 625.5 ps and 192.5 ps at SS, 513.7 ps and 163.6 ps at TT, 454.1 ps and 161.6 ps
+       at FF. ``shift`` 702.9 ps at SS.
      - 595 ps and 100 ps
    * - Cell counts
      - basis unit 39,693, lane 33,170, top 22,677 (fifth pass's synthesis)

@@ -450,3 +450,33 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - routing and LVS pass
      - 119,036 um2 die
      - closure_seventh_pass
+   * - ECO hold round on the seventh pass's route, then ``signoff run signoff/zsic.toml --record`` (seventh pass)
+     - top
+     - sign-off, FAIL (routing, drc, lvs from the router's patches that the round's extraction dropped; slack, clocks, electrical open)
+     - -90.9 ps (sign-off)
+     - -10.3 ns
+     - -8.1 ps at FF
+     - --
+     - 3,916 routing and 24,609 DRC markers
+     - 119,036 um2 die
+     - closure_seventh_pass
+   * - ECO hold round again on the seventh pass's route with its extraction in a child session, setup and slew repair ahead of it (eighth pass, flow of commit b2b6dcf)
+     - top
+     - ECO, fresh route without violations (113 minutes)
+     - -131.6 ps (route report, after 1,279 SLVT swaps)
+     - -13.76 ns
+     - -12.7 ps at FF
+     - --
+     - 0 router markers
+     - 3,653 HB4 cells
+     - closure_eighth_pass
+   * - repeaters on 43 long wires of the eighth pass's final database, incremental route (eighth pass)
+     - top
+     - detailed route, stopped (3,469, 787, 4,117 violations)
+     - --
+     - --
+     - --
+     - --
+     - not converging
+     - --
+     - closure_eighth_pass

@@ -3,19 +3,19 @@ zsic,bench_cycles,114376
 zsic,bench_latency_cycles,13
 zsic,bench_pb_stall_cycles,69621
 zsic,bench_tone_interval_cycles,3
-zsic,cell_area_um2,4828.12
+zsic,cell_area_um2,4849.22
 zsic,core_area_um2,117527
 zsic,die_area_um2,119036
 zsic,excepted_endpoints,200
 zsic,exceptions,18
-zsic,hold_slack_ns,-0.0141
+zsic,hold_slack_ns,-0.014678
 zsic,max_delays_ns,11
 zsic,period_ns,26.042
-zsic,power_mw,175.58
-zsic,setup_slack_ns,-0.09085
+zsic,power_mw,175.61
+zsic,setup_slack_ns,-0.133087
 zsic,synth_cells,22668
 zsic,timed_endpoints,25295
-zsic,wire_length_um,443646
+zsic,wire_length_um,453728
 zsic_basis,bench_cycles,114376
 zsic_basis,bench_latency_cycles,13
 zsic_basis,bench_pb_stall_cycles,69621

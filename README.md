@@ -9,25 +9,22 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level with both partitions, assembled GDS of the seventh pass, M7 and below](runs/zsic_layout.png)
+![Top level with both partitions, assembled GDS of the eighth pass, M7 and below](runs/zsic_layout.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS (sixth pass). The seventh pass
-rebuilt the top from the floorplan with the causes of the sixth pass's sign-off findings mended
-(runs/closure_seventh_pass.rst): rows are cut at every macro, so the M2 rail across the macros and
-the LVS short are gone; scan chains change clock domain behind a lockup latch; long clock nets are
-buffered; the outline is 1.421:1; the power grid has all its straps, so the PLL supplies drop
-0.38% and 0.44%; and the ECO stage's hold round now works (3,495 delay cells, then a fresh route
-without markers). Sign-off of that top (`signoff run signoff/zsic.toml --record`) fails on setup
-(-90.9 ps at the `rx_valid` input registers), hold (-8.1 ps at FF, 2 endpoints; -163.3 ps before),
-clock pin slew (171.9 ps against 60 ps) and 17 pins over slew, and its routing, DRC and LVS fail
-on the router's patches, which the hold round's extraction dropped from the final database (the
-same route without the round passed all three; mended in the flow, not yet rerun). Flat timing and clock insertion (628.5 ps, 196.3 ps of skew) are not met. Every miss stands
-in signoff/pending with its figure and cause, and the project's own checks are listed under
+The design is **not signed off**. Both partitions give SIGNOFF PASS (sixth pass). The top is the
+seventh pass's route with the eighth pass's ECO hold round (runs/closure_eighth_pass.rst), whose
+extraction now runs in a session of its own. Its sign-off (`signoff run signoff/zsic.toml
+--record`) gives SIGNOFF OPEN: routing, DRC, LVS, IR drop on all four supplies, crossings,
+constraints, gate-level simulation and the other checks pass, and slack, clocks and electrical are
+open. Setup misses by 133.1 ps at SS at the `rx_valid` input registers (139 endpoints), hold by
+8.4 ps at FF (29 endpoints), clock pin slew reads 170.3 ps against 60 ps, and 28 pins are over the
+slew limit. Flat timing and clock insertion (625.5 ps, 192.5 ps of skew) are not met. Every miss
+stands in signoff/pending with its figure and cause, and the project's own checks are listed under
 Sign-off.
 
 ## Targets and measured results
@@ -37,14 +34,15 @@ SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at SS an
 extracted parasitics. The SRAM views are typical only, so paths through the SRAMs are estimates.
 
 The partitions were built with the flow of commit 33cbf83 (RTL of 9e7bf29) and signed off with
-`signoff run --record` (sixth pass, runs/closure_sixth_pass.rst). The seventh pass's top was built
-from the same netlist with the flow of commit c7e9519 (its ECO hold round included), stage by
-stage with the Makefile's commands, and signed off with `signoff run signoff/zsic.toml --record`
-(runs/closure_seventh_pass.rst); the figures before the hold round come from a `signoff run` of
-the same configuration on the routed database without it. Flat timing, clock insertion, the layout
-check and the scan shift of the top ran on its sign-off netlists. Closed: both partitions (SIGNOFF
-PASS), throughput, latency, utilization, outline, channels, M6 bands, SLVT share, scan shift and
-the top's IR drop. Open: the rows marked not met.
+`signoff run --record` (sixth pass, runs/closure_sixth_pass.rst); a clean clone of commit 9c3b5b8
+rebuilt both byte for byte with `make`. The top was built from the same netlist, stage by stage
+with the Makefile's commands: through detailed routing with the flow of commit c7e9519 (seventh
+pass, runs/closure_seventh_pass.rst), then the ECO stage with the flow of commit b2b6dcf (eighth
+pass, runs/closure_eighth_pass.rst), and signed off with `signoff run signoff/zsic.toml --record`.
+Flat timing, clock insertion, the layout check and the scan shift of the top ran on its sign-off
+netlists. Closed: both partitions (SIGNOFF PASS), throughput, latency, utilization, outline,
+channels, M6 bands, SLVT share, scan shift, the top's routing, DRC, LVS and IR drop. Open: the rows
+marked not met.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,22 +55,22 @@ the top's IR drop. Open: the rows marked not met.
 | SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 53.0% at the floorplan | `make floorplan-<partition>` (fourth pass) |
 | Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | `signoff run` (sixth pass) |
-| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
-| Power, whole design (workload, TT) | none | 175.6 mW (the PLL's 6 mW now counted once) | `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | `signoff run signoff/zsic.toml --record` (eighth pass) |
+| Power, whole design (workload, TT) | none | 175.6 mW | `signoff run signoff/zsic.toml --record` (eighth pass) |
 | Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | `signoff run` (sixth pass) |
-| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 289.440 um (119,036 um2), 1.421:1; basis 15,736 um2; lane 10,973 um2 | floorplan stage and `scripts/check_floorplan.py --routed zsic` (seventh pass, 12 of 12 items); partitions' `signoff run` (goals) |
+| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 289.440 um (119,036 um2), 1.421:1; basis 15,736 um2; lane 10,973 um2 | floorplan stage (seventh pass) and `scripts/check_floorplan.py --routed zsic` (eighth pass, 12 of 12 items); partitions' `signoff run` (goals) |
 | Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
 | Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
 | Coverage | 90% of lines and branches | top 99.78% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,equiv,rtl`; the partitions' `signoff run` (fifth pass) |
 | Mutants | 85% of 30, 70% of 20 in control | top 100% and 95% (the one survivor, `zsic_solver.sv` line 572, is equivalent), basis 90% and 95%, lane 93.3% and 70% | `signoff run signoff/zsic.toml --only mutants` at 9e7bf29; the partitions' runs (fifth pass) |
 | Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,170, top 22,677 (its own cells, the SRAMs, partitions and PLL aside) | `make synth-<level>` (fifth pass) |
-| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's hold round and 1,303 SLVT swaps: setup -89.8 ps (TNS -10.07 ns), hold -12.6 ps (TNS -23.2 ps); at global route setup read -119.4 ps | route report of the top (seventh pass) |
-| Top routing | clean | detailed route without markers (11,495 to 0 in 90 minutes, started with 75 global-route overflow), and again after the hold round (13,908 to 0 in 125 minutes); sign-off before the hold round: routing, DRC and LVS pass; after it: 3,916 spacing markers, 24,609 DRC markers and 2 wires missing from the GDS, all from the router's patches that the round's extraction dropped (mended in the flow, not rerun) (not met) | detailed-route and ECO stages; `signoff run` before and `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
-| Setup and hold, top (sign-off) | met at SS and FF | func setup -90.9 ps (229 endpoints, `rx_valid` into `u_admission`); func hold -8.1 ps at FF (2 endpoints); shift hold -14.1 ps at FF (not met) | `signoff run signoff/zsic.toml --record` (seventh pass, after the ECO's hold round) |
-| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 628.5 ps and 196.3 ps, TT 516.9 ps and 167.4 ps, FF 457.2 ps and 165.3 ps; shift SS 705.9 ps (not met; sixth pass 648.9 ps and 221.9 ps) | `scripts/flat_timing.py --insertion` on the seventh pass's sign-off netlist and SPEF |
-| Flat timing, both levels | every port budget and path met | not met: func SS setup -91.5 ps (`rx_valid`), hold -4.5 ps at FF, shift hold -12.4 ps at SS; 15 of 25 partition budget groups short at SS (`u_basis` `tx_` setup -204.2 ps) | `scripts/flat_timing.py` on the seventh pass's sign-off netlist and SPEF |
-| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, one lockup latch between the top's core and register-clock registers, PASS | `scripts/scan_flush.py` on the seventh pass's final netlist |
-| SLVT share, top | at most 25% | top 13.1%, all levels 16.5% | `scripts/check_floorplan.py --routed zsic` (seventh pass) |
+| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's hold round (3,653 HB4 cells) and 1,279 SLVT swaps: setup -131.6 ps (TNS -13.76 ns), hold -13.5 ps; at global route setup read -119.4 ps (seventh pass) | route report of the top (eighth pass) |
+| Top routing | clean | detailed route without markers (11,495 to 0 in 90 minutes, started with 75 global-route overflow, seventh pass), and again after the eighth pass's hold round (every signal net routed afresh, 0 violations after 113 minutes); sign-off: routing, DRC and LVS pass | detailed-route and ECO stages; `signoff run signoff/zsic.toml --record` (eighth pass) |
+| Setup and hold, top (sign-off) | met at SS and FF | func setup -133.1 ps at SS (139 endpoints, `rx_valid` into `u_admission`), -13.9 ps at TT; func hold -8.4 ps at FF (29 endpoints); shift hold -14.7 ps at FF (not met; seventh pass -90.9 ps and -8.1 ps) | `signoff run signoff/zsic.toml --record` (eighth pass) |
+| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 625.5 ps and 192.5 ps, TT 513.7 ps and 163.6 ps, FF 454.1 ps and 161.6 ps; shift SS 702.9 ps (not met; seventh pass 628.5 ps and 196.3 ps) | `scripts/flat_timing.py --insertion` on the eighth pass's sign-off netlist and SPEF |
+| Flat timing, both levels | every port budget and path met | not met: func SS setup -131.8 ps (`rx_valid`), hold -1.0 ps at FF, shift hold -9.1 ps at SS; 15 of 25 partition budget groups short at SS (`u_basis` `tx_` setup -186.5 ps) | `scripts/flat_timing.py` on the eighth pass's sign-off netlist and SPEF |
+| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, one lockup latch between the top's core and register-clock registers, PASS | `scripts/scan_flush.py` on the eighth pass's final netlist |
+| SLVT share, top | at most 25% | top 14.6%, all levels 16.6% | `scripts/check_floorplan.py --routed zsic` (eighth pass) |
 
 ## Top level
 
