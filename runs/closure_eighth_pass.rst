@@ -139,6 +139,16 @@ The project's own checks ran on the same database: ``scripts/check_floorplan.py 
 extracted net), ``scripts/scan_flush.py`` (12 chains), ``make flat-timing`` and ``make
 clock-insertion``.
 
+The hand-off views were collected from this database with the commands of the Makefile's
+``handoff`` target (the build's stage stamps are stale, since the stages ran by hand, so ``make``
+itself was not used): the top's abstract, its Liberty at SS, TT and FF, and the rest.
+``scripts/check_handoff.py`` passed 6 of 6 (41 ports of the top, 674 bits, agree in the LEF, the
+three Liberty views and the netlist), ``scripts/check_gds_assembly.py`` 4 of 4, and
+``scripts/integration_test.py`` passed in 4 minutes 40 seconds with a worst setup slack of 321.0
+ps (``rx_valid``) and a worst hold slack of 116.1 ps (``cl_data[0]``) at the block's pins at SS.
+The four planted faults of these checks (a flipped pin direction, a renamed pin, a moved lane in
+the GDS, a renamed PLL pin) were each caught.
+
 Open
 ----
 

@@ -480,3 +480,23 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - not converging
      - --
      - closure_eighth_pass
+   * - ``make views-all`` and ``make groute-zsic`` in a clean clone of commit 9c3b5b8 (eighth pass)
+     - all
+     - partitions to their views, top to global route
+     - same as the sixth pass's partitions and the seventh pass's global route
+     - --
+     - --
+     - 75
+     - --
+     - partitions byte for byte (netlist, DEF, LEF, Liberty); top's global route and congestion reports identical
+     - closure_eighth_pass
+   * - ``signoff run signoff/zsic.toml --record`` on the eighth pass's database (eighth pass)
+     - top
+     - sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - -133.1 ps (sign-off)
+     - -13.97 ns
+     - -8.4 ps at FF
+     - --
+     - routing, DRC and LVS pass
+     - 119,036 um2 die
+     - closure_eighth_pass

@@ -132,8 +132,8 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 394 s at commit c7e9519 from a clean clone with an empty HOME (.ci/run, 6 parallel
-jobs). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
+never committed. `make ci` took 508 s at commit b955dd5 from a clean clone with an empty HOME (.ci/run, 6 parallel
+jobs, beside an 8-thread detailed route of another build). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
 
 ## RTL freeze
