@@ -44,7 +44,9 @@ global_route -start_incremental
 # Routed wires show what the estimates at global route did not. On the seventh pass's top, a
 # 148 um net on rx_valid (211 um routed, most on M5) took 170 ps and a 424 ps slew, and the
 # resizer's incremental route at global route had put it back after its repair. Data slew and
-# setup are repaired here first, on the extracted parasitics, without the hold cells.
+# setup are repaired here first, on the extracted parasitics, without the hold cells. Note that
+# the resizer has no parasitics for the nets that it changes (EST-0027): on the eighth pass it put
+# a BUFx3 at the driver's end of that wire, and setup after the route was worse than without it.
 if {![info exists eco_setup]} {
   set eco_setup 0
 }
