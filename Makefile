@@ -312,6 +312,17 @@ signoff: signoff-build
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
+# The release bars at every level, on the build that make signoff judged. An open item fails here.
+.PHONY: release
+release:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml --release --out $(BUILD)/signoff/release-$$level > $(SIGNOFF_LOGS)/release-$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -1 $(SIGNOFF_LOGS)/release-$$level.log)"; \
+	done; \
+	exit $$status
+
 # Hand-off views for chip integration. The netlists and parasitics are those that sign-off
 # judged, so make signoff must have run. The top's abstract covers every layer that it uses.
 HANDOFF := $(BUILD)/handoff
