@@ -313,11 +313,12 @@ signoff: signoff-build
 signoff-checks: $(SIGNOFF_CHECKS)
 
 # The release bars at every level, on the build that make signoff judged. An open item fails here.
+RELEASE_LEVELS ?= $(LEVELS)
 .PHONY: release
 release:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(RELEASE_LEVELS); do \
 	  $(SIGNOFF) signoff/$$level.toml --release --out $(BUILD)/signoff/release-$$level > $(SIGNOFF_LOGS)/release-$$level.log 2>&1 || status=1; \
 	  echo "$$level: $$(tail -1 $(SIGNOFF_LOGS)/release-$$level.log)"; \
 	done; \
