@@ -830,17 +830,17 @@ pins on every edge and times them with the SS view.
 Open items
 ----------
 
-The block is not signed off. Both partitions give SIGNOFF PASS (sixth pass). On the eighth
-pass's top, ``signoff run signoff/zsic.toml --record`` gives SIGNOFF OPEN: routing, DRC, LVS, IR
-drop and every other check pass, and slack, clocks and electrical are open. Every open item stands
-with its figure in the project's sign-off pending list and in the README, as below.
+Release 1.0 is not signed off. Both partitions give SIGNOFF PASS, also under the release bars. The
+top gives SIGNOFF OPEN: routing, DRC, LVS, IR drop and every other check pass, and slack, clocks and
+electrical are open, so its run under the release bars fails. Every open item stands with its
+figure in the project's sign-off pending list, in the README and in the release notes, as below.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 56 24
 
    * - Item
-     - Figure on the eighth pass's top
+     - Figure (release 1.0)
      - Limit
    * - Setup and hold (sign-off)
      - ``func`` setup -133.1 ps at SS (139 endpoints, ``rx_valid`` into ``u_admission``) and
@@ -870,5 +870,5 @@ with its figure in the project's sign-off pending list and in the README, as bel
        at FF. ``shift`` 702.9 ps at SS.
      - 595 ps and 100 ps
    * - Cell counts
-     - basis unit 39,693, lane 33,170, top 22,677 (fifth pass's synthesis)
+     - basis unit 39,693, lane 33,170, top 22,668 (release build's synthesis)
      - estimates of 24,000, 19,000 and 11,000, not bars

@@ -500,3 +500,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - routing, DRC and LVS pass
      - 119,036 um2 die
      - closure_eighth_pass
+   * - ``make -j 3 signoff-build``, ``make -j 4 signoff``, ``make handoff``, ``make release`` in a clean clone of commit 61d82b4 (release 1.0)
+     - all
+     - GDS, sign-off, hand-off views; SIGNOFF PASS at both partitions, SIGNOFF OPEN at the top (release bars: PASS, PASS, FAIL)
+     - -133.1 ps (sign-off)
+     - -13.97 ns
+     - -8.4 ps at FF
+     - 75
+     - routing, DRC and LVS pass
+     - 119,036 um2 die
+     - release_1_0

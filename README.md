@@ -9,68 +9,72 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level with both partitions, assembled GDS of the eighth pass, M7 and below](runs/zsic_layout.png)
+![Top level of release 1.0 with both partitions, from its assembled GDS, M7 and below](runs/zsic_layout.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS (sixth pass). The top is the
-seventh pass's route with the eighth pass's ECO hold round (runs/closure_eighth_pass.rst), whose
-extraction now runs in a session of its own. Its sign-off (`signoff run signoff/zsic.toml
---record`) gives SIGNOFF OPEN: routing, DRC, LVS, IR drop on all four supplies, crossings,
-constraints, gate-level simulation and the other checks pass, and slack, clocks and electrical are
-open. Setup misses by 133.1 ps at SS at the `rx_valid` input registers (139 endpoints), hold by
-8.4 ps at FF (29 endpoints), clock pin slew reads 170.3 ps against 60 ps, and 28 pins are over the
-slew limit. Flat timing and clock insertion (625.5 ps, 192.5 ps of skew) are not met. Every miss
-stands in signoff/pending with its figure and cause, and the project's own checks are listed under
-Sign-off.
+This is release 1.0 (doc/release.rst). The design is **not signed off**. Both partitions give
+SIGNOFF PASS, also under the release bars. The top gives SIGNOFF OPEN: routing, DRC, LVS, IR drop
+on all four supplies, crossings, constraints, gate-level simulation and the other checks pass, and
+slack, clocks and electrical are open, so `signoff run --release` fails at the top. Setup misses by
+133.1 ps at SS at the `rx_valid` input registers (139 endpoints), hold by 8.4 ps at FF (29
+endpoints), clock pin slew reads 170.3 ps against 60 ps, and 28 pins are over the slew limit. Flat
+timing and clock insertion (625.5 ps, 192.5 ps of skew) are not met. Every miss stands in
+signoff/pending with its figure and cause, and the project's own checks are listed under Sign-off.
+
+Closed: both partitions, throughput, latency, coverage, mutants, outline, channels, M6 bands, SLVT
+share, scan shift, and the top's routing, DRC, LVS, IR drop and power grid. Open: the top's setup
+and hold, clock pin slew, data slew and capacitance, flat timing across both levels, and insertion
+and skew from the PLL pin. The hand-off views build and read back, and the integration test passes.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `zsic_basis` | SIGNOFF PASS | SIGNOFF PASS |
+| `zsic_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `zsic` | SIGNOFF OPEN (slack, clocks and electrical, each on the pending list) | SIGNOFF FAIL (slack, clocks, electrical) |
+
+Every figure below comes from the release build: a clean checkout of commit 61d82b4 built and
+judged with `make signoff`, `make handoff` and `make release` (times under Use). Its databases are
+identical to those of the eighth pass (runs/closure_eighth_pass.rst): the netlists, DEF and SPEF of
+every level compare equal and the GDS compare equal in KLayout, so that pass's records hold the
+same figures. Later commits change only documents and records, and the release is tagged `v1.0`.
 
 ## Targets and measured results
 
-Figures name their run; the records are in runs/ (runs/runs.rst is the table of runs). Timing is at
-SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at SS and FF with 8 ps, on
-extracted parasitics. The SRAM views are typical only, so paths through the SRAMs are estimates.
+Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at SS and FF
+with 8 ps, on extracted parasitics. The SRAM views are typical only, so paths through the SRAMs are
+estimates. The records of the passes that led here are in runs/ (runs/runs.rst is the table of
+runs, runs/release_1_0.rst the release build's).
 
-The partitions were built with the flow of commit 33cbf83 (RTL of 9e7bf29) and signed off with
-`signoff run --record` (sixth pass, runs/closure_sixth_pass.rst); a clean clone of commit 9c3b5b8
-rebuilt both byte for byte with `make`. The top was built from the same netlist, stage by stage
-with the Makefile's commands: through detailed routing with the flow of commit c7e9519 (seventh
-pass, runs/closure_seventh_pass.rst), then the ECO stage with the flow of commit b2b6dcf (eighth
-pass, runs/closure_eighth_pass.rst), and signed off with `signoff run signoff/zsic.toml --record`.
-Flat timing, clock insertion, the layout check and the scan shift of the top ran on its sign-off
-netlists. Closed: both partitions (SIGNOFF PASS), throughput, latency, utilization, outline,
-channels, M6 bands, SLVT share, scan shift, the top's routing, DRC, LVS and IR drop. Open: the rows
-marked not met.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Throughput | one tone every 3 cycles | 3.000 cycles (107,517 cycles over 35,839 tones, with `pb_` held back 69,621 cycles by the history) | `signoff run` (bench, `+test=workload`) at every level, fourth pass |
+| Throughput | one tone every 3 cycles | 3.000 cycles (107,517 cycles over 35,839 tones, with `pb_` held back 69,621 cycles by the history) | sign-off bench (`+test=workload`) at every level |
 | Latency, north edge to south edge | at most 18 cycles | 13 cycles from the `rx_` handshake to `cl_valid` (14 counting the sampling edge) | same |
-| Setup, partitions | met at SS | basis +21.0 ps, lane +7.4 ps | `signoff run signoff/zsic_basis.toml --record`, `signoff/zsic_lane.toml --record` (sixth pass) |
+| Setup, partitions | met at SS | basis +21.0 ps, lane +7.4 ps | partitions' `signoff run` |
 | Hold, partitions | met at SS and FF | basis +6.6 ps, lane +11.0 ps | same |
-| Insertion inside a partition | at most 280 ps (of 595) | basis 207.6 ps, lane 193.1 ps | `signoff run` (fifth pass) |
-| Skew inside a partition | within 100 ps through the hierarchy | basis 35.5 ps, lane 21.9 ps | `signoff run` (fifth pass) |
-| SLVT share | at most 25% of cells | basis 13.6%, lane 18.9% | `make check-layout-<level>` |
-| Starting utilization | 53% in both partitions | basis 52.3%, lane 53.0% at the floorplan | `make floorplan-<partition>` (fourth pass) |
-| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | `signoff run` (sixth pass) |
-| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | `signoff run signoff/zsic.toml --record` (eighth pass) |
-| Power, whole design (workload, TT) | none | 175.6 mW | `signoff run signoff/zsic.toml --record` (eighth pass) |
-| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | `signoff run` (sixth pass) |
-| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 289.440 um (119,036 um2), 1.421:1; basis 15,736 um2; lane 10,973 um2 | floorplan stage (seventh pass) and `scripts/check_floorplan.py --routed zsic` (eighth pass, 12 of 12 items); partitions' `signoff run` (goals) |
-| Channels between partitions | at most 12 um | 10.368 um and 8.640 um | same |
+| Insertion inside a partition | at most 280 ps (of 595) | basis 207.8 ps, lane 189.2 ps | same |
+| Skew inside a partition | within 100 ps through the hierarchy | basis 35.3 ps, lane 25.0 ps | same |
+| SLVT share | at most 25% of cells | basis 11.3%, lane 18.6%, top 14.6%, all levels 16.6% | `make check-layout-<level>` |
+| Starting utilization | 53% in both partitions | basis 52.3%, lane 53.4% at the floorplan | floorplan stage of each partition |
+| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | partitions' `signoff run` |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | top's `signoff run` |
+| Power, whole design (workload, TT) | none | 175.6 mW | top's `signoff run` |
+| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | partitions' `signoff run` |
+| Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 289.440 um (119,036 um2), 1.421:1; basis 15,736 um2; lane 10,973 um2 | `signoff run` (goals) at every level |
+| Channels between partitions | at most 12 um | 10.368 um at the widest | `make check-layout-zsic` |
 | Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
-| Coverage | 90% of lines and branches | top 99.78% and 99.57%, basis 100% and 99.0%, lane 100% and 100% | `signoff run signoff/zsic.toml --only lock,design,bench,coverage,mutants,equiv,rtl`; the partitions' `signoff run` (fifth pass) |
-| Mutants | 85% of 30, 70% of 20 in control | top 100% and 95% (the one survivor, `zsic_solver.sv` line 572, is equivalent), basis 90% and 95%, lane 93.3% and 70% | `signoff run signoff/zsic.toml --only mutants` at 9e7bf29; the partitions' runs (fifth pass) |
-| Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,170, top 22,677 (its own cells, the SRAMs, partitions and PLL aside) | `make synth-<level>` (fifth pass) |
-| Setup and hold, top (flow) | met at SS and FF | routed and extracted, after the ECO's hold round (3,653 HB4 cells) and 1,279 SLVT swaps: setup -131.6 ps (TNS -13.76 ns), hold -13.5 ps; at global route setup read -119.4 ps (seventh pass) | route report of the top (eighth pass) |
-| Top routing | clean | detailed route without markers (11,495 to 0 in 90 minutes, started with 75 global-route overflow, seventh pass), and again after the eighth pass's hold round (every signal net routed afresh, 0 violations after 113 minutes); sign-off: routing, DRC and LVS pass | detailed-route and ECO stages; `signoff run signoff/zsic.toml --record` (eighth pass) |
-| Setup and hold, top (sign-off) | met at SS and FF | func setup -133.1 ps at SS (139 endpoints, `rx_valid` into `u_admission`), -13.9 ps at TT; func hold -8.4 ps at FF (29 endpoints); shift hold -14.7 ps at FF (not met; seventh pass -90.9 ps and -8.1 ps) | `signoff run signoff/zsic.toml --record` (eighth pass) |
-| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 625.5 ps and 192.5 ps, TT 513.7 ps and 163.6 ps, FF 454.1 ps and 161.6 ps; shift SS 702.9 ps (not met; seventh pass 628.5 ps and 196.3 ps) | `scripts/flat_timing.py --insertion` on the eighth pass's sign-off netlist and SPEF |
-| Flat timing, both levels | every port budget and path met | not met: func SS setup -131.8 ps (`rx_valid`), hold -1.0 ps at FF, shift hold -9.1 ps at SS; 15 of 25 partition budget groups short at SS (`u_basis` `tx_` setup -186.5 ps) | `scripts/flat_timing.py` on the eighth pass's sign-off netlist and SPEF |
-| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, one lockup latch between the top's core and register-clock registers, PASS | `scripts/scan_flush.py` on the eighth pass's final netlist |
-| SLVT share, top | at most 25% | top 14.6%, all levels 16.6% | `scripts/check_floorplan.py --routed zsic` (eighth pass) |
+| Coverage | 90% of lines and branches | top 99.78% and 99.57%, basis 100% and 99.03%, lane 100% and 100% | `signoff run` at every level |
+| Mutants | 85% of 30, 70% of 20 in control | top 100% and 95% (the one survivor, `zsic_solver.sv` line 572, is equivalent, runs/closure_fifth_pass.rst), basis 90% and 95%, lane 93.3% and 70% | same |
+| Cells (estimates, not bars) | basis 24,000, lane 19,000, top 11,000 | synthesized 39,693, 33,170, top 22,668 (its own cells, the SRAMs, partitions and PLL aside) | `signoff run` (size) at every level |
+| Top routing | clean | no router violations (every signal net routed afresh by the ECO stage's hold round); routing, DRC and LVS pass | ECO stage; top's `signoff run` |
+| Setup and hold, top | met at SS and FF | func setup -133.1 ps at SS (139 endpoints, `rx_valid` into `u_admission`), -13.9 ps at TT; func hold -8.4 ps at FF (29 endpoints); shift hold -14.7 ps at FF (not met) | top's `signoff run` |
+| Clock pin slew, top | 60 ps | 170.3 ps at TT, 118 of 5,534 pins over (not met) | same |
+| Insertion and skew from the PLL pin | 595 ps, 100 ps | func SS 625.5 ps and 192.5 ps, TT 513.7 ps and 163.6 ps, FF 454.1 ps and 161.6 ps; shift SS 702.9 ps (not met) | `make clock-insertion` |
+| Flat timing, both levels | every port budget and path met | func SS setup -131.8 ps (`rx_valid`), hold -1.0 ps at FF, shift hold -9.1 ps at SS; 15 of 25 partition budget groups short at SS (`u_basis` `tx_` setup -186.5 ps) (not met) | `make flat-timing` |
+| Scan shift, top with partitions | every chain shifts | 12 chains, 22,488 stages, one lockup latch between the top's core and register-clock registers, PASS | `make scan-flush-zsic` |
 
 ## Top level
 
@@ -120,8 +124,9 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 | `make ci` | the test command: testbench, mutants and early sign-off at every level, the basis unit through global placement, the model tests, the floorplan check and the four-state simulation (.ci/run calls it) |
 | `make gds-<level>` | synthesis to GDS of `zsic_basis`, `zsic_lane` or `zsic`, one database per stage (synth, floorplan, tap, pdn, scan, gplace, place, cts, groute, route, eco, gds) |
 | `make views-<partition>` | abstract (LEF with the reserved M6 bands open) and Liberty of a routed partition, one corner a session |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks; hours |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks; about 6.2 hours with `-j 3` and `-j 4` (below) |
 | `make handoff` | the hand-off views in build/handoff: assembled GDS, LEFs, the top's Liberty at SS, TT and FF, netlists, SPEF per level and corner, SDC by mode and the flat timing reports, read back by scripts/check_handoff.py |
+| `make release` | `signoff run --release` at every level on the build that `make signoff` judged, each into build/signoff/release-<level>; an open item fails |
 | `make integration-test` | the delivered top placed as a macro in a parent outline, supplied, routed to pins on every edge and timed with its SS view, in a fresh OpenROAD session |
 | `$PYTHON_EXE scripts/check_gds_assembly.py` | the top's GDS read back with KLayout: every partition present at the DEF's placement, the SRAMs and PLL referenced |
 | `python3 scripts/budget_table.py` | writes doc/budgets.rst, the partition budgets by port group, from the constraints |
@@ -132,8 +137,17 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 508 s at commit b955dd5 from a clean clone with an empty HOME (.ci/run, 6 parallel
-jobs, beside an 8-thread detailed route of another build). `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
+never committed. `make ci` took 542 s at commit 029e4b9 from a clean clone with an empty HOME (.ci/run, 6 parallel
+jobs, beside an 8-thread detailed route of another build).
+
+The release build (runs/release_1_0.rst) was made from a clean clone on this machine (15 cores,
+47 GB). Building every level took 51.0 minutes of stage time for the basis unit, 42.5 for the
+lane and 269.4 for the top, about 5.3 hours of wall time with `make -j 3` (the partitions side by
+side, the top's detailed route at 22.5 GB and its ECO at 25.0 GB). On that build `make -j 4
+signoff` took 55.3 minutes, `make handoff` 3.2 minutes, `make integration-test` 5.1 minutes and
+`make release` 48.2 minutes (13.5 for the partitions, judged during the top's ECO, and 34.7 for the top). The build ran over two sessions (the partitions and the top through
+global route in the first), so these times are the stage logs' and each make call's, not one
+uninterrupted run. `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
 
 ## RTL freeze
