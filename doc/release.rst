@@ -77,7 +77,8 @@ level's thread count pinned (3 for each partition, 8 for the top).
      - the verdicts below
 
 The clone for this build was made at commit 9c3b5b8, which built the partitions and the top as far
-as global route, and was then brought to commit 61d82b4, which changes no input of those stages. The
+as global route. It was then brought to commit 61d82b4, whose stages have the same inputs, for the
+rest. The
 databases are identical to those of the closure's eighth pass, so the records of that pass give the
 same figures.
 

@@ -4,18 +4,18 @@ Release 1.0 build
 The release was built from a clean clone of the repository on this machine (15 cores, 47 GB), with
 an empty build folder and each level's thread count pinned (3 for each partition, 8 for the top).
 The clone was made at commit 9c3b5b8, which built both partitions and the top through global
-route. It was then brought to commit 61d82b4, which changes no input of those stages, so ``make``
-kept them and built the top's detailed route, ECO and GDS. ``make -j 4 signoff``, ``make handoff``,
-``make release`` and ``make integration-test`` then ran at 61d82b4. The later commits change only
+route. It was then brought to commit dc3faef, which changes no input of those stages, so ``make``
+kept them and built the partitions' GDS and the top's detailed route, ECO and GDS. During the
+top's detailed route it was brought to commit 61d82b4, which adds only the ``release`` target to the
+Makefile. ``make -j 4 signoff``, ``make handoff``, ``make release`` and ``make integration-test``
+ran at 61d82b4. The later commits change only
 documents and records.
 
 Stage times
 -----------
 
 Each stage runs in an OpenROAD session of its own, and its log ends with its elapsed time and peak
-memory.
-
-Stage times are in minutes, with the peak memory where it passed 4 GB.
+memory. The table gives the times in minutes, with the peak memory where it passed 4 GB.
 
 .. list-table::
    :header-rows: 1
