@@ -95,6 +95,21 @@ Flat timing and clock insertion give the eighth pass's figures line for line::
     shift  SS      922.0         0.0           -9.1         -9.1         0/14           14/30                     0/16                    0            FAIL
     shift  FF      923.6         0.0           -6.6         -118.2       1/14           17/30                     0/16                    0            FAIL
 
+Clock insertion and skew from the PLL pin (``make clock-insertion``)::
+
+    mode   corner  sinks  max insertion ps  min insertion ps  skew ps  clock cells  verdict
+    func   SS      22375  625.5             433.0             192.5    5555         FAIL
+    func   TT      22375  513.7             350.1             163.6    5555         FAIL
+    func   FF      22375  454.1             292.5             161.6    5555         FAIL
+    shift  SS      22519  702.9             510.4             192.5    5558         FAIL
+    shift  TT      22519  570.9             385.1             185.8    5558         FAIL
+    shift  FF      22519  500.6             305.4             195.1    5558         FAIL
+
+The index of the flat timing reports, which ``scripts/flat_timing.py`` writes beside them and the
+hand-off carries, is kept as runs/flat_timing_release_1_0.txt. It names the commit, netlists, SPEF
+and SDC that the reports were made from, and the worst slack of every top port group and partition
+pin group in each mode at SS, TT and FF.
+
 ``make release`` applies the release bars. The partitions were judged while the top's ECO ran
 (``make release RELEASE_LEVELS="zsic_basis zsic_lane"``, 13.5 minutes) and the top after its
 sign-off (``make release RELEASE_LEVELS=zsic``, 34.7 minutes)::
