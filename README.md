@@ -137,8 +137,8 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 542 s at commit 029e4b9 from a clean clone with an empty HOME (.ci/run, 6 parallel
-jobs, beside an 8-thread detailed route of another build).
+never committed. `make ci` took 390 s at commit c593d65 from a clean clone with an empty HOME (.ci/run, 6 parallel
+jobs, on an otherwise idle machine), and 542 s at 029e4b9 beside an 8-thread detailed route.
 
 The release build (runs/release_1_0.rst) was made from a clean clone on this machine (15 cores,
 47 GB). Building every level took 51.0 minutes of stage time for the basis unit, 42.5 for the
