@@ -110,7 +110,7 @@ hand-off carries, is kept as runs/flat_timing_release_1_0.txt. It names the comm
 and SDC that the reports were made from, and the worst slack of every top port group and partition
 pin group in each mode at SS, TT and FF.
 
-``make release`` applies the release bars. The partitions were judged while the top's ECO ran
+``make release`` applies the release bars. The partitions were judged while the top's detailed route ran
 (``make release RELEASE_LEVELS="zsic_basis zsic_lane"``, 13.5 minutes) and the top after its
 sign-off (``make release RELEASE_LEVELS=zsic``, 34.7 minutes)::
 

@@ -145,9 +145,12 @@ The release build (runs/release_1_0.rst) was made from a clean clone on this mac
 lane and 269.4 for the top, about 5.3 hours of wall time with `make -j 3` (the partitions side by
 side, the top's detailed route at 22.5 GB and its ECO at 25.0 GB). On that build `make -j 4
 signoff` took 55.3 minutes, `make handoff` 3.2 minutes, `make integration-test` 5.1 minutes and
-`make release` 48.2 minutes (13.5 for the partitions, judged during the top's ECO, and 34.7 for the top). The build ran over two sessions (the partitions and the top through
-global route in the first), so these times are the stage logs' and each make call's, not one
-uninterrupted run. `tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
+`make release` 48.2 minutes (13.5 for the partitions, judged during the top's detailed route,
+and 34.7 for the top). `make signoff` exits with an error, since flat timing and clock insertion
+fail. The build ran over two sessions (the partitions and the top through global route in the
+first), so these times are the stage logs' and each make call's, not one uninterrupted run.
+
+`tests/faults/run.sh` plants one miss for each item of the project's own checks and expects
 each to be caught; it is run by hand, not in CI.
 
 ## RTL freeze
