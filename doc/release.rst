@@ -144,8 +144,10 @@ build's sign-off and the project's own checks.
      - basis unit 39,693, lane 33,170, top 22,668 synthesized
      - estimates of 24,000, 19,000 and 11,000, not bars
 
-The timing items share one cause, the top's clock tree. Its latest sinks sit on the levelling's delay
-stages and its earliest are the history SRAMs' clock pins, so that the ``rx_`` capture registers
-are clocked about 100 ps before the budgets' reference register, and the levelling buffers' leaf
-nets spread over 80 to 170 um. The step that remains is a new tree from the tree stage, with
-repeaters on the long data wires ahead of the hold round's route.
+The timing and clock items follow mostly from the top's clock tree. Its latest sinks sit on the
+levelling's delay stages and its earliest are the history SRAMs' clock pins, so that the ``rx_``
+capture registers are clocked about 100 ps before the budgets' reference register, and the
+levelling buffers' leaf nets spread over 80 to 170 um. The slew and capacitance items, and part of
+the ``rx_valid`` setup miss (a 150 um wire stage of 188 ps), come from long data wires that the
+hold round's fresh route left without repeaters. The step that remains is a new tree from the tree
+stage, with repeaters on the long data wires ahead of the hold round's route.
