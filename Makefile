@@ -113,10 +113,10 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/place.done
 	$$(call run,$(1),$$(or $$(CTS_SCRIPT_$(1)),cts),$(REPAIR_CORNERS))
 	touch $$@
 
-$(BUILD)/$(1)/groute.sha: FORCE $(BUILD)/$(1)/cts.sha flow/scripts/global_route.tcl $$(GROUTE_INPUTS_$(1))
+$(BUILD)/$(1)/groute.sha: FORCE $(BUILD)/$(1)/cts.sha flow/scripts/global_route.tcl $$(GROUTE_SCRIPT_$(1)) $$(GROUTE_INPUTS_$(1))
 	$$(call stamp)
 $(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.sha | $(BUILD)/$(1)/cts.done
-	$$(call run,$(1),global_route,$(REPAIR_CORNERS))
+	$$(call run,$(1),$$(or $$(basename $$(notdir $$(GROUTE_SCRIPT_$(1)))),global_route),$(REPAIR_CORNERS))
 	touch $$@
 
 $(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/groute.sha flow/scripts/detail_route.tcl flow/scripts/route_report.tcl \
@@ -153,6 +153,7 @@ PDN_zsic := pdn_top
 
 # the top's clock distribution is a trunk with taps and branches, and local trees below the taps
 CTS_SCRIPT_zsic := clock_top
+GROUTE_SCRIPT_zsic := flow/scripts/groute_top.tcl
 CTS_INPUTS_zsic := flow/scripts/clock_levels.tcl flow/scripts/clock_groups.tcl flow/zsic/cts_settings.tcl
 
 # the top's router settings

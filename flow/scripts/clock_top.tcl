@@ -435,8 +435,12 @@ puts "clock top: [llength $spine_nodes] trunk and spine nodes, $region_index reg
 # The memories have a tree of their own, straight from the node nearest to them and not behind
 # the node's shared delay, so that all of their delay sits at their own root and can be taken out
 # again at global route. Behind the shared delay they came 25 ps after T there, the latest group.
+# The centre is taken from the clock pins, not the macros' origins: from the origins the nearest node
+# was one at the macros' foot, 166 um below their pins, and that wire made the memories the latest
+# group at FF (371 ps against 343 for the next, release 1.1 global route).
 set memory_pins [lmap inst $memories {$inst findITerm clk}]
-lassign [centroid $memory_pins] x y
+set x [expr {[tcl::mathop::+ {*}[lmap pin $memory_pins {lindex [center [$pin getBBox]] 0}]] / [llength $memory_pins]}]
+set y [expr {[tcl::mathop::+ {*}[lmap pin $memory_pins {lindex [center [$pin getBBox]] 1}]] / [llength $memory_pins]}]
 lassign [nearest_node $x $y] node_x node_y node_net
 set net [clock_buffer $tap_master memories $node_net $x $y]
 move_loads $memory_pins $net
