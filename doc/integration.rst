@@ -550,9 +550,9 @@ be missed. The timing at the ports is as follows, in ``reg_clk`` cycles unless m
    * - Event
      - Timing
    * - ``rst_n`` or ``reg_rst_n`` falls, until no stream port accepts a transfer
-     - At most 3 cycles and 2 ``core_clk`` cycles (32 ns)
+     - At most 3 cycles and 3 ``core_clk`` cycles (33 ns)
    * - ``rst_n`` or ``reg_rst_n`` rises, until stream transfers can resume
-     - 11 to 12 cycles and 2 ``core_clk`` cycles
+     - 10 to 11 cycles and 3 to 4 ``core_clk`` cycles (103 to 114 ns)
    * - ``CORE_RESET`` reads 1
      - From at most 3 cycles after the fall until 14 to 16 cycles after the rise
    * - ``reg_rst_n``, register logic in reset
@@ -567,9 +567,9 @@ The resets are applied in this order:
    at least three cycles ahead of ``ref_clk``.
 2. Both resets are held for at least 50 ns with ``reg_clk`` running. ``csr_req`` must be low
    while ``reg_rst_n`` is asserted, because the requester belongs to the ``reg_rst_n`` domain.
-3. The resets may be released in either order. Stream transfers can resume 11 to 12 ``reg_clk``
-   cycles and 2 ``core_clk`` cycles after the later release, once the PLL has locked. While lock
-   is low the core stays in reset, until 11 to 12 ``reg_clk`` cycles after lock returns.
+3. The resets may be released in either order. Stream transfers can resume 10 to 11 ``reg_clk``
+   cycles and 3 to 4 ``core_clk`` cycles after the later release, once the PLL has locked. While
+   lock is low the core stays in reset, until 10 to 11 ``reg_clk`` cycles after lock returns.
    Software can read ``PLL_STATUS.CORE_RESET`` before it accesses a core register.
 
 In test mode ``rst_n`` or ``reg_rst_n`` is held low from power-up, and PLL lock no longer holds the

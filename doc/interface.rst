@@ -119,9 +119,10 @@ When the ``rx_first`` handshake of symbol n comes first, symbol n passes unmatch
 vectors are dropped as they arrive, one a cycle, so ``pb_`` catches up and symbol n+1 is matched.
 Otherwise the order of traffic on ``tx_``, ``pb_`` and ``rx_`` is free.
 
-``tx_ready``, ``pb_ready``, ``rx_ready``, ``bt_valid`` and ``cl_valid`` are gated with the core
-reset, so no stream port accepts or offers a transfer while the core is in reset, from the first
-cycle of the reset.
+``tx_ready``, ``pb_ready``, ``rx_ready``, ``bt_valid`` and ``cl_valid`` are registers at the pins
+that take the core reset one cycle ahead (the output of the core reset synchronizer, which a
+register follows to give the core reset), so no stream port accepts or offers a transfer while the
+core is in reset, from the first cycle of the reset, and no gate lies between the reset and a pin.
 
 A core reset drops the tones and samples in flight. After it the rest of an interrupted symbol is
 passed, not dropped: received tones leave unchanged with their own ``cl_tone``, ``cl_first`` and
@@ -316,7 +317,7 @@ taken as a new access.
 A write to ``PLL_CTRL`` or ``PLL_FRAC`` that changes a setting holds the core in reset from the
 next cycle, and the setting reaches the PLL 3 cycles later, so the core's reset synchronizer has
 taken the reset before the clock stops or changes. The PLL then relocks, and the core stays in
-reset until 11 to 12 cycles after lock returns. Writing ``ENABLE`` low stops ``core_clk`` with the
+reset until 10 to 11 cycles after lock returns. Writing ``ENABLE`` low stops ``core_clk`` with the
 core in reset and every stream port closed, until the PLL is enabled and locked again. Rewriting
 the current values has no effect.
 
@@ -333,9 +334,11 @@ phase of the asynchronous edge against ``reg_clk``.
    * - Event
      - Timing
    * - ``rst_n`` or ``reg_rst_n`` falls, until no stream port accepts a transfer
-     - At most 3 cycles and 2 ``core_clk`` cycles (32 ns)
+     - At most 3 cycles and 3 ``core_clk`` cycles (33 ns)
    * - ``rst_n`` or ``reg_rst_n`` rises, until stream transfers can resume
-     - 11 to 12 cycles and the 2 ``core_clk`` cycles of the core synchronizer
+     - 10 to 11 cycles and 3 to 4 ``core_clk`` cycles (103 to 114 ns): ``core_run`` rises at the
+       eleventh ``reg_clk`` edge after the release, and the core reset synchronizer, the register
+       after it and the pin registers take one ``core_clk`` edge each
    * - ``CORE_RESET`` reads 1
      - From at most 3 cycles after the fall until 14 to 16 cycles after the rise
    * - ``reg_rst_n``, register logic in reset
@@ -343,22 +346,23 @@ phase of the asynchronous edge against ``reg_clk``.
    * - Loss of lock, until ``LOCK_LOST`` reads 1
      - At most 3 cycles
    * - Loss of lock, until the core is in reset
-     - At most 3 cycles and 2 ``core_clk`` cycles, and lasting until 11 to 12 cycles after lock
+     - At most 3 cycles and 3 ``core_clk`` cycles, and lasting until 10 to 11 cycles after lock
        returns
    * - A setting change in ``PLL_CTRL`` or ``PLL_FRAC``, until no stream port accepts a transfer
-     - At most 1 cycle and 2 ``core_clk`` cycles, before the PLL sees the change
+     - At most 1 cycle and 3 ``core_clk`` cycles, before the PLL sees the change
    * - Power-up, until no stream port accepts or offers a transfer
-     - From the third ``core_clk`` rising edge after the PLL starts (the sixth ``scan_clk`` edge
+     - From the fourth ``core_clk`` rising edge after the PLL starts (the seventh ``scan_clk`` edge
        in test mode)
 
-At power-up every core register, the core reset synchronizer included, starts in an arbitrary
-state. ``core_run`` is low from the third ``reg_clk`` edge, because the PLL has not locked, and the
-PLL output must start after that edge. The core reset synchronizer shows its power-up state at the
-first two rising edges of ``core_clk``, so at those edges the stream ports may show the power-up
-state of their registers, and a handshake there transfers nothing. From the third rising edge of
-``core_clk`` until the release, no stream port accepts or offers a transfer. In test mode the
-register logic and the core both run on ``scan_clk``, and the same holds from the sixth rising
-edge of ``scan_clk``, with ``rst_n`` or ``reg_rst_n`` low from power-up.
+At power-up every core register, the core reset synchronizer and the register after it included,
+starts in an arbitrary state. ``core_run`` is low from the third ``reg_clk`` edge, because the PLL
+has not locked, and the PLL output must start after that edge. The core reset synchronizer shows
+its power-up state at the first three rising edges of ``core_clk``, so at those edges the stream
+ports may show the power-up state of their registers, and a handshake there transfers nothing.
+From the fourth rising edge of ``core_clk`` until the release, no stream port accepts or offers a
+transfer. In test mode the register logic and the core both run on ``scan_clk``, and the same
+holds from the seventh rising edge of ``scan_clk``, with ``rst_n`` or ``reg_rst_n`` low from
+power-up.
 
 Contention
 ----------

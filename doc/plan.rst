@@ -792,7 +792,10 @@ Resets
 Every reset enters through a two-stage ``zsic_sync`` on the clock that it resets, and all logic
 behind it resets synchronously. ``rst_n`` and the PLL lock are synchronized on ``reg_clk`` and
 merged there into one signal, ``core_run``, which feeds both the core reset synchronizer and
-``PLL_STATUS.CORE_RESET``. Any ``reg_clk`` cycle in which ``rst_n`` or lock (outside test mode) is
+``PLL_STATUS.CORE_RESET``. On ``core_clk`` one register follows the core reset synchronizer and
+gives the core reset; the synchronizer's output, one cycle ahead of it, goes to the stream ports'
+pin registers, which close at the edge where the core enters reset with no gate between the reset
+and a pin (release 1.1, below). Any ``reg_clk`` cycle in which ``rst_n`` or lock (outside test mode) is
 seen low reloads a counter of 12 cycles. ``core_run`` rises 9 cycles after the last such cycle,
 and ``CORE_RESET`` clears 4 cycles after that, so the core has left reset before the register side
 sends it a request. The core therefore stays in reset for as long as lock is low, whether the PLL
@@ -831,7 +834,7 @@ not follow them.
 
 Whatever its source, the core reset lasts at least 9 ``reg_clk`` cycles (90 ns, 90 ``core_clk``
 cycles) and ``CORE_RESET`` stays high for at least 13. This clears the two-stage synchronizers on
-both sides (2 cycles each), opens every clock gate held open by reset (2 ``core_clk`` cycles),
+both sides (2 cycles each) and the register after the core's (1 ``core_clk`` cycle), opens every clock gate held open by reset (2 ``core_clk`` cycles),
 clears the crossing acknowledge and lets it reach the register side (1 ``core_clk`` and 2
 ``reg_clk`` cycles), and leaves more than 80 cycles for the pipelined copies of the reset in the
 partitions. The minimum length of ``rst_n`` and ``reg_rst_n`` is 5 ``reg_clk`` cycles, so that the
@@ -922,3 +925,17 @@ and is listed below with it.
        into ``u_cleaned``, whose setup left no room for a delay cell, so that bank must sit at its
        pins. The latency goes from 13 to 14 cycles, and a ``bt_`` word from 7 to 9 cycles after
        its sample.
+   * - (this change)
+     - The stream ports' ready and valid are pin registers with no gate after them. In release 1.1's
+       first global route the worst setup path of the top ran from the core reset synchronizer in
+       the east region, through the AND that gated ``pb_ready`` with ``core_rst_n``, to the pin
+       (-75.6 ps at SS), and in the run before it the same AND on ``cl_valid`` missed by 86.5 ps.
+       One register now follows the core reset synchronizer and gives the core reset, and the pin
+       registers take the synchronizer's output, a cycle ahead of the core reset, into their next
+       state, so they close at the edge where the core enters reset. The ports close one
+       ``core_clk`` cycle later after a reset source falls (33 ns in place of 32 ns) and reopen one
+       cycle later after it rises; Interface, Reset timing at the ports gives the new figures.
+       The latency and the rate are unchanged. The bench's release window, set from that table,
+       showed that its release row had been one ``reg_clk`` cycle long since release 1.0 (the
+       ports reopen 10 to 11 cycles after the release, not 11 to 12; the bench had allowed 100 ns
+       and so never saw it), and the row is corrected with the core cycles added.

@@ -53,6 +53,7 @@ module zsic
 
   logic core_clk;
   logic core_rst_n;
+  logic core_rst_ahead_n;
   logic cancel_enable;
   logic solve_enable;
   logic [31:0] diag_load;
@@ -189,6 +190,7 @@ module zsic
     .csr_rdata(csr_rdata),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .core_rst_ahead_n(core_rst_ahead_n),
     .cancel_enable(cancel_enable),
     .solve_enable(solve_enable),
     .diag_load(diag_load),
@@ -215,6 +217,7 @@ module zsic
   ) u_rx_slice (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .rst_ahead_n(core_rst_ahead_n),
     .in_valid(rx_valid),
     .in_ready(rx_ready),
     .in_data({rx_first, rx_symbol, rx_tone, rx_data}),
@@ -231,6 +234,7 @@ module zsic
   ) u_pb_slice (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .rst_ahead_n(core_rst_ahead_n),
     .in_valid(pb_valid),
     .in_ready(pb_ready),
     .in_data({pb_first, pb_symbol, pb_data}),
@@ -247,6 +251,7 @@ module zsic
   ) u_tx_slice (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .rst_ahead_n(core_rst_ahead_n),
     .in_valid(tx_valid),
     .in_ready(tx_ready),
     .in_data({tx_first, tx_data}),
@@ -504,6 +509,7 @@ module zsic
   ) u_bt_slice (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .rst_ahead_n(core_rst_ahead_n),
     .in_valid(basis_bt_valid),
     .in_ready(basis_bt_ready),
     .in_data({basis_bt_first, basis_bt_data}),
@@ -512,7 +518,7 @@ module zsic
     .out_data({bt_first, bt_data})
   );
 
-  assign bt_valid = terms_valid & core_rst_n;
+  assign bt_valid = terms_valid;
 
   zsic_lane u_lane0 (
     .clk(core_clk),
@@ -658,6 +664,7 @@ module zsic
   ) u_cleaned (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .rst_ahead_n(core_rst_ahead_n),
     .in_valid(&lane_cl_valid),
     .in_ready(lane_cl_ready),
     .in_data({cleaned_mark, lane_cl_data}),
@@ -666,6 +673,6 @@ module zsic
     .out_data({cl_symbol, cl_first, cl_tone, cl_data})
   );
 
-  assign cl_valid = cleaned_valid & core_rst_n;
+  assign cl_valid = cleaned_valid;
 
 endmodule

@@ -16,6 +16,7 @@ module zsic_control
   output logic [31:0] csr_rdata,
   output logic core_clk,
   output logic core_rst_n,
+  output logic core_rst_ahead_n,
   output logic cancel_enable,
   output logic solve_enable,
   output logic [31:0] diag_load,
@@ -84,6 +85,7 @@ module zsic_control
     .pll_applied({pll_enable, pll_div_int, pll_div_frac}),
     .reg_reset_n(reg_reset_n),
     .core_rst_n(core_rst_n),
+    .core_rst_ahead_n(core_rst_ahead_n),
     .core_in_reset(core_in_reset),
     .lock(lock),
     .lock_drop(lock_drop)

@@ -4,6 +4,7 @@ module zsic_input_slice #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_ahead_n,
   input  logic in_valid,
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -32,8 +33,10 @@ module zsic_input_slice #(
     return (index == INDEX_W'(ENTRIES - 1)) ? '0 : index + 1'b1;
   endfunction
 
-  // the port's valid reaches this register and nothing else
-  assign in_ready = ready_q & rst_n;
+  // the port's valid reaches this register and nothing else, and the port's ready is a register:
+  // rst_ahead_n is the core reset one cycle ahead, so ready_q falls at the edge where the core
+  // enters reset and stays low until a cycle after it leaves
+  assign in_ready = ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -74,7 +77,8 @@ module zsic_input_slice #(
       last_index <= load_index;
       if (give)
         read_index <= advance(read_index);
-      ready_q <= (ready_if_free & (worst_next < COUNT_W'(ENTRIES))) | (ready_if_empty & (worst_next == '0));
+      ready_q <= rst_ahead_n &
+                 ((ready_if_free & (worst_next < COUNT_W'(ENTRIES))) | (ready_if_empty & (worst_next == '0)));
     end
   end
 

@@ -3,6 +3,7 @@ module zsic_output_slice #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_ahead_n,
   input  logic in_valid,
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -34,14 +35,16 @@ module zsic_output_slice #(
     end
   end
 
-  // in_ready is registered, so it must promise room for a word that arrives while nothing leaves
+  // in_ready is registered, so it must promise room for a word that arrives while nothing leaves.
+  // out_valid is the port's valid: rst_ahead_n, the core reset one cycle ahead, clears it at the
+  // edge where the core enters reset, with no gate between the reset and the pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      out_valid <= head_valid_next;
+      out_valid <= head_valid_next & rst_ahead_n;
       spare_valid <= spare_valid_next;
       in_ready <= !(head_valid_next & spare_valid_next);
     end

@@ -9,6 +9,7 @@ module zsic_resets (
   output logic [23:0] pll_applied,
   output logic reg_reset_n,
   output logic core_rst_n,
+  output logic core_rst_ahead_n,
   output logic core_in_reset,
   output logic lock,
   output logic lock_drop
@@ -101,11 +102,18 @@ module zsic_resets (
   // so the core has left reset before the next request reaches it
   assign core_in_reset = ~core_ready;
 
-  // core reset synchronizer
+  // core reset synchronizer, then one register more
+  // The stream ports' registers take the synchronizer's output, one cycle ahead of the core reset,
+  // into their next state, so they close at the edge where the core enters reset without a gate
+  // between the reset and the pins.
   zsic_sync u_core_reset_sync (
     .clk(core_clk),
     .d(core_run),
-    .q(core_rst_n)
+    .q(core_rst_ahead_n)
   );
+
+  always_ff @(posedge core_clk) begin
+    core_rst_n <= core_rst_ahead_n;
+  end
 
 endmodule

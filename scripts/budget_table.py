@@ -21,7 +21,7 @@ DIE_PORTS = {
     ("cl_", "in"): ("cl_ready", "in"),
 }
 
-RESET = ("``rst_n`` is the output of the top's core reset synchronizer (``core_rst_n``), a register, as "
+RESET = ("``rst_n`` is the register after the top's core reset synchronizer (``core_rst_n``), as "
          "the SDC says (\"reset and scan enable from the top's registers\"). No split of the {value} ps "
          "between that register and the wire is written.")
 SCAN_IN = ("The SDC calls ``scan_en`` a register output, but it is wired straight from the die port, and "

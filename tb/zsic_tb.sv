@@ -119,8 +119,9 @@ module zsic_tb;
   bit finishing = 1'b0;
 
   // Stream ports are sampled at a falling edge of core_clk_out for the rising edge that follows.
-  // Until the core reset synchronizer has been loaded the ports show their power-up state, so a
-  // handshake at one of the first power_up_edges rising edges is neither counted nor judged.
+  // Until the core reset synchronizer and the register after it are loaded the ports show their
+  // power-up state, so a handshake at one of the first power_up_edges rising edges is neither counted
+  // nor judged.
   int power_up_edges = POWER_UP_SYNC_EDGES;
   logic ports_live;
   logic ports_judged;
@@ -496,14 +497,14 @@ module zsic_tb;
     end
   endfunction
 
-  function automatic void source_rises();
+  function automatic void source_rises(input real exit_ns = CORE_RESET_EXIT_NS);
     reset_released = $realtime;
-    reset_until = $realtime + CORE_RESET_EXIT_NS;
+    reset_until = $realtime + exit_ns;
   endfunction
 
   always @(posedge port_clk) begin
     if (pll_force_unlock && !test_mode)
-      source_rises();
+      source_rises(LOCK_RESET_EXIT_NS);
   end
 
   // Tones and samples still in flight when the core is surely in reset are lost, so the queues
@@ -514,9 +515,15 @@ module zsic_tb;
       bt_queue.delete();
       tx_outstanding = 0;
       tx_after_reset = 1'b1;
-      if (ports_judged && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid))
-        fail($sformatf("stream port active %0.1f ns after a core reset source fell (tx_ready %b pb_ready %b rx_ready %b bt_valid %b cl_valid %b)",
-                       $realtime - reset_fell, tx_ready, pb_ready, rx_ready, bt_valid, cl_valid));
+      if (ports_judged && (tx_ready || pb_ready || rx_ready || bt_valid || cl_valid)) begin
+        if (reset_source)
+          fail($sformatf("stream port active %0.1f ns after a core reset source fell (tx_ready %b pb_ready %b rx_ready %b bt_valid %b cl_valid %b)",
+                         $realtime - reset_fell, tx_ready, pb_ready, rx_ready, bt_valid, cl_valid));
+        else
+          fail($sformatf("stream port active %0.1f ns after a core reset source rose, before %0.1f ns (tx_ready %b pb_ready %b rx_ready %b bt_valid %b cl_valid %b)",
+                         $realtime - reset_released, reset_until - reset_released, tx_ready, pb_ready, rx_ready,
+                         bt_valid, cl_valid));
+      end
     end
   end
 

@@ -11,18 +11,25 @@ package zsic_tb_pkg;
   localparam real REG_RESET_MIN_NS = 50.0;
   localparam real LOCK_LOSS_MIN_NS = 10.0;
 
-  // The stream ports are gated with the core reset, so they are quiet at most 3 reg_clk and
-  // 2 core_clk cycles after a source falls.
-  localparam real CORE_RESET_ENTRY_NS = 3 * REG_PERIOD_NS + 2 * 1.0;
+  // The stream port registers close with the core reset, which follows the two-stage core reset
+  // synchronizer by one more register, so they are quiet at most 3 reg_clk and 3 core_clk cycles
+  // after a source falls.
+  localparam real CORE_RESET_ENTRY_NS = 3 * REG_PERIOD_NS + 3 * 1.0;
 
   // At power-up core_run is low from the third edge of the register clock, and the core reset
-  // synchronizer shows its own power-up state for two more core_clk edges. The PLL starts after
-  // that third edge, but in test mode the core and register logic share scan_clk.
+  // synchronizer and the register after it show their own power-up state for three more core_clk
+  // edges. The PLL starts after that third edge, but in test mode the core and register logic
+  // share scan_clk.
   localparam int POWER_UP_RUN_EDGES = 3;
-  localparam int POWER_UP_SYNC_EDGES = 2;
+  localparam int POWER_UP_SYNC_EDGES = 3;
 
-  // core reset release, from the rise of rst_n or reg_rst_n or the last edge that saw lock low
-  localparam real CORE_RESET_EXIT_NS = 100.0;
+  // Stream transfers resume no sooner than 10 reg_clk and 3 core_clk cycles after rst_n or reg_rst_n
+  // rises. The lock window starts at the last edge that saw lock low, before lock returns, so it
+  // takes only the 10 cycles that the core stays in reset after lock returns.
+  localparam real CORE_RESET_EXIT_NS = 10 * REG_PERIOD_NS + 3 * 1.0;
+  localparam real LOCK_RESET_EXIT_NS = 10 * REG_PERIOD_NS;
+
+  // CORE_RESET status windows, from the fall and from the release
   localparam real CORE_RESET_STATUS_ENTRY_NS = 40.0;
   localparam real CORE_RESET_STATUS_SET_NS = 120.0;
   localparam real CORE_RESET_STATUS_CLEAR_NS = 160.0;
