@@ -925,7 +925,7 @@ and is listed below with it.
        into ``u_cleaned``, whose setup left no room for a delay cell, so that bank must sit at its
        pins. The latency goes from 13 to 14 cycles, and a ``bt_`` word from 7 to 9 cycles after
        its sample.
-   * - (this change)
+   * - b9bad6f
      - The stream ports' ready and valid are pin registers with no gate after them. In release 1.1's
        first global route the worst setup path of the top ran from the core reset synchronizer in
        the east region, through the AND that gated ``pb_ready`` with ``core_rst_n``, to the pin
