@@ -265,3 +265,76 @@ In shift at FF the memories are still the latest (398.9 ps) and a register-clock
 earliest (``u_control.u_resets.pll_applied``, 298.3 ps). This is the flow as committed; detailed
 routing was not started. Open: the memories' own tree, the register clock's tree in shift at FF,
 and the port paths that AND ``core_rst_n`` into ``cl_valid`` and the input ready signals.
+
+Pin registers without a reset gate, memories by their pins, a second setup round
+--------------------------------------------------------------------------------
+
+Three changes went into the next build from placement (commits 4f8b020 and b9bad6f): the stream
+ports' ready and valid became pin registers that take the core reset a cycle ahead, so no AND
+with ``core_rst_n`` lies between the reset synchronizer and a pin; the memories' tree hangs on the
+spine node nearest their clock pins, where before the macros' origins had put it on a node at
+their foot, 166 um below the pins; and the top's global route (``groute_top.tcl``) repeats the
+resizer's setup round on the new guides.
+
+The solver field registers' clock, which read 409.6 ps in the stage report against 474.0 ps at the
+levelling, was traced on the previous database with ``report_checks -format
+full_clock_expanded``: the capture path is timed early with the constraints' 0.95 derate and the
+launch path late with 1.05, on about 300 ps of clock path that the two do not share below the
+trunk's third stage. The levelling's table gives late arrivals only. The difference is the
+derate, not the tree.
+
+Tree stage (``make groute-zsic``, 329 s): T 464.2 ps, skew over the groups 44.2 ps, 543 delay
+stages, 169 clock gate copies, 610 hold misses before repair (worst -72.4 ps). Global route (1,859.8
+s at 8 threads, overflow 0): against the basis unit's 511.5 ps the groups were levelled to 514.0 ps
+with 47.8 ps of skew, the memories at 502.5 to 511.5 ps; hold 799 misses before repair and 65
+after. The first setup round ended at -25.9 ps once its 1,476 repair buffers had been legalized
+and routed; the second found 38 endpoints, resized 9 cells and added 3 buffers. The stage report:
+
+.. code-block:: text
+
+   setup_wns_ps 6.0
+   setup_tns_ps 0.0
+   hold_wns_ps -25.7
+   hold_tns_ps -1284.2
+
+The hold misses are the ``tx_`` and ``pb_`` input ports into their pin registers (-21.9 ps at
+worst), which the ECO's hold round takes. ``make clock-insertion-groute``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Mode
+     - Corner
+     - Insertion
+     - Skew
+     - Verdict (595 ps, 100 ps)
+   * - func
+     - SS
+     - 545.5 ps
+     - 57.9 ps
+     - PASS
+   * - func
+     - FF
+     - 363.5 ps
+     - 79.4 ps
+     - PASS
+   * - shift
+     - SS
+     - 605.8 ps
+     - 82.4 ps
+     - FAIL
+   * - shift
+     - FF
+     - 391.2 ps
+     - 92.5 ps
+     - PASS
+
+The memories are no longer the latest group at FF (355.7 ps against 363.5 ps inside the basis
+unit). The latest sink in both modes at SS is the scan chain's lockup latch ``scan_lockup_0``,
+measured at its active edge (545.5 ps in func, 605.8 ps in shift), and the latest registers are
+the solver's ``g_word[1]`` at 540.0 ps, 26 ps after T and inside its window. T rose from 464.2 ps
+at the tree stage to 514.0 ps on the guides, the basis unit's branch by 52 ps. The gate for
+detailed routing asks for about 500 ps of insertion in func; 540 ps at the registers is over it,
+and under the specification's 595 ps. Skew holds at 57.9 ps at SS (gate 80 ps). Detailed routing
+was started on this database, with the shift figure at the lockup latch left for the ECO.

@@ -590,3 +590,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - --
      - clock_tree
+   * - ``make groute-zsic`` from synthesis: pin registers without a reset gate, memories' tree by their pins, second setup round on the guides
+     - top
+     - global route; insertion func SS 545.5 ps (registers 540.0 ps), skew 57.9 ps (SS), 79.4 ps (FF), shift SS 605.8 ps at the lockup latch (make clock-insertion-groute)
+     - +6.0 ps
+     - 0
+     - -25.7 ps (input ports into the pin registers); 799 misses before repair, 65 after
+     - 0
+     - --
+     - 26,666 placed cells, 1,479 repair buffers
+     - clock_tree
