@@ -338,3 +338,43 @@ at the tree stage to 514.0 ps on the guides, the basis unit's branch by 52 ps. T
 detailed routing asks for about 500 ps of insertion in func; 540 ps at the registers is over it,
 and under the specification's 595 ps. Skew holds at 57.9 ps at SS (gate 80 ps). Detailed routing
 was started on this database, with the shift figure at the lockup latch left for the ECO.
+
+Detailed route and ECO
+----------------------
+
+Detailed routing started from that global route (``make route-zsic``, 1,709.9 s at 8 threads, peak
+11.3 GB; the router's own time 24 minutes): zero violations after the stubborn-tile iterations,
+against 89.9 to 112.0 minutes for release 1.0's top, which started from 75 overflow.
+
+The ECO (``make gds-zsic``, 1,532.5 s) repairs hold on the routed database and routes only the
+nets that it changed, then swaps cells on failing setup paths and weak drivers over the slew
+limit to their SLVT twins (build/zsic/eco_hold_report.txt, eco_report.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Step
+     - Setup WNS
+     - Hold WNS (SS / FF)
+     - Hold endpoints
+   * - Routed database
+     - -2.0 ps
+     - -9.3 / -32.6 ps
+     - 71
+   * - After the resizer's rounds and delay cells at 6 pins
+     - -2.0 ps
+     - +16.6 / -8.6 ps
+     - 4
+   * - After the incremental route (388 of 34,032 nets, 1,233 s)
+     - -27.7 ps
+     - +16.7 / +4.1 ps
+     - 0
+   * - After 334 SLVT swaps (319 on setup paths, 15 slew drivers)
+     - +6.4 ps
+     - +4.3 ps
+     - 0
+
+The ECO added 194 cells (193 HB4xp67, one BUFx2); release 1.0's top took 3,653 hold cells and a
+fresh route of every signal net. The stage's final report (build/zsic/route_report.txt) reads setup
++6.4 ps, hold +4.3 ps and no router violations.

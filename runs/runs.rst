@@ -600,3 +600,23 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - 26,666 placed cells, 1,479 repair buffers
      - clock_tree
+   * - ``make route-zsic`` on that global route
+     - top
+     - detailed route (1,709.9 s)
+     - -2.0 ps
+     - --
+     - -32.6 ps at FF (71 endpoints)
+     - --
+     - 0
+     - --
+     - clock_tree
+   * - ``make gds-zsic``: ECO hold round with incremental route, SLVT swaps, GDS
+     - top
+     - ECO and GDS (1,532.5 s)
+     - +6.4 ps
+     - 0
+     - +4.3 ps
+     - --
+     - 0
+     - 194 hold cells, 334 SLVT swaps
+     - clock_tree
