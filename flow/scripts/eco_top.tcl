@@ -1,10 +1,13 @@
 source flow/scripts/eco.tcl
 
 # A second round at the top for what the swaps leave, each mended at its cause and routed
-# incrementally like the hold round. Release 1.1's first sign-off of the routed top read two
+# incrementally like the hold round. Release 1.1's first sign-off of the routed top read four
 # kinds: data nets over the slew limit whose drivers were SLVT already (372.7 ps at SS against
-# 320 ps), and core_clk_out in mode shift, which the constraints hold like a data output against
-# the registers' mean arrival and which arrived 23.6 ps too early for hold at FF.
+# 320 ps); core_clk_out in mode shift, which the constraints hold like a data output against the
+# registers' mean arrival and which arrived 23.6 ps too early for hold at FF; scan_clk wired from
+# its port straight into both clock muxes, since the placer buffers no clock port; and a leaf of
+# the register clock's tree whose buffer stood 45 um from its 17 registers (69.0 ps of clock pin
+# slew at TT against 60 ps).
 set report [open $build/eco_top_report.txt w]
 puts $report [hold_figures "before:"]
 
@@ -36,6 +39,60 @@ for {set stage 0} {$stage < 3} {incr stage} {
 $output connect $port_net
 puts $report "core_clk_out: 3 BUFx2_ASAP7_75t_L stages after [[[$port_net getFirstOutput] getInst] getName]"
 
+# scan clock port
+# One buffer at the port drives both clock muxes. It adds its own delay to every arrival in mode
+# shift, which is measured from the port.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set scan_loads [lmap iterm [$scan_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] scan_clk_port]
+set scan_feed [odb::dbNet_create $block scan_clk_port_net]
+$scan_feed setSigType CLOCK
+foreach iterm $scan_loads {
+  $iterm disconnect
+  $iterm connect $scan_feed
+}
+[$scan_buffer findITerm A] connect $scan_net
+[$scan_buffer findITerm Y] connect $scan_feed
+set port_box [[lindex [$scan_port getBPins] 0] getBBox]
+$scan_buffer setLocation [expr {[$port_box xMin] - [ord::microns_to_dbu 6.0]}] [$port_box yMin]
+$scan_buffer setPlacementStatus PLACED
+puts $report "scan_clk: BUFx12f_ASAP7_75t_SL at the port, driving [llength $scan_loads] mux inputs"
+
+# clock leaves
+# A leaf buffer that stands far from its registers goes to their centre, so its long wire
+# becomes the single-load input wire.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* $master]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {[llength $sinks] < 2} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr sum_x $sink_x
+    incr sum_y $sink_y
+  }
+  set center_x [expr {$sum_x / [llength $sinks]}]
+  set center_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$inst getLocation] leaf_x leaf_y
+  set distance [expr {abs($center_x - $leaf_x) + abs($center_y - $leaf_y)}]
+  if {$distance <= [ord::microns_to_dbu 20.0]} continue
+  $inst setLocation $center_x $center_y
+  puts $report [format "leaf %s moved %.1f um to its %d registers" [$inst getName] [ord::dbu_to_microns $distance] [llength $sinks]]
+}
+
 # data slew
 # The resizer buffers the nets still over the limit. It estimates the nets that it changes from
 # the global route (EST-0027), which serves for a repeater on a long wire.
@@ -45,18 +102,18 @@ repair_design -slew_margin 0
 unset_dont_use $eco_hold_cells
 puts $report "slew and capacitance before the resizer:\n$slew_before"
 
-# Only new and resized cells may move, as in the hold round.
+# Only new, moved and resized cells may move, as in the hold round.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-set_placement_padding -masters {BUFx2_ASAP7_75t_L} -left 1 -right 1
+set_placement_padding -masters {BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL} -left 1 -right 1
 detailed_placement -max_displacement {2000 400}
-set_placement_padding -masters {BUFx2_ASAP7_75t_L} -left 0 -right 0
+set_placement_padding -masters {BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL} -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
