@@ -232,6 +232,11 @@ Insertion is measured from the PLL output pin at every corner.
    * - Skew between any two sinks, across all levels
      - 100 ps
 
+In mode ``shift`` the clock enters at the ``scan_clk`` port instead of the PLL output pin, and
+insertion is counted from that port. Its limit is 595 ps plus the port's offset, the arrival at
+the core clock mux's ``scan_clk`` input at the same corner, so that the path from the mux to every
+sink is held to the same figure in both modes. Skew is limited to 100 ps in both modes.
+
 The top's clock distribution is a trunk with taps, branches to the partitions and local trees
 below the taps (flow/scripts/clock_top.tcl). Every sink group has a target arrival at SS from the
 PLL output pin, and its delay is set at the group's root to meet it.

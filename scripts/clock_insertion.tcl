@@ -40,6 +40,27 @@ proc insertion {pin edge {names {}}} {
   return ""
 }
 
+# In shift the clock enters at the scan_clk port instead of the PLL pin, so the limit grows by the
+# port's offset, the arrival at the core clock mux's scan_clk input.
+if {$flat(mode) eq "shift"} {
+  set offset ""
+  set mux [get_cells -quiet u_control.u_core_clock_mux.u_cell]
+  if {$mux eq ""} {
+    error "no core clock mux u_control.u_core_clock_mux.u_cell"
+  }
+  foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
+    set time [insertion $pin rise]
+    if {$time ne ""} {
+      set offset $time
+    }
+  }
+  if {$offset eq ""} {
+    error "$flat(clock) does not reach the core clock mux"
+  }
+  figure port_offset_ps [format %.1f $offset]
+  set insertion_limit [expr {$insertion_limit + $offset}]
+}
+
 # sinks: registers, memory clock pins and the forwarded clock port
 set sinks {}
 set unclocked {}
@@ -168,7 +189,7 @@ figure insertion_max_ps [format %.1f $high]
 figure insertion_min_ps [format %.1f $low]
 figure skew_ps [format %.1f $skew]
 set verdict [expr {$high > $insertion_limit || $skew > $skew_limit ? "FAIL" : "PASS"}]
-record insertion overall $verdict "[llength $all] sinks, limits $insertion_limit ps and $skew_limit ps" \
+record insertion overall $verdict "[llength $all] sinks, limits [format %.1f $insertion_limit] ps and $skew_limit ps" \
   [format "max %.1f ps %s" $high [lindex $all end 1]] [format "min %.1f ps %s" $low [lindex $all 0 1]] [format "skew %.1f ps" $skew]
 
 } message]} {
