@@ -207,7 +207,8 @@ findings.
        M6 band across the basis unit (y 138.24 to 141.12 um), and the branches run on M7
        (specification, Clocking).
      - Clock tree stage of the top and its record runs/clock_tree.rst, with the picture of trunk
-       and branches; ``signoff run`` at the top, checks ``routing`` and ``drc``.
+       and branches; ``signoff run`` at the top, checks ``routing`` and ``drc``, both passed on the
+       routed top (runs/clock_tree.rst, First sign-off of the routed top).
    * - 19
      - With the incoming ready registered at an output stream's pin register, ``cl_ready`` low in
        cycle c and high in c+1 and c+2 sends tone A in c+1 and again in c+2 (1,025 tones in the
@@ -247,7 +248,10 @@ findings.
        of ``scan_clk`` lies within a stage of the core registers' (specification, Clocking). In
        ``func`` that tree is asynchronous to the core.
      - ``make clock-insertion`` in mode ``shift`` over every sink of both trees; shift hold at FF
-       in ``signoff run`` and ``make flat-timing``.
+       in ``signoff run`` and ``make flat-timing``. On the routed top the register clock's
+       ``pll_applied`` registers are the earliest sinks in shift at FF (281.7 ps, skew 99.1 ps
+       against 100 ps), and the one shift hold miss is at ``core_clk_out`` (runs/clock_tree.rst,
+       First sign-off of the routed top).
    * - 22
      - Shift insertion counts from the ``scan_clk`` port, about 90 um from the mux, so release 1.0
        read a constant 77.4 ps more in ``shift`` than in ``func``; a func tree at the 500 ps gate
@@ -257,4 +261,6 @@ findings.
        the foot of its pin region, the nearest point to the clock mux outside the PLL's keep-out,
        through one buffer (specification, Floorplan and Clocking).
      - ``make clock-insertion`` (and ``make clock-insertion-cts`` and ``-groute`` at those stages)
-       in mode ``shift`` at SS, TT and FF.
+       in mode ``shift`` at SS, TT and FF. On the routed top the port's offset read 27.9 ps at SS,
+       and shift insertion 584.9 ps against the limit of 595 ps plus that offset (runs/clock_tree.rst,
+       First sign-off of the routed top).

@@ -378,3 +378,102 @@ limit to their SLVT twins (build/zsic/eco_hold_report.txt, eco_report.txt):
 The ECO added 194 cells (193 HB4xp67, one BUFx2); release 1.0's top took 3,653 hold cells and a
 fresh route of every signal net. The stage's final report (build/zsic/route_report.txt) reads setup
 +6.4 ps, hold +4.3 ps and no router violations.
+
+First sign-off of the routed top
+--------------------------------
+
+``signoff run signoff/zsic.toml --record`` on that database (68 minutes at 8 cores, DRC 67 of
+them) gave SIGNOFF OPEN: 27 checks passed, among them routing, DRC, LVS, IR drop, crossings,
+equivalence, gate-level simulation, power and the sign-off bench, and three were open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Check
+     - Finding
+     - Cause
+   * - slack
+     - func setup +5.7 ps at SS and every func hold met; ``output_hold`` in shift at
+       ``core_clk_out`` -8.0 ps at SS, -16.7 ps at TT, -23.6 ps at FF, the only endpoint
+     - the forwarded clock leaves from a copy of a leaf buffer and reaches the port before the
+       registers' mean arrival, against which the shift constraints hold it like a data output
+   * - clocks
+     - clock pin slew 69.0 ps at TT against 60 ps, 16 of 6,224 pins, worst
+       ``u_control.u_csr_port.cross_addr[2]``; every port-register skew item passes
+     - the register clock's leaf buffer ``clkbuf_4_13__f_u_control.register_clk`` stood 45 um
+       from its 17 registers
+   * - electrical
+     - 4 pins over the 320 ps slew limit at SS (worst ``_26958_/A1`` 372.7 ps), 2 at TT, 27 at
+       FF; ``scan_clk`` meets logic with no buffer between
+     - long data nets whose drivers were SLVT already; the placer buffers no clock port, and the
+       tree stage left the ``scan_clk`` net from its port to both muxes as it was
+
+Release 1.0's sign-off of the top had func setup -133.1 ps, 3,653 hold cells, 170.3 ps of clock
+pin slew on 118 pins and 28 pins over the slew limit.
+
+``make clock-insertion`` on that sign-off's netlist and parasitics, with the shift limit of the
+specification (595 ps plus the ``scan_clk`` port's offset, 16.2 ps at FF, 19.7 ps at TT and 27.9
+ps at SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 20 20 14
+
+   * - Mode
+     - Corner
+     - Insertion
+     - Earliest
+     - Skew
+     - Verdict
+   * - func
+     - SS
+     - 547.5 ps
+     - 479.4 ps
+     - 68.1 ps
+     - PASS
+   * - func
+     - TT
+     - 419.2 ps
+     - 352.4 ps
+     - 66.8 ps
+     - PASS
+   * - func
+     - FF
+     - 364.6 ps
+     - 277.1 ps
+     - 87.5 ps
+     - PASS
+   * - shift
+     - SS
+     - 584.9 ps
+     - 492.3 ps
+     - 92.6 ps
+     - PASS
+   * - shift
+     - TT
+     - 445.3 ps
+     - 358.6 ps
+     - 86.7 ps
+     - PASS
+   * - shift
+     - FF
+     - 380.8 ps
+     - 281.7 ps
+     - 99.1 ps
+     - PASS
+
+The latest sinks at FF are inside the basis unit (``u_bank0_ram1`` 380.8 ps in shift), the
+earliest in shift the register clock's ``pll_applied`` registers (281.7 ps), so the shift skew at
+FF keeps 0.9 ps. Up to this run the insertion script held shift to 595 ps from the ``scan_clk``
+port, stricter than the specification; it now adds the port's offset, as Clocking states.
+
+``make flat-timing`` on the same data: func setup +2.7 ps at SS, hold +18.5 ps at SS and +6.8 ps
+at FF, every die port budget met (12 of 12 in func, 14 of 14 in shift), and the 18-cycle path's
+stages met. It fails on two counts. Shift hold at ``core_clk_out`` reads -41.2 ps at FF and -14.6
+ps at SS flat, where the mean arrival counts the partitions' registers too. And 13 of 25 partition
+budget groups at SS (11 at FF) are short of the budgets that the partitions were built to: setup
+``u_basis`` ``sv_read`` -136.1 ps (budget 250 ps), ``u_basis`` ``rst_n`` -74.9 ps, ``u_basis``
+``tx_`` -70.1 ps, the lanes' ``cl_valid`` -54.3 and -62.8 ps, and hold margins down to -37.7 ps at
+``u_basis`` ``bt_data``. The top's paths to and from the partitions' pins take more of the period
+than doc/budgets.rst gives them. This is open.

@@ -620,3 +620,23 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - 0
      - 194 hold cells, 334 SLVT swaps
      - clock_tree
+   * - ``signoff run signoff/zsic.toml --record`` on that ECO's database
+     - top
+     - sign-off, SIGNOFF OPEN (27 passed; slack, clocks and electrical open)
+     - +5.7 ps
+     - 0
+     - -23.6 ps at FF, shift output hold at ``core_clk_out`` only
+     - --
+     - 0 (drc passes)
+     - clock pin slew 69.0 ps at TT (16 pins); 4 pins over slew at SS
+     - clock_tree
+   * - ``make clock-insertion`` and ``make flat-timing`` on that sign-off
+     - both levels
+     - insertion PASS (func SS 547.5 ps, skew 68.1 ps; shift FF skew 99.1 ps); flat timing FAIL
+     - +2.7 ps
+     - 0
+     - -41.2 ps at FF in shift (``core_clk_out``)
+     - --
+     - --
+     - 13 of 25 partition budget groups short at SS
+     - clock_tree

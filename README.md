@@ -9,19 +9,22 @@ and subtracts the estimate from the received tones of four antennas. It is built
 and the PLL) and two hardened partitions: the basis unit (`zsic_basis`, once) and the antenna lane
 (`zsic_lane`, four times).
 
-![Top level of release 1.0 with both partitions, from its assembled GDS, M7 and below](runs/zsic_layout.png)
+![Top level on main (release 1.1 in progress): partitions, history SRAMs, PLL and keep-out, channels and the clock trunk, from the final database](runs/zsic_layout.png)
 
 The specification is doc/plan.rst, what is seen at the ports and registers is doc/interface.rst,
 and the plan's review findings with the tests that cover them are doc/design_review.rst.
 
 ## Status
 
-Work toward release 1.1 is under way on main: pin registers on every stream of the top (latency 14
-cycles by the bench, 13 in release 1.0), the partitions' clock pins at mid-height, and a new clock
-distribution at the top (runs/clock_tree.rst). Both partitions have been rebuilt with it, and the
-top has been taken through its tree stage and global route; it has not been routed or signed off
-yet, so the verdicts and figures below are still release 1.0's. Release 1.0 stays buildable from
-its tag: `git checkout v1.0`, then the commands under Use.
+Work toward release 1.1 is under way on main: pin registers on every stream of the top (latency
+14 cycles by the bench, 13 in release 1.0) with no reset gate after them, the partitions' clock
+pins at mid-height, and a new clock distribution at the top (runs/clock_tree.rst). On main both
+partitions give SIGNOFF PASS, also under the release bars, and the top routes with no violations
+from a global route without overflow and closes with an incremental ECO. Its last sign-off and the
+project's checks on it are listed in runs/clock_tree.rst with the run behind each figure; the top
+is not signed off on main yet, and no release build of 1.1 has been made, so the verdicts and the
+table below are still release 1.0's. The picture is of main's routed top. Release 1.0 stays
+buildable from its tag: `git checkout v1.0`, then the commands under Use.
 
 The last release is 1.0 (doc/release.rst). The design is **not signed off**. Both partitions give
 SIGNOFF PASS, also under the release bars. The top gives SIGNOFF OPEN: routing, DRC, LVS, IR drop
@@ -114,7 +117,7 @@ planted fault (tests/faults):
 | Layout | `check-layout-<level>` | utilization, channels, PLL keep-out, no signal over the PLL, `VDDA` extracting as its own net, reserved M6 bands, routing layers, scan chains, SLVT share |
 | Four-state | `check-fourstate` | an Icarus simulation in which no control output is unknown after reset |
 | Flat timing | `flat-timing` | the whole design flat across both levels with each level's netlist and SPEF, both modes, SS and FF, every port budget and the 18-cycle path's registers |
-| Clock insertion | `clock-insertion` | insertion and skew from the PLL's output pin to every sink and to `core_clk_out`, at every corner and mode |
+| Clock insertion | `clock-insertion` | insertion and skew from the PLL's output pin to every sink and to `core_clk_out`, at every corner and mode; in shift from the `scan_clk` port, whose offset to the clock mux is added to the limit |
 
 No SDC of the project limits clock-path slew, so no clock-pin slew check is made.
 
