@@ -130,7 +130,7 @@ $(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/route.sha flow/scripts/eco.tcl flow/s
   $$(ECO_INPUTS_$(1))
 	$$(call stamp)
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.done
-	$$(call run,$(1),$$(or $$(basename $$(notdir $$(ECO_SCRIPT_$(1)))),eco),$(REPAIR_CORNERS))
+	$$(call run,$(1),$$(or $$(basename $$(notdir $$(firstword $$(ECO_SCRIPT_$(1))))),eco),$(REPAIR_CORNERS))
 	$$(call run,$(1),route_report,$(REPAIR_CORNERS))
 	touch $$@
 
@@ -155,7 +155,7 @@ PDN_zsic := pdn_top
 # the top's clock distribution is a trunk with taps and branches, and local trees below the taps
 CTS_SCRIPT_zsic := clock_top
 GROUTE_SCRIPT_zsic := flow/scripts/groute_top.tcl
-ECO_SCRIPT_zsic := flow/scripts/eco_top.tcl
+ECO_SCRIPT_zsic := flow/scripts/eco_top.tcl flow/scripts/eco_top_round.tcl
 CTS_INPUTS_zsic := flow/scripts/clock_levels.tcl flow/scripts/clock_groups.tcl flow/zsic/cts_settings.tcl
 
 # the top's router settings
