@@ -477,3 +477,37 @@ budget groups at SS (11 at FF) are short of the budgets that the partitions were
 ``tx_`` -70.1 ps, the lanes' ``cl_valid`` -54.3 and -62.8 ps, and hold margins down to -37.7 ps at
 ``u_basis`` ``bt_data``. The top's paths to and from the partitions' pins take more of the period
 than doc/budgets.rst gives them. This is open.
+
+Second ECO round
+----------------
+
+The ECO stage now ends with a round of its own at the top (flow/scripts/eco_top_round.tcl, sourced
+by eco_top.tcl after the common ECO): three LVT BUFx2 stages between ``core_clk_out``'s leaf copy
+and the port, one BUFx12f at the ``scan_clk`` port driving both clock muxes, every clock leaf
+buffer that stands more than 20 um from its registers moved to their centre, and a BUFx6f repeater
+halfway between the driver and the far loads of each net over the slew limit, then the hold
+round's legalization, incremental route and extraction. Its first version called the resizer's
+``repair_design`` for the slew and stopped there with RSZ-0074 on a net whose global route the
+detailed route had left incomplete, 43 minutes into the stage.
+
+The round was then run by hand on the first round's written database (``build/zsic/final.odb``
+and ``eco.spef``, from ``make gds-zsic`` with the common ECO's figures repeated exactly: 334 swaps,
+setup +6.4 ps, hold +4.3 ps), with the committed script, in 1,432 s. In the make flow the round
+runs in the same session as the common ECO; the stage's marker was written by hand from the same
+inputs, so the next build from the committed files runs it there (build/zsic/eco_top_report.txt):
+
+.. code-block:: text
+
+   leaf clkbuf_4_7__f_u_control.register_clk moved 48.4 um to its 8 registers
+   leaf clkbuf_4_11__f_u_control.register_clk moved 56.1 um to its 12 registers
+   leaf clkbuf_4_13__f_u_control.register_clk moved 52.2 um to its 17 registers
+   leaf clkbuf_2_3__f_clknet_gate_302 moved 29.9 um to its 10 registers
+   nets routed again: 26
+   detailed route took 1184 s in 1 attempts
+   after: slow hold_wns_ps 15.8 fast hold_wns_ps 2.0 hold_endpoints 0 setup_wns_ps 7.6
+
+Six repeaters went in for the 30 pins over the limit; 26 pins are still over it after the round
+(worst ``_31528_/B`` 338.8 ps against 320 ps), most on the gates that the repeater on ``net2981``
+left on its driver, so a repeater for a subset of the loads does not serve a net whose other loads
+are as far. The stage's report (route_report.tcl): setup +7.6 ps, hold +2.0 ps, no router
+violations.
