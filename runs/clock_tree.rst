@@ -511,3 +511,57 @@ Six repeaters went in for the 30 pins over the limit; 26 pins are still over it 
 left on its driver, so a repeater for a subset of the loads does not serve a net whose other loads
 are as far. The stage's report (route_report.tcl): setup +7.6 ps, hold +2.0 ps, no router
 violations.
+
+``make clock-insertion`` on the second round's sign-off data (its netlist and parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 20 20 14
+
+   * - Mode
+     - Corner
+     - Insertion
+     - Earliest
+     - Skew
+     - Verdict
+   * - func
+     - SS
+     - 580.4 ps
+     - 479.2 ps
+     - 101.2 ps
+     - FAIL
+   * - func
+     - TT
+     - 426.0 ps
+     - 352.2 ps
+     - 73.7 ps
+     - PASS
+   * - func
+     - FF
+     - 364.4 ps
+     - 276.9 ps
+     - 87.5 ps
+     - PASS
+   * - shift
+     - SS
+     - 612.9 ps (limit 627.0 ps)
+     - 493.4 ps
+     - 119.6 ps
+     - FAIL
+   * - shift
+     - TT
+     - 450.2 ps
+     - 361.5 ps
+     - 88.7 ps
+     - PASS
+   * - shift
+     - FF
+     - 384.4 ps
+     - 285.0 ps
+     - 99.4 ps
+     - PASS
+
+The latest sink at SS is now ``core_clk_out`` itself: the three stages added 48 ps at SS (532.3 to
+580.4 ps in func) and 42 ps at FF (295.1 to 336.9 ps), where its shift hold at FF needed 24 ps, so
+the func skew at SS misses by 1.2 ps. Two stages, placed ahead of the leaf copy so that the copy
+still drives the port, are the next step; they were not run in this session.

@@ -640,3 +640,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - 13 of 25 partition budget groups short at SS
      - clock_tree
+   * - ECO second round (by hand with the committed script), then ``signoff run --record``, ``make clock-insertion``
+     - top
+     - second ECO round; sign-off see runs/clock_tree.rst; insertion FAIL (func SS skew 101.2 ps at ``core_clk_out``)
+     - +7.6 ps
+     - 0
+     - +2.0 ps; shift hold at ``core_clk_out`` met
+     - --
+     - 0
+     - 26 pins over slew at FF; clock pin slew met
+     - clock_tree
