@@ -565,3 +565,17 @@ The latest sink at SS is now ``core_clk_out`` itself: the three stages added 48 
 580.4 ps in func) and 42 ps at FF (295.1 to 336.9 ps), where its shift hold at FF needed 24 ps, so
 the func skew at SS misses by 1.2 ps. Two stages, placed ahead of the leaf copy so that the copy
 still drives the port, are the next step; they were not run in this session.
+
+``make flat-timing`` on the same data: func setup +3.9 ps at SS, hold +18.5 ps at SS and +2.6 ps
+at FF, every die port budget met in func; shift hold -3.8 ps at FF at ``core_clk_out`` (-41.2 ps
+before the round) and -0.1 ps at ``csr_rdata[15]``; the partition budget groups as before the
+round (13 of 25 short at SS, 11 at FF). FLAT TIMING FAIL.
+
+Sign-off of the second round's database, ``signoff run signoff/zsic.toml --record`` (45 minutes at
+14 cores): SIGNOFF OPEN, 29 checks passed, electrical open. Slack passes in every mode and corner
+(setup +6.9 ps, hold +1.9 ps, the shift output hold at ``core_clk_out`` included), clocks pass
+(clock pin slew at TT within 60 ps), and DRC, LVS, routing, IR drop and the rest pass. Electrical
+stays open on 26 pins over the slew limit at FF only (worst ``_31528_/B`` 338.8 ps against 320 ps);
+the ``scan_clk`` port buffer item passes. An earlier run on the same database was stopped once
+slack and clocks had failed for their pending rows with nothing under them, and the rows were
+removed before this one.

@@ -3,19 +3,19 @@ zsic,bench_cycles,114376
 zsic,bench_latency_cycles,14
 zsic,bench_pb_stall_cycles,69620
 zsic,bench_tone_interval_cycles,3
-zsic,cell_area_um2,5276.92
+zsic,cell_area_um2,5278.28
 zsic,core_area_um2,117527
 zsic,die_area_um2,119036
 zsic,excepted_endpoints,200
 zsic,exceptions,18
-zsic,hold_slack_ns,-0.023616
+zsic,hold_slack_ns,0.001881
 zsic,max_delays_ns,11
 zsic,period_ns,26.042
-zsic,power_mw,179.143
-zsic,setup_slack_ns,0.005708
+zsic,power_mw,179.148
+zsic,setup_slack_ns,0.006926
 zsic,synth_cells,25530
 zsic,timed_endpoints,28393
-zsic,wire_length_um,465704
+zsic,wire_length_um,465555
 zsic_basis,bench_cycles,114376
 zsic_basis,bench_latency_cycles,14
 zsic_basis,bench_pb_stall_cycles,69620

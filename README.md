@@ -20,10 +20,12 @@ Work toward release 1.1 is under way on main: pin registers on every stream of t
 14 cycles by the bench, 13 in release 1.0) with no reset gate after them, the partitions' clock
 pins at mid-height, and a new clock distribution at the top (runs/clock_tree.rst). On main both
 partitions give SIGNOFF PASS, also under the release bars, and the top routes with no violations
-from a global route without overflow and closes with an incremental ECO. Its last sign-off and the
-project's checks on it are listed in runs/clock_tree.rst with the run behind each figure; the top
-is not signed off on main yet, and no release build of 1.1 has been made, so the verdicts and the
-table below are still release 1.0's. The picture is of main's routed top. Release 1.0 stays
+from a global route without overflow and closes with an incremental ECO. Its last sign-off gives
+SIGNOFF OPEN with 29 checks passed and one open: 26 pins over the slew limit at FF (setup +6.9 ps,
+hold +1.9 ps, clock pin slew met). Clock insertion misses the skew limit at SS by 1.2 ps at
+`core_clk_out`, and flat timing fails on 13 of 25 partition budget groups (runs/clock_tree.rst,
+with the run behind each figure; signoff/pending). No release build of 1.1 has been made, so the
+verdicts and the table below are still release 1.0's. The picture is of main's routed top. Release 1.0 stays
 buildable from its tag: `git checkout v1.0`, then the commands under Use.
 
 The last release is 1.0 (doc/release.rst). The design is **not signed off**. Both partitions give
