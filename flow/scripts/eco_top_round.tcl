@@ -17,8 +17,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # forwarded clock
-# Three LVT BUFx2 stages between the copied leaf buffer and the port add about 33 ps at FF and
-# 60 ps at SS. core_clk_out then stays inside the 595 ps insertion limit and the skew window at SS.
+# Three LVT BUFx2 stages between the copied leaf buffer and the port. On release 1.1's routed top
+# they added 42 ps at FF, where the shift hold needed 24 ps, and 48 ps at SS, which put
+# core_clk_out 1.2 ps past the skew limit there.
 set port_net [[$block findBTerm core_clk_out] getNet]
 set output [$port_net getFirstOutput]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
