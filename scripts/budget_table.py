@@ -21,10 +21,17 @@ DIE_PORTS = {
     ("cl_", "in"): ("cl_ready", "in"),
 }
 
-RESET = ("``rst_n`` is the register after the top's core reset synchronizer (``core_rst_n``), as "
-         "the SDC says (\"reset and scan enable from the top's registers\"). No split of the {value} ps "
-         "between that register and the wire is written.")
-SCAN_IN = ("The SDC calls ``scan_en`` a register output, but it is wired straight from the die port, and "
+RESET_BASIS = ("``rst_n`` is the register after the top's core reset synchronizer (``core_rst_n``), which "
+               "drives every partition and the top's own registers: up to 40 ps of clock after the mean, "
+               "about 75 ps of clock to output and five buffer stages across the die. Flat timing of release "
+               "1.1's routed top after its second ECO round measured 375 ps at SS to this partition against "
+               "the 300 ps then given. Inside, ``rst_n`` reaches the flush unit's clock gates, whose enable "
+               "takes 82 ps of setup; {value} ps leave it the rest.")
+RESET_LANE = ("``rst_n`` is the register after the top's core reset synchronizer (``core_rst_n``), which "
+              "drives every partition and the top's own registers. Flat timing of release 1.1's routed top "
+              "after its second ECO round measured 301 ps at SS to lane 3, the latest lane, against the 300 "
+              "ps then given; {value} ps leave room for a new placement.")
+SCAN_IN = ("``scan_en`` is wired straight from the die port, and "
            "mode ``func`` holds it at 0, so the {value} ps binds only in the flow. ``scan_in`` is wired "
            "straight from the die's ``scan_in``, which the top holds constant in mode ``func``.")
 SCAN_OUT = ("Wired straight to the die's ``scan_out``, which the top does not time in mode ``func``. The "
@@ -36,13 +43,15 @@ READ_DATA = ("Captured by the solver link's read data register in the top, which
              "port\").")
 
 DERIVATIONS = {
-    ("zsic_basis", "rst_", "in"): RESET,
+    ("zsic_basis", "rst_", "in"): RESET_BASIS,
     ("zsic_basis", "scan_", "in"): SCAN_IN,
     ("zsic_basis", "scan_", "out"): SCAN_OUT,
     ("zsic_basis", "tx_", "in"):
         "Launched by the top's transmit-sample register slice (``u_tx_slice``) at the die's west-edge "
-        "pins, about 97 um of top wiring away across the history region. {value} ps, as for the other "
-        "inputs that a top register launches.",
+        "pins, about 97 um of top wiring away across the history region. The slice's read index selects "
+        "one of its two entries ahead of the wire. Flat timing of release 1.1's routed top after its "
+        "second ECO round measured 370 ps at SS against the 300 ps then given; {value} ps leave room "
+        "for a new placement.",
     ("zsic_basis", "tx_", "out"):
         "Ends at the top's transmit-sample slice at the west edge, whose occupancy and registered ready "
         "it updates. The {value} ps are those of release 1.0, when this pin reached the die port through "
@@ -60,10 +69,12 @@ DERIVATIONS = {
         "{other} ps for the same structure, and no reason for the difference is written.",
     ("zsic_basis", "bv_", "out"): CREDIT,
     ("zsic_basis", "sv_", "in"):
-        "Launched by the solver link's basis-side registers in the top (read, bank and address). No "
-        "split of the {value} ps is written (the SDC comment reads \"solver port\").",
+        "Launched by the solver link's basis-side registers in the top (read, bank and address), which "
+        "lie between the solver's fence in the east strip and this partition in the west. Flat timing "
+        "of release 1.1's routed top after its second ECO round measured 386 ps at SS to ``sv_read`` "
+        "against the 250 ps then given; {value} ps leave room for a new placement.",
     ("zsic_basis", "sv_", "out"): READ_DATA,
-    ("zsic_lane", "rst_", "in"): RESET,
+    ("zsic_lane", "rst_", "in"): RESET_LANE,
     ("zsic_lane", "scan_", "in"): SCAN_IN,
     ("zsic_lane", "scan_", "out"): SCAN_OUT,
     ("zsic_lane", "y_", "in"):
@@ -74,17 +85,21 @@ DERIVATIONS = {
         "unit gets {other} ps for the same structure, and no reason for the difference is written.",
     ("zsic_lane", "bv_", "out"): CREDIT,
     ("zsic_lane", "cl_", "out"):
-        "The SDC derives it as the die's port budget plus the wire across the south lane, which is the "
-        "die's {die} ps plus {extra} ps. That predates the south-edge output buffer. ``cl_valid`` now meets "
-        "the AND of the four lanes into the buffer (``u_cleaned``) and the admission unit's pop, and "
-        "``cl_data`` meets the buffer's registers, so the written derivation no longer matches the path.",
+        "``cl_valid`` meets the AND of the four lanes into the south-edge output buffer (``u_cleaned``) "
+        "and the admission unit's pop ahead of the receive slice's registered ready; ``cl_data`` meets "
+        "the buffer's registers. Flat timing of release 1.1's routed top after its second ECO round "
+        "measured 763 ps at SS from lane 1's ``cl_valid`` against the 700 ps then given, while the lane "
+        "used 190 ps of its own. {value} ps split the period between the two.",
     ("zsic_lane", "cl_", "in"):
-        "Driven by the south-edge buffer's registered ready, no longer by the die port. The SDC still "
-        "gives the die's {die} ps plus {extra} ps for the wire across the south lane.",
+        "Driven by the south-edge buffer's registered ready, no longer by the die port. Flat timing of "
+        "release 1.1's routed top after its second ECO round measured 336 ps at SS to lane 0; the lane's "
+        "path from the pin fans out to its output registers and takes hold cells, so the top gets "
+        "{value} ps and the lane the rest.",
     ("zsic_lane", "sv_", "in"):
         "Launched by the solver link's registers in the top. Read, write, bank, coefficient bank and "
-        "address are held once per lane, and one write data register drives all four lanes. No split of "
-        "the {value} ps is written.",
+        "address are held once per lane, and one write data register drives all four lanes. Flat timing "
+        "of release 1.1's routed top after its second ECO round measured 259 ps at SS to lane 0's "
+        "``sv_read`` against the 250 ps then given.",
     ("zsic_lane", "sv_", "out"): READ_DATA,
 }
 
@@ -239,7 +254,7 @@ class Constraints:
         while index < len(items):
             item = items[index]
             index += 1
-            if item in ("-max", "-min") and index < len(items) and re.fullmatch(r"[\d.]+", items[index]):
+            if item in ("-max", "-min") and index < len(items) and re.fullmatch(r"-?[\d.]+", items[index]):
                 side, value = item[1:], float(items[index])
                 index += 1
                 continue
@@ -389,6 +404,18 @@ def main():
         "the setup uncertainty of the clock. Every port but ``clk`` carries a budget in mode ``func``, and "
         "every port but ``clk`` and ``scan_en`` in mode ``shift``.",
         "",
+        "The minimums, in both modes, come from the top's tree, which holds each sink group within 40 ps "
+        "of its target arrival (Zealandia-SIC specification, Clocking). A top register that captures a "
+        "partition's output may be clocked up to 40 ps after the partition's mean arrival and hold 10 ps "
+        "more, so every output has -50 ps: the partition keeps it until 50 ps after its mean. A top "
+        "register that launches an input may be clocked up to 40 ps before the mean, and at least 15 ps "
+        "of clock to output follow at FF, so every input has -25 ps. Until release 1.1's second ECO round "
+        "every minimum was 0 ps, which gave the top none of that window: flat timing then measured the "
+        "top's paths up to 37.7 ps short of it at SS (``bt_data`` into ``u_bt_slice``, an output) and "
+        "14.6 ps at FF (``y_data`` into lane 2, an input) while every flat hold check passed. A first "
+        "build with -50 ps on the inputs too put four hold cells on the lanes' ``cl_ready`` and missed "
+        "setup there by 62.8 ps at global route.",
+        "",
     ]
 
     for level, title in PARTITIONS:
@@ -428,8 +455,10 @@ def main():
         out += ["Mode ``shift``", "~~~~~~~~~~~~~~", ""]
         scan_die = budget(die_shift, "scan_in")
         out += ["The constraints are ``shift.sdc``, with ``%s`` of %g ps on ``clk`` and ``scan_en`` held at 1. "
-                "The die's scan ports are budgeted at %g ps as well, and ``scan_in`` and ``scan_out`` are wired straight between the "
-                "die's east edge and the partition's pins, so the wire between them lies in neither budget."
+                "The die's scan ports are budgeted at %g ps, and ``scan_in`` and ``scan_out`` are wired straight between the "
+                "die's east edge and the partition's pins, so the partition's scan ports get 1000 ps more for "
+                "that wire and its buffers (465 ps at SS in flat timing of release 1.1's routed top after its "
+                "second ECO round, when they had the die's 4000 ps)."
                 % (shift_clock, scan.clocks[shift_clock], scan_die), ""]
         out += table(rows_of(scan, by_group=False), scan.ports, scan, None)
         out += [""]

@@ -37,62 +37,79 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
 
-# port budgets, derived from the top-level floorplan in the specification
+# port budgets, derived from the top-level floorplan in the specification; minimums are -50 ps for
+# outputs and -25 ps for inputs, from the top tree's window of 40 ps (doc/budgets.rst gives the reasons)
 [[timing.port]]
 name = ["tx_valid", "tx_data*", "tx_first"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [-0.025, 0.42]
 
 [[timing.port]]
 name = ["tx_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [-0.05, 0.55]
 
 [[timing.port]]
 name = ["bt_valid", "bt_data*", "bt_first"]
 modes = ["func"]
-output_ns = [0.0, 0.50]
+output_ns = [-0.05, 0.50]
 
 [[timing.port]]
 name = ["bt_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [-0.025, 0.30]
 
 [[timing.port]]
 name = ["bv_valid", "bv_data*", "bv_group*", "bv_bank", "bv_accumulate", "bv_slot_first", "bv_slot_last"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [-0.025, 0.25]
 
 [[timing.port]]
 name = ["bv_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.40]
+output_ns = [-0.05, 0.40]
 
 [[timing.port]]
 name = ["sv_read", "sv_bank", "sv_addr*"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [-0.025, 0.42]
 
 [[timing.port]]
 name = ["sv_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [-0.05, 0.30]
 
 [[timing.port]]
-name = ["rst_n", "scan_en", "scan_in*"]
+name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [-0.025, 0.39]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.025, 0.30]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [-0.05, 0.30]
+
+# the scan ports are wired straight to the die's, whose own budget is 4 ns
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.025, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.05, 5.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [-0.025, 4.0]
+output_ns = [-0.05, 4.0]
 
 [[timing.port]]
 name = ["*"]

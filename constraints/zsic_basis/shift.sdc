@@ -23,8 +23,16 @@ set_case_analysis 1 [get_ports scan_en]
 set outside [at_mean_arrival scan_clk]
 
 # every port against the shift clock
-set inputs [get_ports {rst_n scan_in[*] tx_valid tx_data[*] tx_first bt_ready bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last sv_read sv_bank sv_addr[*]}]
+set inputs [get_ports {rst_n tx_valid tx_data[*] tx_first bt_ready bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last sv_read sv_bank sv_addr[*]}]
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside -min -25 $inputs
+set_output_delay {*}$outside -max 4000 [get_ports {tx_ready bt_valid bt_data[*] bt_first bv_credit sv_rdata[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {tx_ready bt_valid bt_data[*] bt_first bv_credit sv_rdata[*]}]
+
+# The scan ports are wired straight to the die's, whose budget is 4000 ps, so the wire and buffers
+# between the die's east edge and this partition come on top (465 ps at SS in flat timing of release
+# 1.1's routed top after its second ECO round); 1000 ps are given to them.
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {scan_out[*]}]

@@ -19,34 +19,52 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 
 set outside [at_mean_arrival core_clk]
 
-# reset and scan enable from the top's registers
-set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+# Minimums: the top's tree holds each sink group within 40 ps of its target arrival. A top register
+# that captures an output may be clocked 40 ps after this partition's mean arrival and hold 10 ps
+# more, so outputs get -50 ps. One that launches an input may be clocked 40 ps before the mean,
+# and at least 15 ps of clock to output follow at FF, so inputs get -25 ps.
+
+# Reset from the register after the top's core reset synchronizer, which drives every partition and
+# the top's own registers: up to 40 ps of clock after the mean, about 75 ps of clock to output and
+# five buffer stages across the die (301 ps at SS to lane 3, the latest lane, in flat timing of
+# release 1.1's routed top after its second ECO round).
+set_input_delay {*}$outside -max 350 [get_ports rst_n]
+set_input_delay {*}$outside -min -25 [get_ports rst_n]
+
+# scan enable from the die port
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min -25 [get_ports scan_en]
 
 # lane tones from the channel registers
 set_input_delay {*}$outside -max 300 [get_ports {y_valid y_data[*] y_group[*] y_coef_bank y_apply}]
-set_input_delay {*}$outside -min 0 [get_ports {y_valid y_data[*] y_group[*] y_coef_bank y_apply}]
+set_input_delay {*}$outside -min -25 [get_ports {y_valid y_data[*] y_group[*] y_coef_bank y_apply}]
 
 # broadcast vector from the channel registers
 set_input_delay {*}$outside -max 300 [get_ports {bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last}]
-set_input_delay {*}$outside -min 0 [get_ports {bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last}]
+set_input_delay {*}$outside -min -25 [get_ports {bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last}]
 set_output_delay {*}$outside -max 400 [get_ports bv_credit]
-set_output_delay {*}$outside -min 0 [get_ports bv_credit]
+set_output_delay {*}$outside -min -50 [get_ports bv_credit]
 
-# cleaned tones: the die's port budget plus the wire across the south lane
-set_output_delay {*}$outside -max 700 [get_ports {cl_valid cl_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {cl_valid cl_data[*]}]
-set_input_delay {*}$outside -max 650 [get_ports cl_ready]
-set_input_delay {*}$outside -min 0 [get_ports cl_ready]
+# Cleaned tones into the top's south-edge output buffer. cl_valid meets the AND of the four lanes and
+# the admission unit's pop ahead of the receive slice's registered ready (763 ps at SS from lane 1 in
+# flat timing of release 1.1's routed top after its second ECO round); the lane keeps 190 ps.
+set_output_delay {*}$outside -max 780 [get_ports {cl_valid cl_data[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {cl_valid cl_data[*]}]
+# cl_ready comes from the south-edge buffer's registered ready (336 ps at SS to lane 0 in flat timing
+# of release 1.1's routed top after its second ECO round); the lane's inside path from it fans out to
+# its output registers and takes hold cells, so the top gets 400 ps and the lane the rest.
+set_input_delay {*}$outside -max 400 [get_ports cl_ready]
+set_input_delay {*}$outside -min -25 [get_ports cl_ready]
 
-# solver port
-set_input_delay {*}$outside -max 250 [get_ports {sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
+# Solver port, from the solver link's registers (259 ps at SS to lane 0's sv_read in flat timing of
+# release 1.1's routed top after its second ECO round).
+set_input_delay {*}$outside -max 300 [get_ports {sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
+set_input_delay {*}$outside -min -25 [get_ports {sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
 set_output_delay {*}$outside -max 300 [get_ports {sv_rdata[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {sv_rdata[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {sv_rdata[*]}]
 
 # scan chains
 set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {scan_out[*]}]

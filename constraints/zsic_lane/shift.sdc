@@ -23,8 +23,16 @@ set_case_analysis 1 [get_ports scan_en]
 set outside [at_mean_arrival scan_clk]
 
 # every port against the shift clock
-set inputs [get_ports {rst_n scan_in[*] y_valid y_data[*] y_group[*] y_coef_bank y_apply cl_ready bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
+set inputs [get_ports {rst_n y_valid y_data[*] y_group[*] y_coef_bank y_apply cl_ready bv_valid bv_data[*] bv_group[*] bv_bank bv_accumulate bv_slot_first bv_slot_last sv_read sv_write sv_bank sv_coef_bank sv_addr[*] sv_wdata[*]}]
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside -min -25 $inputs
+set_output_delay {*}$outside -max 4000 [get_ports {bv_credit cl_valid cl_data[*] sv_rdata[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {bv_credit cl_valid cl_data[*] sv_rdata[*]}]
+
+# The scan ports are wired straight to the die's, whose budget is 4000 ps, so the wire and buffers
+# between the die's east edge and this partition come on top (465 ps at SS in flat timing of release
+# 1.1's routed top after its second ECO round); 1000 ps are given to them.
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {scan_out[*]}]
