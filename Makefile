@@ -162,7 +162,8 @@ CTS_INPUTS_zsic := flow/scripts/clock_levels.tcl flow/scripts/clock_groups.tcl f
 GROUTE_INPUTS_zsic := flow/zsic/groute_settings.tcl flow/scripts/relevel.tcl flow/scripts/clock_groups.tcl \
   flow/scripts/clock_levels.tcl
 ROUTE_INPUTS_zsic := flow/zsic/route_settings.tcl
-ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl
+ECO_INPUTS_zsic := flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/zsic/eco_settings.tcl flow/zsic/route_settings.tcl \
+  flow/scripts/eco_top_clock.tcl flow/scripts/clock_levels.tcl flow/scripts/clock_groups.tcl
 
 FLOORPLAN_INPUTS_zsic_basis := flow/scripts/partition.tcl
 FLOORPLAN_INPUTS_zsic_lane := flow/scripts/partition.tcl

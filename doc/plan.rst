@@ -264,8 +264,8 @@ PLL output pin, and its delay is set at the group's root to meet it.
      - T
      - T plus or minus 40 ps
    * - ``core_clk_out``
-     - T
-     - T plus or minus 40 ps
+     - T at the tree stage; after routing, as late as the limits at SS allow (below)
+     - 5 ps inside 595 ps and inside 100 ps of the earliest sink
    * - Register-clock tree in mode ``shift``
      - the core registers' mean arrival of ``scan_clk``
      - T plus or minus 40 ps
@@ -300,6 +300,21 @@ one. T is about 470 ps at SS, so that insertion keeps more than 100 ps of the 59
   design legalized before each measurement.
 * ``core_clk_out`` leaves on a copy of the leaf buffer nearest to it under a region's registers,
   so that it leaves with them.
+* After detailed routing, and before its hold repair, the ECO stage sets the clock once more on the
+  extracted parasitics (flow/scripts/eco_top_clock.tcl). A leaf buffer more than 20 um from its
+  registers moves to their centre. A group whose mean lies more than half a stage before the mean
+  of every sink (the partitions counted at their registers) gets stages at its root; none is taken
+  out. The register-clock tree gets stages after its mux until it lies within half a stage of the
+  core registers in mode ``shift``. On release 1.1's first routed top, whose groups had been
+  levelled on the guides' estimates, the top's registers read 479.2 to 547.2 ps at SS and the
+  register-clock registers 45 ps ahead of the core's.
+* ``core_clk_out`` then gets LVT BUFx2 stages ahead of its leaf copy, which keeps driving the port,
+  as many as keep its arrival at SS 5 ps inside the 595 ps limit and inside 100 ps of the earliest
+  sink. In mode ``shift`` the constraints hold ``core_clk_out`` like a data output against the
+  sinks' mean arrival, and that hold binds at FF, where the port needs to lie past the mean by the
+  8 ps of hold uncertainty. A delay stage takes about 1.8 times as long at SS as at FF (16.6 and
+  9.2 ps for an LVT BUFx2), and so do the tree's own delay stages, of which ``core_clk_out``'s path
+  has the most, so the port is made as late as SS allows and its FF hold is judged by flat timing.
 * In mode ``shift`` the register-clock mux selects ``scan_clk`` as the core clock mux does, and its
   tree gets delay stages after its mux until its registers' mean lies within a stage of the core
   registers'. ``scan_clk`` enters at the foot of its pin region, the nearest point to the mux

@@ -26,19 +26,40 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
-# insertion inside each partition, from the clock tree arc of its slow timing view
-proc partition_insertion {} {
+# insertion inside each partition, from a clock tree arc (max: the latest register, min: the
+# earliest) of its timing view at a corner
+proc partition_insertion {{corner slow} {arc max}} {
   set internal {}
   foreach part {zsic_basis zsic_lane} {
-    set input [open $::env(PART_VIEWS)/$part/${part}_slow.lib]
+    set input [open $::env(PART_VIEWS)/$part/${part}_$corner.lib]
     set text [read $input]
     close $input
-    if {![regexp {max_clock_tree_path;.*?cell_rise[^\n]*\n\s*values\("([0-9.]+)"\)} $text -> rise]} {
-      error "clock levels: no max_clock_tree_path in the slow view of $part"
+    if {![regexp "${arc}_clock_tree_path;.*?cell_rise\[^\n\]*\n\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> rise]} {
+      error "clock levels: no ${arc}_clock_tree_path in the $corner view of $part"
     }
     dict set internal $part $rise
   }
   return $internal
+}
+
+# registers and memories inside each partition, counted in its final netlist
+proc partition_registers {} {
+  set counts {}
+  foreach part {zsic_basis zsic_lane} {
+    set input [open $::env(PART_VIEWS)/$part/final.v]
+    set count 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*(SDF\w+|DFF\w+|DHL\w+|DLL\w+|fakeram\w+)\s} $line]} {
+        incr count
+      }
+    }
+    close $input
+    if {$count == 0} {
+      error "clock levels: no register in the final netlist of $part"
+    }
+    dict set counts $part $count
+  }
+  return $counts
 }
 
 proc mean {values} {

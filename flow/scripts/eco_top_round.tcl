@@ -1,11 +1,8 @@
 # A second round at the top for what the swaps leave, each mended at its cause and routed
-# incrementally like the hold round. Release 1.1's first sign-off of the routed top read four
-# kinds: data nets over the slew limit whose drivers were SLVT already (372.7 ps at SS against
-# 320 ps); core_clk_out in mode shift, which the constraints hold like a data output against the
-# registers' mean arrival and which arrived 23.6 ps too early for hold at FF; scan_clk wired from
-# its port straight into both clock muxes, since the placer buffers no clock port; and a leaf of
-# the register clock's tree whose buffer stood 45 um from its 17 registers (69.0 ps of clock pin
-# slew at TT against 60 ps).
+# incrementally like the hold round. Release 1.1's first sign-off of the routed top read, besides
+# the clock's (now set ahead of the hold round, in eco_top_clock.tcl), two kinds: data nets over the
+# slew limit whose drivers were SLVT already (372.7 ps at SS against 320 ps), and scan_clk wired from
+# its port straight into both clock muxes, since the placer buffers no clock port.
 set report [open $build/eco_top_report.txt w]
 puts $report [hold_figures "before:"]
 
@@ -15,29 +12,6 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-
-# forwarded clock
-# Three LVT BUFx2 stages between the copied leaf buffer and the port. On release 1.1's routed top
-# they added 42 ps at FF, where the shift hold needed 24 ps, and 48 ps at SS, which put
-# core_clk_out 1.2 ps past the skew limit there.
-set port_net [[$block findBTerm core_clk_out] getNet]
-set output [$port_net getFirstOutput]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set leaf_copy [[$output getInst] getName]
-lassign [[$output getInst] getLocation] x y
-for {set stage 0} {$stage < 3} {incr stage} {
-  set cell [odb::dbInst_create $block $delay_master forwarded_delay_$stage]
-  set net [odb::dbNet_create $block forwarded_delay_net_$stage]
-  $net setSigType CLOCK
-  $output disconnect
-  $output connect $net
-  [$cell findITerm A] connect $net
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  set output [$cell findITerm Y]
-}
-$output connect $port_net
-puts $report "core_clk_out: 3 BUFx2_ASAP7_75t_L stages after $leaf_copy"
 
 # scan clock port
 # One buffer at the port drives both clock muxes. It adds its own delay to every arrival in mode
@@ -58,40 +32,6 @@ set port_box [[lindex [$scan_port getBPins] 0] getBBox]
 $scan_buffer setLocation [expr {[$port_box xMin] - [ord::microns_to_dbu 6.0]}] [$port_box yMin]
 $scan_buffer setPlacementStatus PLACED
 puts $report "scan_clk: BUFx12f_ASAP7_75t_SL at the port, driving [llength $scan_loads] mux inputs"
-
-# clock leaves
-# A leaf buffer that stands far from its registers goes to their centre, so its long wire
-# becomes the single-load input wire.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* $master]} continue
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set sinks {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set sinks {}
-      break
-    }
-    lappend sinks $iterm
-  }
-  if {[llength $sinks] < 2} continue
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr sum_x $sink_x
-    incr sum_y $sink_y
-  }
-  set center_x [expr {$sum_x / [llength $sinks]}]
-  set center_y [expr {$sum_y / [llength $sinks]}]
-  lassign [$inst getLocation] leaf_x leaf_y
-  set distance [expr {abs($center_x - $leaf_x) + abs($center_y - $leaf_y)}]
-  if {$distance <= [ord::microns_to_dbu 20.0]} continue
-  $inst setLocation $center_x $center_y
-  puts $report [format "leaf %s moved %.1f um to its %d registers" [$inst getName] [ord::dbu_to_microns $distance] [llength $sinks]]
-}
 
 # data slew
 # A net still over the limit gets a repeater halfway between its driver and the loads that see

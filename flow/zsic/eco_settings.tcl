@@ -25,3 +25,7 @@ set eco_setup 0
 
 # clock nets above the leaves keep the layers of global route
 set eco_clock_layers M6-M7
+
+# The clock distribution is set again on the routed parasitics before the hold repair, so that
+# the repair sees the final clock (eco_top_clock.tcl gives the reasons).
+source flow/scripts/eco_top_clock.tcl
