@@ -321,7 +321,11 @@ one. T is about 470 ps at SS, so that insertion keeps more than 100 ps of the 59
   outside the PLL's keep-out.
 * The trunk's nets carry a non-default rule of double spacing at the minimum width on M6 and M7,
   and clock nets route on M4 to M7. At global route each group's stages are set again on the
-  guides' parasitics, against the basis unit's arrival there.
+  guides' parasitics, against the basis unit's arrival there. From the tree stage on, every cell
+  that drives a clock net stays where it is, so that no legalization moves a clock net's pins and
+  no clock net is routed again: on the first build with release 1.1's new partition budgets the
+  trunk's segment over the basis unit came out of global route's hold repair routed along the
+  die's south edge, 116 ps later at SS (runs/third_build.rst).
 
 Static IR drop of 3% per core rail is shared as 2% for the top and 1% inside a partition. The PLL
 supply (``VDDA``, ``VSSA``, 0.7 V) comes from its own bumps, is never joined to the core grid, and

@@ -635,6 +635,25 @@ detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement -spef_file $build/cts.spef
 
+# From here on every cell that drives a clock net, clock gates included, stays where it is, so that
+# no later legalization moves a clock net's pins: a net whose pins move is routed again at the end
+# of an incremental global route. On the first build with release 1.1's new partition budgets the
+# trunk's segment from clkbuf_trunk_4 to clkbuf_trunk_5 (73 um over the basis unit, with two delay
+# stages among its loads) came out of global route's hold repair routed along the die's south
+# edge, and the basis unit's arrival rose from 503.6 ps to 619.5 ps at SS. Held only around that
+# repair, by changing the cells' status there, the next step's resizer routed every clock net
+# again and had not ended after 38 minutes. The ECO stage frees a leaf buffer that it moves.
+set held 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[[$output getNet] getSigType] ne "CLOCK" && ![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIRM
+  incr held
+}
+puts "clock top: $held clock drivers held in place"
+
 write_db $build/cts.odb
 write_groups $build/clock_groups.tcl
 report_clock_skew

@@ -7,11 +7,8 @@ source flow/scripts/global_route.tcl
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 global_route -start_incremental
-# the clock's drivers stay where they are, as in the hold repair (relevel.tcl)
-set held [hold_clock_drivers]
 detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $build/groute_congestion_incremental.rpt {*}$congestion
-release_clock_drivers $held
 check_placement -verbose
 
 write_db $build/groute.odb

@@ -3,28 +3,6 @@
 # target is that of the partition group that needs none, the basis unit at the trunk's far end.
 source flow/scripts/clock_levels.tcl
 source flow/scripts/clock_groups.tcl
-
-# Cells that drive a clock net and may still move are made FIRM, and the list is returned, so that
-# a legalization of new data cells leaves every clock net's pins where they are: a clock net whose
-# pins move is routed again at the end of an incremental global route.
-proc hold_clock_drivers {} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[[$output getNet] getSigType] ne "CLOCK" && ![string match ICG* [[$inst getMaster] getName]]} continue
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-  return $held
-}
-
-proc release_clock_drivers {held} {
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set internal [partition_insertion]
 source $build/clock_groups.tcl
@@ -53,13 +31,6 @@ estimate_parasitics -global_routing
 # placement estimates. On the guides' parasitics it routes every net that it changes again before
 # the next, and with 1,819 endpoints to mend its first pass had not ended after 25 minutes (so too
 # in release 1.0). The new cells are routed at the end of the incremental call.
-#
-# Every cell that drives a clock net is held in place while the hold cells are legalized. A clock
-# net whose pins move is routed again at the end of the incremental call, and on the first build
-# with release 1.1's new partition budgets the trunk's segment from clkbuf_trunk_4 to clkbuf_trunk_5
-# (73 um, with two delay stages among its loads) came out of that call routed along the die's south
-# edge: the basis unit's arrival rose from 503.6 ps to 619.5 ps at SS and hold read -102.5 ps.
-set held [hold_clock_drivers]
 set hold_before [sta::endpoint_violation_count min]
 estimate_parasitics -placement
 global_route -start_incremental
@@ -67,7 +38,6 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement {*}$displacement
 global_route -end_incremental {*}$congestion
 estimate_parasitics -global_routing
-release_clock_drivers $held
 
 set report [open $build/groute_clock.txt w]
 puts $report [format "target %.1f ps at SS from the PLL pin" $target]
