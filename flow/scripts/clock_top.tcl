@@ -635,24 +635,28 @@ detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement -spef_file $build/cts.spef
 
-# From here on every cell that drives a clock net, clock gates included, stays where it is, so that
-# no later legalization moves a clock net's pins: a net whose pins move is routed again at the end
-# of an incremental global route. On the first build with release 1.1's new partition budgets the
-# trunk's segment from clkbuf_trunk_4 to clkbuf_trunk_5 (73 um over the basis unit, with two delay
-# stages among its loads) came out of global route's hold repair routed along the die's south
-# edge, and the basis unit's arrival rose from 503.6 ps to 619.5 ps at SS. Held only around that
-# repair, by changing the cells' status there, the next step's resizer routed every clock net
-# again and had not ended after 38 minutes. The ECO stage frees a leaf buffer that it moves.
+# From here on the loads of the trunk, branch and spine nets stay where they are, beside the FIRM
+# buffers that drive those nets, so that no later legalization moves those nets' pins: a net whose
+# pins move is routed again at the end of an incremental global route. On the first build with
+# release 1.1's new partition budgets the trunk's segment from clkbuf_trunk_4 to clkbuf_trunk_5
+# (73 um over the basis unit, with two delay stages among its loads) came out of global route's
+# hold repair routed along the die's south edge, and the basis unit's arrival rose from 503.6 ps
+# to 619.5 ps at SS. Two builds that held every clock driver in place instead (by changing their
+# status inside global route, then from here on) kept the trunk, but global route's slew repair
+# then made no visible progress for 28 and 38 minutes, and both were stopped.
 set held 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+foreach inst [concat $trunk_insts $branch_insts $spine_insts] {
   set output [$inst getFirstOutput]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  if {[[$output getNet] getSigType] ne "CLOCK" && ![string match ICG* [[$inst getMaster] getName]]} continue
-  $inst setPlacementStatus FIRM
-  incr held
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[$load getPlacementStatus] ne "PLACED"} continue
+    $load setPlacementStatus FIRM
+    incr held
+  }
 }
-puts "clock top: $held clock drivers held in place"
+puts "clock top: $held loads of the trunk, branches and spines held in place"
 
 write_db $build/cts.odb
 write_groups $build/clock_groups.tcl

@@ -104,7 +104,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] leaf_x leaf_y
   set distance [expr {abs($center_x - $leaf_x) + abs($center_y - $leaf_y)}]
   if {$distance <= [ord::microns_to_dbu 20.0]} continue
-  # the tree stage holds the clock's drivers in place; a leaf that moves is legalized here
+  # a leaf that the tree stage held in place is legalized here once it moves
   $inst setPlacementStatus PLACED
   $inst setLocation $center_x $center_y
   puts $clock_report [format "leaf %s moved %.1f um to its %d registers" [$inst getName] [ord::dbu_to_microns $distance] [llength $sinks]]

@@ -31,6 +31,19 @@ estimate_parasitics -global_routing
 # placement estimates. On the guides' parasitics it routes every net that it changes again before
 # the next, and with 1,819 endpoints to mend its first pass had not ended after 25 minutes (so too
 # in release 1.0). The new cells are routed at the end of the incremental call.
+# Delay stages that this stage put on a trunk, branch or spine net stay where they are, as the tree
+# stage's own do (clock_top.tcl gives the reason).
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || ![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getPlacementStatus] eq "PLACED" &&
+        [string match clkbuf_grdelay_* [[$iterm getInst] getName]]} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+}
 set hold_before [sta::endpoint_violation_count min]
 estimate_parasitics -placement
 global_route -start_incremental
