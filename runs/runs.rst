@@ -650,3 +650,63 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - 0
      - 26 pins over slew at FF; clock pin slew met
      - clock_tree
+   * - ``make views-zsic_lane`` with -50 ps minimums on the inputs (stopped at global route)
+     - lane
+     - global route; setup -62.8 ps at ``cl_ready`` (four hold cells), stopped
+     - -62.8 ps
+     - -5,468.1 ps
+     - +13.8 ps
+     - --
+     - --
+     - --
+     - third_build
+   * - ``make views-zsic_basis views-zsic_lane gds-zsic_basis gds-zsic_lane`` (budgets of 303694b, 7 threads)
+     - partitions
+     - views and GDS; basis setup +21.7 ps, lane +6.5 ps after the ECO swaps
+     - +21.7 / +6.5 ps
+     - 0
+     - +6.5 / +7.9 ps
+     - 0
+     - 0
+     - --
+     - third_build
+   * - ``signoff run --record``, then ``--release``, at both partitions
+     - partitions
+     - SIGNOFF PASS (28 passed), SIGNOFF PASS under the release bars (29 passed)
+     - +21.7 / +6.5 ps
+     - 0
+     - +6.5 / +6.9 ps
+     - --
+     - 0 (drc passes)
+     - 5,828.8 / 4,821.9 um2 of cells
+     - third_build
+   * - ``make gds-zsic`` on the new partition views (stopped in detailed routing)
+     - top
+     - global route; trunk segment over the basis unit routed along the south edge after the hold repair
+     - +3.9 ps
+     - 0
+     - -102.5 ps, 456 misses after repair
+     - 0
+     - --
+     - groups spread over 156.5 ps
+     - third_build
+   * - ``make gds-zsic`` with the clock held only around global route's hold repair (stopped)
+     - top
+     - global route; repair_design routed every clock net again, not ended after 38 minutes
+     - --
+     - --
+     - 35 misses after the hold repair
+     - --
+     - --
+     - skew 42.7 ps after the hold repair
+     - third_build
+   * - ``make gds-zsic`` with every clock driver held from the tree stage on (stopped)
+     - top
+     - global route; the slew repair printed no progress line after 28 minutes
+     - --
+     - --
+     - 35 misses after the hold repair
+     - --
+     - --
+     - skew 45.0 ps after the hold repair
+     - third_build

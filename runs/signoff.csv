@@ -20,31 +20,31 @@ zsic_basis,bench_cycles,114376
 zsic_basis,bench_latency_cycles,14
 zsic_basis,bench_pb_stall_cycles,69620
 zsic_basis,bench_tone_interval_cycles,3
-zsic_basis,cell_area_um2,5779.75
+zsic_basis,cell_area_um2,5828.82
 zsic_basis,core_area_um2,15035.4
 zsic_basis,die_area_um2,15736.1
 zsic_basis,excepted_endpoints,0
 zsic_basis,exceptions,2
-zsic_basis,hold_slack_ns,0.00792
+zsic_basis,hold_slack_ns,0.00653
 zsic_basis,period_ns,1
-zsic_basis,power_mw,28.5595
-zsic_basis,setup_slack_ns,0.019869
+zsic_basis,power_mw,28.6811
+zsic_basis,setup_slack_ns,0.021713
 zsic_basis,synth_cells,39693
 zsic_basis,timed_endpoints,18894
-zsic_basis,wire_length_um,232478
+zsic_basis,wire_length_um,235358
 zsic_lane,bench_cycles,114376
 zsic_lane,bench_latency_cycles,14
 zsic_lane,bench_pb_stall_cycles,69620
 zsic_lane,bench_tone_interval_cycles,3
-zsic_lane,cell_area_um2,4787.82
+zsic_lane,cell_area_um2,4821.91
 zsic_lane,core_area_um2,10515.3
 zsic_lane,die_area_um2,10973.5
 zsic_lane,excepted_endpoints,0
 zsic_lane,exceptions,2
-zsic_lane,hold_slack_ns,0.009615
+zsic_lane,hold_slack_ns,0.006869
 zsic_lane,period_ns,1
-zsic_lane,power_mw,26.9613
-zsic_lane,setup_slack_ns,0.005562
+zsic_lane,power_mw,27.0173
+zsic_lane,setup_slack_ns,0.006487
 zsic_lane,synth_cells,33170
 zsic_lane,timed_endpoints,13278
-zsic_lane,wire_length_um,158581
+zsic_lane,wire_length_um,162728

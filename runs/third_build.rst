@@ -1,0 +1,100 @@
+Release 1.1, third build: partition budgets, the clock held at global route and set after routing
+==================================================================================================
+
+The second ECO round's top (runs/clock_tree.rst) left three things open: flat timing, with 13 of
+25 partition budget groups short at SS; clock insertion, with ``core_clk_out`` 1.2 ps past the skew
+limit at SS; and 26 pins over the slew limit at FF. This build answers the first two at their
+cause and rebuilds both partitions and the top from committed files.
+
+Partition budgets (commit 303694b)
+----------------------------------
+
+Flat timing of the previous routed top compared each partition pin's top-side path with the
+partition's budget. Every flat path met setup and hold, but the split did not:
+
+* Every minimum was 0 ps. The top's tree holds each sink group within 40 ps of its target, so a
+  top register can capture a partition output up to 40 ps after the partition's mean arrival, and
+  the top's side of the hold check had none of that window. Outputs were up to 37.7 ps short at SS
+  (``bt_data`` into ``u_bt_slice``) and inputs up to 14.6 ps at FF (``y_data`` into lane 2).
+* Five setup groups took more than their maximum: the basis unit's ``sv_read`` 386 ps against
+  250 ps (the solver link's register lies between the solver's fence in the east strip and the
+  basis unit in the west), its ``rst_n`` 375 ps against 300 ps, its ``tx_`` 370 ps against 300 ps
+  (the slice's read index selects an entry ahead of 97 um of wire), lane 1's ``cl_valid`` 763 ps
+  against 700 ps, and lane 0's ``sv_read`` 259 ps against 250 ps.
+* In mode ``shift`` the partitions' scan ports had 4000 ps, the die's own budget, although the
+  wire from the die's east edge lies between the two (465 ps at SS).
+
+The constraints now give outputs -50 ps and inputs -25 ps as minimums (a top register launching
+an input is clocked at most 40 ps early and takes at least 15 ps to its output at FF), the basis
+unit's ``tx_`` and ``sv_`` 420 ps and ``rst_n`` 390 ps, the lanes' ``rst_n`` 350 ps, ``sv_`` 300 ps,
+``cl_`` 780 ps and ``cl_ready`` 400 ps (336 ps measured), and the partitions' scan ports 5000 ps in
+shift. doc/budgets.rst gives each derivation.
+
+A first build with -50 ps on the inputs too stopped at the lanes' global route: four hold cells on
+``cl_ready`` took its path from the pin to the output registers 62.8 ps past setup (the stage's
+report, build/zsic_lane/groute_report.txt). That build was stopped there, and the inputs took
+-25 ps and ``cl_ready`` 400 ps.
+
+Both partitions were then built from floorplan to views with ``make views-zsic_basis
+views-zsic_lane gds-zsic_basis gds-zsic_lane`` at 7 threads each, side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``zsic_basis``
+     - ``zsic_lane``
+   * - Global route (setup, hold at SS, stage report)
+     - +6.1 ps, +11.0 ps
+     - -42.8 ps (a multiplier path from ``tone_data``), +10.6 ps
+   * - Detailed route
+     - 1,408.7 s, 0 violations
+     - 1,144.5 s, 0 violations
+   * - ECO (SLVT swaps; setup, hold)
+     - 7 swaps; +21.7 ps, +6.5 ps
+     - 57 swaps; +6.5 ps, +7.9 ps
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 28 passed (setup +21.7 ps, hold +6.5 ps, 28.681 mW)
+     - SIGNOFF PASS, 28 passed (setup +6.5 ps, hold +6.9 ps, 27.017 mW)
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``make check-layout-<level>``, ``make scan-flush-<level>``
+     - 8 passed, 1 not applicable; 2 chains, 4,473 stages
+     - 8 passed, 1 not applicable; 2 chains, 3,122 stages
+
+The thread count was 7 for these runs (the Makefile's default is 3), so the release build's
+figures can differ slightly.
+
+The top: global route with the clock held in place
+--------------------------------------------------
+
+The top was built from floorplan on the new partition views (``make gds-zsic``). The tree stage
+(223.3 s) gave T 478.7 ps, 45.8 ps of skew over the groups, 501 delay stages, 796 hold misses and
+core_clk_out at 448.5 ps at SS. At global route the groups were levelled on the guides as before
+(target 503.6 ps, the basis unit), but the hold repair that follows moved some of the clock's delay
+stages while it legalized 1,303 hold cells, and the net from ``clkbuf_trunk_4`` to
+``clkbuf_trunk_5`` (73 um over the basis unit, two delay stages among its loads) came out of the
+incremental route along the die's south edge: 68 fF and 146.7 ps at SS where it had been about
+40 fF and 35 ps. The basis unit's arrival rose from 503.6 ps to 619.5 ps, the groups spread over
+156.5 ps, and hold read -102.5 ps with 456 misses after repair (build/zsic/groute_clock.txt). That
+build was stopped in detailed routing.
+
+Holding the clock's drivers FIRM around that repair only, by changing their status inside global
+route, kept the trunk (the basis unit stayed at 503.6 ps, 42.7 ps of skew, 35 hold misses after
+repair), but the stage's slew repair that follows (``repair_design -slew_margin 20`` on the guides'
+parasitics) printed no progress line after 38 minutes, and that build was stopped. A build with
+every clock driver FIRM from the tree stage on (commit 8c54289, 2,166 cells) gave the same
+levelling and hold figures (45.0 ps of skew, 35 misses) and the same stall after 28 minutes, and
+was stopped too. Sampled with gdb, the resizer sat in the global router's incremental update after
+each repeater (``updateDirtyRoutes`` from ``ensureWireParasitic``), in FastRoute's overflow loop:
+the incremental routes of this stage end with congestion (GRT-0115) on the new partitions'
+abstracts, so each repeater costs a full set of overflow iterations. Whether the held cells made
+that slower is not known; the first build, with nothing held, ran the whole stage in 1,568 s.
+
+The build now running holds only the 94 loads of the trunk, branch and spine nets from the tree
+stage on, and the global route's own delay stages on those nets (commit 3a593d2). Its levelling
+and hold repair gave the basis unit 503.6 ps, 47.5 ps of skew and 35 hold misses after repair
+(build/zsic/groute_clock.txt); its slew repair had printed no progress line after 26 minutes when
+this record was written.

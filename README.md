@@ -18,15 +18,17 @@ and the plan's review findings with the tests that cover them are doc/design_rev
 
 Work toward release 1.1 is under way on main: pin registers on every stream of the top (latency
 14 cycles by the bench, 13 in release 1.0) with no reset gate after them, the partitions' clock
-pins at mid-height, and a new clock distribution at the top (runs/clock_tree.rst). On main both
-partitions give SIGNOFF PASS, also under the release bars, and the top routes with no violations
-from a global route without overflow and closes with an incremental ECO. Its last sign-off gives
-SIGNOFF OPEN with 29 checks passed and one open: 26 pins over the slew limit at FF (setup +6.9 ps,
-hold +1.9 ps, clock pin slew met). Clock insertion misses the skew limit at SS by 1.2 ps at
-`core_clk_out`, and flat timing fails on 13 of 25 partition budget groups (runs/clock_tree.rst,
-with the run behind each figure; signoff/pending). No release build of 1.1 has been made, so the
-verdicts and the table below are still release 1.0's. The picture is of main's routed top. Release 1.0 stays
-buildable from its tag: `git checkout v1.0`, then the commands under Use.
+pins at mid-height, a new clock distribution at the top (runs/clock_tree.rst), and partition
+budgets derived again from the top tree's window and the measured top paths (doc/budgets.rst,
+runs/third_build.rst). On main both partitions were rebuilt with those budgets and give SIGNOFF
+PASS, also under the release bars. The top's previous build routed with no violations and gave
+SIGNOFF OPEN with one check open (26 pins over the slew limit at FF); its clock insertion missed
+the skew limit at SS by 1.2 ps at `core_clk_out`, and flat timing failed on 13 of 25 partition
+budget groups. The top is being rebuilt on the new partitions, with its clock held in place from
+the tree stage on and set again on the routed parasitics in the ECO (runs/third_build.rst gives
+its state; signoff/pending). No release build of 1.1 has been made, so the verdicts and the table
+below are still release 1.0's. The picture is of the previous build's routed top. Release 1.0
+stays buildable from its tag: `git checkout v1.0`, then the commands under Use.
 
 The last release is 1.0 (doc/release.rst). The design is **not signed off**. Both partitions give
 SIGNOFF PASS, also under the release bars. The top gives SIGNOFF OPEN: routing, DRC, LVS, IR drop
@@ -149,8 +151,8 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 752.5 s at commit ccd916d from a clean clone with an empty HOME (.ci/run, 6
-parallel jobs, beside the top's ECO stage and a flat timing run), 768 s at 7e88484 beside the top's clock tree
+never committed. `make ci` took 340.6 s at commit 3a593d2 from a clean clone with an empty HOME (.ci/run, 6
+parallel jobs, beside the top's global route), 752.5 s at ccd916d beside the top's ECO stage and a flat timing run, 768 s at 7e88484 beside the top's clock tree
 stage and global route, 587 s at f74e632 beside a global
 route, 390 s at c593d65 on an otherwise idle machine, and 1,333 s at 26b11a1 beside two whole
 sign-off runs and a global route.
