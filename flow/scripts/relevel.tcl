@@ -27,12 +27,14 @@ set arrivals [balance_groups grdelay {
 global_route -end_incremental {*}$congestion
 estimate_parasitics -global_routing
 
-# Hold is repaired here, once the groups are levelled on the guides, with the resizer reading
-# placement estimates. On the guides' parasitics it routes every net that it changes again before
-# the next, and with 1,819 endpoints to mend its first pass had not ended after 25 minutes (so too
-# in release 1.0). The new cells are routed at the end of the incremental call.
-# Delay stages that this stage put on a trunk, branch or spine net stay where they are, as the tree
-# stage's own do (clock_top.tcl gives the reason).
+# The delay stages added here stand on their roots' cells. They are legalized now, before the hold
+# cells come, and those on a trunk, branch or spine net then stay where they are, as the tree
+# stage's own do (clock_top.tcl gives the reason). Made FIRM before they were legal, one overlapped
+# a column buffer and the stage's placement check failed after 49 minutes.
+global_route -start_incremental
+detailed_placement {*}$displacement
+global_route -end_incremental {*}$congestion
+estimate_parasitics -global_routing
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM" || ![string match clkbuf_* [$inst getName]]} continue
   set output [$inst getFirstOutput]
@@ -44,6 +46,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Hold is repaired here, once the groups are levelled on the guides, with the resizer reading
+# placement estimates. On the guides' parasitics it routes every net that it changes again before
+# the next, and with 1,819 endpoints to mend its first pass had not ended after 25 minutes (so too
+# in release 1.0). The new cells are routed at the end of the incremental call.
 set hold_before [sta::endpoint_violation_count min]
 estimate_parasitics -placement
 global_route -start_incremental
