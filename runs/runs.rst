@@ -710,3 +710,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - skew 45.0 ps after the hold repair
      - third_build
+   * - ``make gds-zsic`` holding the trunk, branch and spine loads (global route failed its placement check)
+     - top
+     - global route; setup +5.5 ps after repair, then DPL-0033 on a delay stage made FIRM before legalization
+     - +5.5 ps
+     - 0
+     - 35 misses after the hold repair
+     - --
+     - --
+     - skew 47.5 ps after the hold repair
+     - third_build

@@ -93,8 +93,13 @@ the incremental routes of this stage end with congestion (GRT-0115) on the new p
 abstracts, so each repeater costs a full set of overflow iterations. Whether the held cells made
 that slower is not known; the first build, with nothing held, ran the whole stage in 1,568 s.
 
-The build now running holds only the 94 loads of the trunk, branch and spine nets from the tree
-stage on, and the global route's own delay stages on those nets (commit 3a593d2). Its levelling
-and hold repair gave the basis unit 503.6 ps, 47.5 ps of skew and 35 hold misses after repair
-(build/zsic/groute_clock.txt); its slew repair had printed no progress line after 26 minutes when
-this record was written.
+The next build held only the 94 loads of the trunk, branch and spine nets from the tree stage on,
+and the global route's own delay stages on those nets (commit 3a593d2). Its levelling and hold
+repair gave the basis unit 503.6 ps, 47.5 ps of skew and 35 hold misses after repair
+(build/zsic/groute_clock.txt). Its slew repair took about 40 minutes (1,421 buffers on 684 nets,
+218 resized, against 1,446 buffers on 691 nets in the previous build), and its setup repair went
+from -329.0 ps on 346 endpoints to +5.5 ps. The stage then stopped at its placement check after
+2,936.7 s: one of the global route's delay stages had been made FIRM where it was created, on top
+of a column buffer, before any legalization (DPL-0033). The levelling's stages are now legalized
+before the hold cells come and held only once legal (commit 263af56), and the build runs again
+from global route.
