@@ -720,3 +720,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - skew 47.5 ps after the hold repair
      - third_build
+   * - ``make gds-zsic`` from global route (263af56), then ``make clock-insertion-groute``
+     - top
+     - global route; insertion PASS at every corner and mode (func SS 551.4 ps, skew 83.2 ps); detailed route running
+     - +4.8 ps
+     - 0
+     - -12.7 ps, 35 misses after the hold repair
+     - 104 (one net)
+     - --
+     - skew 43.2 ps over the groups
+     - third_build

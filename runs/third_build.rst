@@ -101,5 +101,54 @@ repair gave the basis unit 503.6 ps, 47.5 ps of skew and 35 hold misses after re
 from -329.0 ps on 346 endpoints to +5.5 ps. The stage then stopped at its placement check after
 2,936.7 s: one of the global route's delay stages had been made FIRM where it was created, on top
 of a column buffer, before any legalization (DPL-0033). The levelling's stages are now legalized
-before the hold cells come and held only once legal (commit 263af56), and the build runs again
+before the hold cells come and held only once legal (commit 263af56), and the build ran again
 from global route.
+
+Global route of that build (``make gds-zsic``, 3,096.2 s at 8 threads, most of it in the slew
+repair): the levelling and hold repair gave the basis unit 503.6 ps, 43.2 ps of skew over the
+groups at SS and 35 hold misses after repair (859 before, 1,325 hold cells); the stage's report
+reads setup +4.8 ps, hold -12.7 ps (TNS -318.2 ps). The trunk kept its route. 104 global cells of
+overflow 1 are left, 103 of them on one signal net (``net4584``, horizontal, at y 162.45 um), and
+detailed routing started from there in the same make run.
+
+``make clock-insertion-groute`` on that stage's parasitics, with the new partitions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 20 20 14
+
+   * - Mode
+     - Corner
+     - Insertion
+     - Earliest
+     - Skew
+     - Verdict
+   * - func
+     - SS
+     - 551.4 ps
+     - 468.2 ps
+     - 83.2 ps
+     - PASS
+   * - func
+     - FF
+     - 357.9 ps
+     - 278.0 ps
+     - 79.9 ps
+     - PASS
+   * - shift
+     - SS
+     - 611.4 ps
+     - 519.8 ps
+     - 91.6 ps
+     - PASS
+   * - shift
+     - FF
+     - 385.5 ps
+     - 301.2 ps
+     - 84.3 ps
+     - PASS
+
+The latest sink is the lockup latch ``scan_lockup_0`` (551.4 ps at SS); the earliest is inside the
+basis unit (``u_basis/u_terms.in_q[3]``, 468.2 ps), whose registers now spread over 33.0 ps;
+``core_clk_out`` reads 518.6 ps before the ECO's stages. Detailed routing, the ECO, the GDS, the
+top's sign-off and flat timing on this build had not ended when this record was written.
