@@ -730,3 +730,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - --
      - skew 43.2 ps over the groups
      - third_build
+   * - ``make gds-zsic``: detailed route, then the ECO with the clock step
+     - top
+     - detailed route 0 violations (1,091.9 s); the ECO's clock step ran (44.3 ps of group skew at SS, core_clk_out 547.9 ps), then its hold repair stopped with an assertion in the timer
+     - --
+     - --
+     - --
+     - --
+     - 0 after detailed route
+     - --
+     - third_build

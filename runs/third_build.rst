@@ -150,5 +150,24 @@ detailed routing started from there in the same make run.
 
 The latest sink is the lockup latch ``scan_lockup_0`` (551.4 ps at SS); the earliest is inside the
 basis unit (``u_basis/u_terms.in_q[3]``, 468.2 ps), whose registers now spread over 33.0 ps;
-``core_clk_out`` reads 518.6 ps before the ECO's stages. Detailed routing, the ECO, the GDS, the
-top's sign-off and flat timing on this build had not ended when this record was written.
+``core_clk_out`` reads 518.6 ps before the ECO's stages.
+
+Detailed routing from that global route took 1,091.9 s at 8 threads and ended with 0 violations.
+
+The ECO stage's clock step (eco_top_clock.tcl, build/zsic/eco_clock_report.txt) then ran on the
+routed parasitics: 7 leaf buffers moved 32.1 to 85.9 um to their registers; the target, the mean
+over 23,064 sinks, was 493.9 ps at SS, and 43 delay stages went in at the roots of the groups
+before it; the register clock's registers went from 476.2 ps to 492.9 ps in mode shift against the
+core registers' 490.2 ps with one stage; the earliest sink read 463.3 ps, which let
+``core_clk_out`` reach 558.3 ps at SS, and it got 3 stages (498.9 ps to 547.9 ps at SS, 269.3 ps to
+290.8 ps at FF without derates, against a mean sink of 307.9 ps there). The groups then spread
+over 44.3 ps at SS, and 106 clock nets were routed again in the incremental call.
+
+The hold repair that follows in the same session then stopped with an assertion in the timer's
+required-time search (``sta::RequiredVisitor::visitFromToPath``, a vector index, signal 6) after
+the resizer's EST-0027 warning, 210.3 s into the stage (build/zsic/eco_top.log). The clock step
+had been run by hand on the previous build's database only up to writing it, not with the hold
+repair after it in one session, so this interaction was not tested. No final database, GDS,
+sign-off or flat timing of this build exists. The next step is to give the timer a clean state
+after the clock step (the constraints and the extracted parasitics read again) or to run the step
+in a session of its own, and to run the ECO again from build/zsic/route.odb.
