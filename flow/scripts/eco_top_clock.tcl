@@ -303,4 +303,12 @@ dict for {name net} $changed {
 global_route -end_incremental -allow_congestion
 puts $clock_report "clock nets routed again: [dict size $changed]"
 close $clock_report
+
+# The constraints are read again, so that the timer starts afresh on the changed clock. Without
+# it the hold repair that follows stopped with an assertion in the timer's required-time search
+# (a vector index, signal 6); with it, run by hand on the same database, the repair ran.
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 puts [exec cat $build/eco_clock_report.txt]
