@@ -168,6 +168,10 @@ required-time search (``sta::RequiredVisitor::visitFromToPath``, a vector index,
 the resizer's EST-0027 warning, 210.3 s into the stage (build/zsic/eco_top.log). The clock step
 had been run by hand on the previous build's database only up to writing it, not with the hold
 repair after it in one session, so this interaction was not tested. No final database, GDS,
-sign-off or flat timing of this build exists. The next step is to give the timer a clean state
-after the clock step (the constraints and the extracted parasitics read again) or to run the step
-in a session of its own, and to run the ECO again from build/zsic/route.odb.
+sign-off or flat timing of this build exists.
+
+Run by hand on the same routed database (build/zsic/route.odb, with the same step and then one
+call of the hold repair), the assertion came again; with the constraints read again between the
+two, the repair ran (5 hold buffers in that one call, hold -6.2 ps, setup -1.6 ps). The step now
+reads the constraints again at its end (commit b9eec5c), and the ECO was run again from the
+routed database.
