@@ -740,3 +740,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - 0 after detailed route
      - --
      - third_build
+   * - ECO from the routed database (b9eec5c), ``signoff run --only parasitics,slack,clocks,electrical``, ``make flat-timing``, ``make clock-insertion``
+     - top, both levels
+     - ECO and GDS; sign-off checks FAIL (3 open nets, hold -0.78 ps, clock pin slew 66.3 ps at TT; electrical passes); flat timing 1 of 25 budget groups short; insertion within limits but FAIL on the open nets
+     - +7.1 ps
+     - 0
+     - -0.78 ps at FF in shift (sign-off), -4.2 ps flat
+     - --
+     - not run
+     - 265 hold cells, 48 swaps, 10 slew repeaters
+     - third_build

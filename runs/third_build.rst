@@ -175,3 +175,49 @@ call of the hold repair), the assertion came again; with the constraints read ag
 two, the repair ran (5 hold buffers in that one call, hold -6.2 ps, setup -1.6 ps). The step now
 reads the constraints again at its end (commit b9eec5c), and the ECO was run again from the
 routed database.
+
+ECO of the fifth build
+----------------------
+
+``make gds-zsic`` ran the ECO again from the routed database (2,463.4 s at 8 threads) and wrote
+the GDS. The clock step gave the same figures as above (build/zsic/eco_clock_report.txt). The hold
+round (build/zsic/eco_hold_report.txt) put in 265 HB4xp67 cells and routed 525 of 33,757 nets
+again (715 s); after it setup read -14.9 ps and hold +10.2 ps at SS and -2.4 ps at FF on 3
+endpoints, and 48 SLVT swaps took setup to +5.5 ps. The three endpoints kept their misses because
+none had the 150 ps of setup slack that another delay cell takes. The second round
+(build/zsic/eco_top_report.txt) put the buffer at the ``scan_clk`` port and 10 slew repeaters (the
+worst net before them, ``net8663`` to ``u_marks``' scan enables, read 1,060 ps at a wire repeater's
+input), routed 22 nets again (766 s) and ended at setup +5.4 ps, hold +10.2 ps at SS and -1.6 ps at
+FF on 2 endpoints, with no slew or capacitance miss in the flow's report.
+
+Sign-off checks and flat timing of the fifth build
+--------------------------------------------------
+
+There was no time left in the session for a whole sign-off run, so ``signoff run
+signoff/zsic.toml --only parasitics,slack,clocks,electrical`` was run on the routed top (7 minutes
+at 15 cores, SIGNOFF FAIL on four checks, three of them not on the pending list then):
+
+* parasitics: 3 of 33,678 loaded nets without parasitics at every corner (``clknet_ecodelay_17``,
+  ``clknet_ecodelay_35``, ``clknet_forwarded_delay_0``). They are new nets of the ECO's clock step
+  whose cells did not move in its legalization; the step had opened its incremental route after
+  its edits, so they got no guides, and the detailed route left them open. The step now opens the
+  incremental route before any edit (not yet built).
+* slack: setup +7.1 ps; hold -0.16 ps at FF in func (``u_history.mem_wdata[66]`` into ``u_hist2``,
+  1 endpoint) and -0.78 ps at FF in shift (into ``u_csr_core.access_wdata``, 2 endpoints), the
+  pins that the hold round left without setup room for another delay cell.
+* clocks: clock pin slew 66.3 ps at TT against 60 ps on 12 of 6,224 pins, the register clock's
+  registers at ``u_control.u_csr_port.cross_addr``; not yet traced.
+* electrical: passes (13 of 14 items; the 14th fails only because the pending row
+  ``zsic:electrical`` no longer matches anything, and the row is removed).
+
+``make flat-timing`` on that run's netlist and parasitics: FLAT TIMING FAIL. Every die port budget
+is met in both modes, and 1 of 25 partition budget groups is short at SS (the basis unit's ``bv_``,
+setup -12.2 ps at ``bv_group[2]``, 2 of 107 pins) and none at FF or in shift, where the previous
+build had 13 of 25 short at SS. func SS setup +6.5 ps and hold +10.2 ps; hold -0.2 ps at FF in func
+(``u_hist2`` ``wd_in[2]``) and -4.2 ps at FF in shift (``u_csr_core.access_wdata[27]``); the 3 nets
+above are unannotated, which fails the run by itself.
+
+``make clock-insertion``: CLOCK INSERTION FAIL at every corner and mode on those 3 unannotated nets.
+The figures are within the limits: func SS 559.2 ps with 97.3 ps of skew (``core_clk_out`` the
+latest, ``u_basis/u_terms.in_q[3]`` the earliest at 461.9 ps), TT 414.0/59.2 ps, FF 354.5/75.0 ps;
+shift SS 592.3/97.3 ps against 627.5 ps, TT 443.8/64.3 ps, FF 374.9/75.0 ps.

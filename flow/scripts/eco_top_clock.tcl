@@ -42,6 +42,11 @@ set stage_slow_guess 18.0
 set clock_report [open $build/eco_clock_report.txt w]
 # the fillers go first, or the legalizer finds no room for the new stages
 remove_fillers
+# The incremental route is opened before any edit, so that every new net gets guides. Opened after
+# them, on the third build's routed top, three new nets whose cells did not move in the
+# legalization (clknet_ecodelay_17, clknet_ecodelay_35, clknet_forwarded_delay_0) got none, the
+# detailed route left them open, and sign-off's parasitics check failed on them.
+global_route -start_incremental
 set clock_placed {}
 foreach inst [$block getInsts] {
   dict set clock_placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -270,7 +275,6 @@ puts $clock_report [format "group skew %.1f ps at SS, core_clk_out %.1f ps" \
 
 # Only new and moved cells may move. Their nets are routed again in the hold round's detailed
 # route, with guides from this incremental call.
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
