@@ -24,9 +24,12 @@ runs/third_build.rst). On main both partitions were rebuilt with those budgets a
 PASS, also under the release bars. The top's previous build routed with no violations and gave
 SIGNOFF OPEN with one check open (26 pins over the slew limit at FF); its clock insertion missed
 the skew limit at SS by 1.2 ps at `core_clk_out`, and flat timing failed on 13 of 25 partition
-budget groups. The top is being rebuilt on the new partitions, with its clock held in place from
-the tree stage on and set again on the routed parasitics in the ECO (runs/third_build.rst gives
-its state; signoff/pending). No release build of 1.1 has been made, so the verdicts and the table
+budget groups. The top was rebuilt on the new partitions, with the trunk's loads held in place
+from the tree stage on and the clock set again on the routed parasitics in the ECO: its sign-off
+checks read setup +7.1 ps, hold -0.78 ps at FF and clock pin slew 66.3 ps at TT, with electrical
+met and three new clock nets left open by the ECO; flat timing has 1 of 25 partition budget groups
+short, and clock insertion is within its limits but fails on the open nets (runs/third_build.rst,
+signoff/pending). No whole sign-off run of that top has been made. No release build of 1.1 has been made, so the verdicts and the table
 below are still release 1.0's. The picture is of the previous build's routed top. Release 1.0
 stays buildable from its tag: `git checkout v1.0`, then the commands under Use.
 
