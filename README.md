@@ -154,8 +154,8 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
 by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
 repeats exactly. Build output goes to build/, which is
-never committed. `make ci` took 340.6 s at commit 3a593d2 from a clean clone with an empty HOME (.ci/run, 6
-parallel jobs, beside the top's global route), 752.5 s at ccd916d beside the top's ECO stage and a flat timing run, 768 s at 7e88484 beside the top's clock tree
+never committed. `make ci` took 547.3 s at commit 1b4671d from a clean clone with an empty HOME (.ci/run, 6
+parallel jobs, on an otherwise idle machine), 340.6 s at 3a593d2 beside the top's global route, 752.5 s at ccd916d beside the top's ECO stage and a flat timing run, 768 s at 7e88484 beside the top's clock tree
 stage and global route, 587 s at f74e632 beside a global
 route, 390 s at c593d65 on an otherwise idle machine, and 1,333 s at 26b11a1 beside two whole
 sign-off runs and a global route.
