@@ -4,8 +4,8 @@ BUILD := build
 NUM_CORES ?= 4
 
 # Each level's thread count is pinned, so that a rebuild repeats the recorded runs exactly.
-THREADS_zsic_basis ?= 3
-THREADS_zsic_lane ?= 3
+THREADS_zsic_basis ?= 7
+THREADS_zsic_lane ?= 7
 THREADS_zsic ?= 8
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS_$(1)) -exit
 PYTHON := $(or $(PYTHON_EXE),python3)

@@ -64,8 +64,7 @@ views-zsic_lane gds-zsic_basis gds-zsic_lane`` at 7 threads each, side by side:
      - 8 passed, 1 not applicable; 2 chains, 4,473 stages
      - 8 passed, 1 not applicable; 2 chains, 3,122 stages
 
-The thread count was 7 for these runs (the Makefile's default is 3), so the release build's
-figures can differ slightly.
+The thread count was 7 for these runs, which is the Makefile's default for both partitions.
 
 The top: global route with the clock held in place
 --------------------------------------------------

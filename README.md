@@ -152,7 +152,7 @@ module (`$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with numpy.
 | `python3 scripts/congestion_map.py RPT DEF LEF... --png MAP` | the global router's congestion report by region and layer direction, with a map (runs/congestion_*.png) |
 
 A stage runs again only when the content of its inputs changes, and its thread count is pinned
-by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 3), so that a build
+by level (`THREADS_zsic` 8, `THREADS_zsic_basis` and `THREADS_zsic_lane` 7), so that a build
 repeats exactly. Build output goes to build/, which is
 never committed. `make ci` took 547.3 s at commit 1b4671d from a clean clone with an empty HOME (.ci/run, 6
 parallel jobs, on an otherwise idle machine), 340.6 s at 3a593d2 beside the top's global route, 752.5 s at ccd916d beside the top's ECO stage and a flat timing run, 768 s at 7e88484 beside the top's clock tree
