@@ -536,7 +536,9 @@ the partitions as a synchronous ``rst_n`` from the top's reset synchronizer.
        ``rst_n``.
    * - Loss of PLL lock
      - One ``reg_clk`` period
-     - As ``rst_n``, held for as long as lock is low, and ``LOCK_LOST`` is set.
+     - As ``rst_n``, held for as long as lock is low, and ``LOCK_LOST`` is set. Lock also falls
+       at the relock that a change of ``DIV_INT`` or ``DIV_FRAC`` or ``ENABLE`` low commands, so
+       ``LOCK_LOST`` is set then too, and software clears it after each such write.
 
 Whatever its source, the core reset lasts at least 9 ``reg_clk`` cycles (90 ns), and
 ``PLL_STATUS.CORE_RESET`` stays high for at least 13. A pulse shorter than its minimum length may
@@ -581,10 +583,13 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``. ``csr_req`` rises with ``csr_we``,
 ``csr_addr`` and ``csr_wdata`` stable, ``csr_ack`` rises with ``csr_rdata``, ``csr_req`` falls,
 and then ``csr_ack`` falls. Every access is acknowledged, including one to an unlisted address,
-and ``csr_rdata`` is valid while ``csr_ack`` is high and zero for a write. Addresses from 0x0100
-up are served in the ``reg_clk`` domain in 1 cycle, and addresses below 0x0100 are core registers
-reached through a crossing in 3 cycles. A core access while the core is in reset is acknowledged
-after 1 cycle, reads zero and has no effect. The register map is in the Zealandia-SIC
+and ``csr_rdata`` is valid while ``csr_ack`` is high and zero for a write. Counted from the
+first ``reg_clk`` cycle with ``csr_req`` high to the first with ``csr_ack`` high, addresses from
+0x0100 up are served in the ``reg_clk`` domain in 1 cycle, and addresses below 0x0100 are core
+registers reached through a crossing in 4 cycles (5 when ``csr_req`` rises in the first cycle that
+shows the previous core access's ``csr_ack`` low). A core access while the core is in reset is
+acknowledged in 1 cycle, reads zero and has no effect, and ``csr_ack`` falls 1 cycle after
+``csr_req``. The register map is in the Zealandia-SIC
 specification, Register map, and the handshake and its behaviour at a reset are in the
 Zealandia-SIC interface, Register port.
 

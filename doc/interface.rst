@@ -79,8 +79,9 @@ entry. On an output stream the incoming ready drives only the two-entry register
      - Behaviour
    * - ``tx_``, ``bt_``
      - Each accepted sample gives one ``bt_`` word, in order, and ``bt_first`` repeats the
-       sample's ``tx_first``. A sample that does not wait gives its word 9 cycles after
-       acceptance while ``bt_ready`` is high. ``tx_ready`` is high when the two-entry pin register
+       sample's ``tx_first``. A sample that does not wait gives its word 8 cycles after
+       acceptance while ``bt_ready`` is high (counted as the latency in the specification, Derived
+       sizes and margins). ``tx_ready`` is high when the two-entry pin register
        has an entry free, counting a sample as taken in the cycle before whenever ``tx_ready`` was
        high then. The basis unit behind it holds at most 2 samples, so with ``bt_ready`` high a
        sample is taken about every 4 cycles, and at most 6 samples are outstanding at the ports.
@@ -95,7 +96,7 @@ entry. On an output stream the incoming ready drives only the two-entry register
        specification). A vector taken then behind a ``pb_first`` vector waits in the pin register
        for the next tone interval.
    * - ``rx_``
-     - ``rx_ready`` is high in one cycle of each tone interval, two cycles after the cycle in which
+     - ``rx_ready`` is high in one cycle of each tone interval, one cycle before the cycle in which
        ``pb_ready`` can be high, when the pin register and the admission unit's input register
        will be empty and the output FIFOs have room. It never depends on the waiting tone. An
        accepted tone moves from the pin register into the input register in the next cycle, and
@@ -112,10 +113,10 @@ A received symbol n is matched if, in the cycle before its first tone leaves the
 a history bank is filling or full with n. A bank shows as filling from the third cycle after the
 handshake of its ``pb_first`` vector when ``pb_ready`` is on its phase, and a first tone that
 does not wait leaves the input register two cycles after its handshake. With both ready signals on
-their phases this means that the ``pb_first`` handshake of symbol n must come before the
-``rx_first`` handshake of symbol n. A ``pb_first`` vector that is waiting for a free bank does not
-count.
-When the ``rx_first`` handshake of symbol n comes first, symbol n passes unmatched and its
+their phases this means that the ``pb_first`` handshake of symbol n must come at least two cycles
+before the ``rx_first`` handshake of symbol n. A ``pb_first`` vector that is waiting for a free
+bank does not count.
+When the ``pb_first`` handshake of symbol n comes later, symbol n passes unmatched and its
 vectors are dropped as they arrive, one a cycle, so ``pb_`` catches up and symbol n+1 is matched.
 Otherwise the order of traffic on ``tx_``, ``pb_`` and ``rx_`` is free.
 
@@ -229,17 +230,19 @@ listed. ``csr_rdata`` is valid while ``csr_ack`` is high and is zero for a write
    :widths: 75 25
 
    * - Step
-     - ``reg_clk`` cycles
-   * - ``csr_req`` sampled high to ``csr_ack`` high, ``reg_clk`` register
+     - ``reg_clk`` cycles from the first cycle with the input changed to the first with the
+       output changed
+   * - ``csr_req`` high to ``csr_ack`` high, ``reg_clk`` register
      - 1
-   * - ``csr_req`` sampled high to ``csr_ack`` high, core register
-     - 3
-   * - ``csr_req`` sampled high to ``csr_ack`` high, core in reset
+   * - ``csr_req`` high to ``csr_ack`` high, core register
+     - 4, or 5 for a request that waits (last row)
+   * - ``csr_req`` high to ``csr_ack`` high, core in reset
      - 1
-   * - ``csr_req`` sampled low to ``csr_ack`` low
+   * - ``csr_req`` low to ``csr_ack`` low
      - 1
-   * - Start of the next core access after ``csr_ack`` falls
-     - 0 or 1
+   * - ``csr_req`` high to ``cross_req`` high, the start of a core access
+     - 1, or 2 when ``csr_req`` rises in the first cycle that shows the previous core access's
+       ``csr_ack`` low, since its synchronized acknowledge is still high then
 
 Crossing to the core registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +296,8 @@ Accesses at a reset
      - Core register
    * - Access starts while ``CORE_RESET`` is 1
      - Normal
-     - Acknowledged after 1 cycle, reads zero, no effect.
+     - Acknowledged in 1 cycle (counted as in the first table of Register port), reads zero, no
+       effect.
    * - Core reset starts during a core access (steps 1 to 4)
      - Not affected
      - Acknowledged in the next cycle and reads zero. The core may have performed it just before

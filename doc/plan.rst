@@ -33,9 +33,13 @@ cross-correlation and subtracts the estimate.
 
 The sizing parameter is ``CMACS`` in ``zsic_pkg`` (4, with 3 to 5 accepted). The tone interval is
 ``TONE_CYCLES = ceil(10 / CMACS)``. A value of 3 gives an interval of 4 and misses the throughput
-target, so only 4 and 5 are usable. The basis unit has ``CMACS`` complex multiply-accumulators
-(12 x 12 bits). Each lane has ``LANE_MULS = ceil(4 / TONE_CYCLES)`` cross-correlation and as many
-estimate multipliers (16 x 12 bits).
+target, so only 4 and 5 are usable. At 5 the interval is 2 cycles, and with both streams at full
+rate every second symbol loses one tone interval (a 4-cycle gap before its second tone), which gives
+2.001 cycles a tone, inside the 3 required (the testbench workload built with ``CMACS`` = 5: 71,712
+cycles over 35,839 tone intervals; its data checks fail there, because its expected words follow the
+switch symbol of ``CMACS`` = 4). The basis unit has ``CMACS`` complex multiply-accumulators (12 x 12
+bits). Each lane has ``LANE_MULS = ceil(4 / TONE_CYCLES)`` cross-correlation and as many estimate
+multipliers (16 x 12 bits).
 
 Derived sizes and margins
 -------------------------
@@ -133,12 +137,12 @@ register.
 
 ``bt_`` leaves from a two-entry register at the west edge (``u_bt_slice``), the same module
 (``zsic_output_slice``) as ``u_cleaned``. In both, the ready towards the inside is a register, and
-the port's ready drives the load enables and the skid select directly, since a registered port
-ready would send a word twice or lose one. A ``bt_`` word leaves 9 cycles after its sample is
-accepted when the sample does not wait. The ``rx_`` register adds one cycle to the latency, because
-the ``rx_`` handshake comes one cycle before the admission unit's phase. ``pb_ready`` comes one
-cycle before the history's phase in the same way, so the relation between the handshakes of the two
-streams is unchanged.
+the port's ready drives the load enables and the skid select directly, since a registered port ready
+would send a word twice or lose one. A ``bt_`` word leaves 8 cycles after its sample is accepted
+when the sample does not wait, counted as the latency is. The ``rx_`` register adds one cycle to the
+latency, because the ``rx_`` handshake comes one cycle before the admission unit's phase.
+``pb_ready`` comes one cycle before the history's phase in the same way, so the relation between the
+handshakes of the two streams is unchanged.
 
 The broadcast takes each vector from the history output register to the partitions through two
 registers. The first is shared. The second is held once per partition (``u_basis`` and each lane),
@@ -584,15 +588,20 @@ Each rounding above is at most half a unit of its word. To first order these err
 perturbation E of A' and f of p' of a few units of 2^-23 per entry, and the computed coefficients
 solve (A' + E) c = p' + f. With ||A'^-1|| = kappa / ||A'|| and ||A'|| at least the largest
 normalized diagonal (at least 1/2), the coefficient error is at most about
-2^15 * 2 kappa (||f|| + ||E|| ||c'||), which gives the bound::
+2^15 * 2 kappa (||f|| + ||E|| ||c'||), which gives the first-order estimate::
 
     |c - 2^15 A^-1 p| <= 0.5 + kappa / 16 LSB
 
 in each part of each coefficient, where kappa is the 2-norm condition number of A = R + lambda I.
-The bound holds while no coefficient of the antenna saturates. A coefficient out of range voids it
-for the rest of that antenna, because the saturated value enters every later back substitution.
-Over 5,600 random matrices with kappa from 1 to 10^6 the largest error seen was
-0.5 + 0.044 kappa.
+It is an estimate, not a bound: the second-order terms are left out, and with a large diagonal
+load and kappa near 1 the error can exceed it. The estimate applies while no coefficient of the
+antenna saturates. A coefficient out of range voids it for the rest of that antenna, because the
+saturated value enters every later back substitution. The model's probe (``python3
+model/solver_error_probe.py``: 5,000 random groups of 448 tones, seed 20261228, a quarter of the
+loads at 2^32 - 1 and a quarter from 2^24 up) found no saturated coefficient and no pivot error.
+The largest error was 0.6934 LSB, at kappa 13.72 with a load of 99,500. (error - 0.5) / kappa
+reached 0.0672, in the only group over the estimate: 0.5679 LSB against 0.5631 at kappa 1.0099,
+with a load of 2^32 - 1.
 
 Against a floating-point fit of y = c^T b over the group's tones (with the load as ridge rows of
 sqrt(2 lambda)) the accumulation adds its own error, because every tone's products are floored
@@ -640,7 +649,9 @@ a lower rate and without the latency bound.
 
 Tones received after a core reset and before the first ``rx_first`` count as one unmatched symbol,
 if there are any. They pass unchanged, are never accumulated, and are checked for ``ORDER``
-from their second tone on.
+from their second tone on. The rule of History banks that drops ``pb_`` symbols numbered outside one
+to seven after an unmatched symbol applies only to a symbol that begins with ``rx_first``, so a
+``pb_`` symbol of any number sent during these tones is kept and matched.
 
 Symbol numbers 14 and 15 are outside the contract. The RTL matches them to history banks by tag
 like any other number, treats them as out of sequence in a slot, and lets them trigger a pending
@@ -668,9 +679,10 @@ full bank tagged neither m nor m+1 (13 wraps to 0) is stale and is freed. This k
 
 An unmatched symbol means that the received stream has overtaken ``pb_``, as when both streams
 resume at the same symbol after a core reset and ``rx_first`` arrives a few cycles before
-``pb_first``. While an unmatched symbol m is in progress, a ``pb_first`` vector whose number is not
-one to seven symbols after m (modulo 14) is dropped with the rest of its symbol, and at the first
-tone of m a bank still filling with such a number stops filling and is freed. Dropped vectors are
+``pb_first``. While an unmatched symbol m that began with ``rx_first`` is in progress, until the
+first tone of the next received symbol is admitted, a ``pb_first`` vector whose number is not one
+to seven symbols after m (modulo 14) is dropped with the rest of its symbol, and at the first tone
+of m a bank still filling with such a number stops filling and is freed. Dropped vectors are
 accepted in every cycle, not once a tone interval, so ``pb_`` catches up within the symbol and
 symbol m+1 is matched, its first tones waiting while its bank fills. Without this rule the vectors
 of m would fill a bank that no tone reads, and ``pb_`` would stay a few cycles behind for good, so
@@ -740,7 +752,8 @@ Register map
 ------------
 
 Registers are 32 bits at byte addresses. Addresses below 0x0100 are in the core domain and the
-others in the ``reg_clk`` domain. Addresses that are not listed read zero and ignore writes.
+others in the ``reg_clk`` domain. Addresses that are not listed read zero and ignore writes. Bits
+that are not listed read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +817,9 @@ others in the ``reg_clk`` domain. Addresses that are not listed read zero and ig
      - mixed
      - 0x00000004
      - Bit 0 LOCK, synchronized, read only (it is also set at reset if the PLL is locked). Bit 1
-       LOCK_LOST, sticky, write 1 to clear. Bit 2 CORE_RESET, the core domain is in reset, read
+       LOCK_LOST, sticky, write 1 to clear, set by every fall of the synchronized lock, the
+       relock after a change of DIV_INT or DIV_FRAC and ENABLE low included, so software clears
+       it after each such write. Bit 2 CORE_RESET, the core domain is in reset, read
        only.
 
 CANCEL is read for each tone as it is admitted. The reference model takes it once per symbol, so
@@ -831,9 +846,9 @@ A write that changes ``ENABLE``, ``DIV_INT`` or ``DIV_FRAC`` holds the core in r
 the new setting reaches the PLL 3 ``reg_clk`` cycles later. The core's reset synchronizer runs on
 ``core_clk``, so it must see the reset before the PLL stops or changes its clock. With the PLL
 stopped the core therefore sits in reset with its stream ports closed, and it leaves reset 9
-``reg_clk`` cycles after lock returns. A write of the value already held changes nothing. In test
-mode the settings are applied in the same way, but the PLL is bypassed and the core reset does
-not follow them.
+``reg_clk`` cycles after lock returns. Lock falls at such a change too, so ``LOCK_LOST`` is set. A
+write of the value already held changes nothing. In test mode the settings are applied in the same
+way, but the PLL is bypassed and the core reset does not follow them.
 
 .. list-table::
    :header-rows: 1
@@ -941,14 +956,14 @@ and is listed below with it.
        (``zsic_input_slice``) take the input streams, and ``bt_`` leaves from ``u_bt_slice``. The
        south-edge buffer is renamed ``zsic_output_slice`` and serves ``cl_`` (``u_cleaned``) and
        ``bt_``. The admission unit and the history give the ``rx_`` and ``pb_`` pin registers their
-       ready conditions one cycle ahead, so the full rate holds. The reasons are in the sign-off
-       and flat timing reports of release 1.0. Func setup missed by 133.1 ps at SS at ``rx_valid``
-       into ``u_admission``, whose registers lay at the end of one 150 um wire stage of 188 ps.
-       Flat timing put the basis unit's ``tx_`` pins 186.5 ps short of their budget after about
-       97 um of top wiring from the west edge. Func hold missed by 8.4 ps at FF at ``cl_ready``
-       into ``u_cleaned``, whose setup left no room for a delay cell, so that bank must sit at its
-       pins. The latency goes from 13 to 14 cycles, and a ``bt_`` word from 7 to 9 cycles after
-       its sample.
+       ready conditions one cycle ahead, so the full rate holds. The reasons are in the sign-off and
+       flat timing reports of release 1.0. Func setup missed by 133.1 ps at SS at ``rx_valid`` into
+       ``u_admission``, whose registers lay at the end of one 150 um wire stage of 188 ps. Flat
+       timing put the basis unit's ``tx_`` pins 186.5 ps short of their budget after about 97 um of
+       top wiring from the west edge. Func hold missed by 8.4 ps at FF at ``cl_ready`` into
+       ``u_cleaned``, whose setup left no room for a delay cell, so that bank must sit at its pins.
+       The latency goes from 13 to 14 cycles, and a ``bt_`` word comes 2 cycles later, 8 cycles
+       after its sample on the latency's count.
    * - b9bad6f
      - The stream ports' ready and valid are pin registers with no gate after them. In release 1.1's
        first global route the worst setup path of the top ran from the core reset synchronizer in
