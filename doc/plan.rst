@@ -601,7 +601,8 @@ model/solver_error_probe.py``: 5,000 random groups of 448 tones, seed 20261228, 
 loads at 2^32 - 1 and a quarter from 2^24 up) found no saturated coefficient and no pivot error.
 The largest error was 0.6934 LSB, at kappa 13.72 with a load of 99,500. (error - 0.5) / kappa
 reached 0.0672, in the only group over the estimate: 0.5679 LSB against 0.5631 at kappa 1.0099,
-with a load of 2^32 - 1.
+with a load of 2^32 - 1. The model's own test (``model/test_solver.py``) still holds its 40 random
+groups, with loads up to 2^22, to the estimate as a bar; they pass, and that group would not.
 
 Against a floating-point fit of y = c^T b over the group's tones (with the load as ridge rows of
 sqrt(2 lambda)) the accumulation adds its own error, because every tone's products are floored
