@@ -89,8 +89,10 @@ reason = "lockup latches that scan stitching puts where a chain passes from one 
 committed = "signoff/zsic_bumps.toml"
 built = "build/zsic/bumps.toml"
 
-# the 256x64 and 128x64 lie inside the partitions, whose own runs count them; the PLL's 6 mW is
-# its Liberty's leakage on VDDA, which sign-off counts already
+# the specification's 4 mW a 2048x39 (Zealandia-SIC specification, Memories); the 256x64 and
+# 128x64 lie inside the partitions, whose own runs add their 1.5 mW and 1.0 mW (the partitions'
+# [power] tables), and the top takes those runs' power; the PLL's 6 mW is its Liberty's leakage on
+# VDDA, which sign-off counts already
 [power]
 macro_mw.fakeram7_2048x39 = 4.0
 

@@ -115,3 +115,8 @@ output_ns = [-0.05, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the specification's power of each 256x64 memory (Zealandia-SIC specification, Memories: 1.5 mW a
+# 256x64), added to what its Liberty states; the top takes this run's power for the partition
+[power]
+macro_mw.fakeram_256x64 = 1.5

@@ -110,3 +110,8 @@ output_ns = [-0.05, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the specification's power of each 128x64 memory (Zealandia-SIC specification, Memories: 1.0 mW a
+# 128x64), added to what its Liberty states; the top takes this run's power for each lane
+[power]
+macro_mw.fakeram7_128x64 = 1.0
