@@ -393,8 +393,10 @@ those M9 straps. Inside the block each extracts as one net that touches no other
 
 Static IR drop of 3% per core rail is shared as 2% for the top and 1% inside a partition, and the
 PLL supply is held to 2% from its own bumps. The analysis assumes 4 mW for each 2048x39, 1.5 mW for
-each 256x64 and 1.0 mW for each 128x64, and takes the PLL's 6 mW from its Liberty views, so the
-power and drop figures below are estimates.
+each 256x64 and 1.0 mW for each 128x64, added at every level to what the memories' Liberty states,
+and takes the PLL's 6 mW from its Liberty views, so the power and drop figures below are estimates.
+They come from the sign-off runs of main's levels built again at 9d89b82, not from release 1.0's
+build.
 
 .. list-table::
    :header-rows: 1
@@ -406,11 +408,11 @@ power and drop figures below are estimates.
      - Run
    * - Static IR drop, ``VDD``
      - 2% in the top (3% with the partitions)
-     - 1.01%
-     - ``signoff run signoff/zsic.toml --record``, eighth pass
+     - 1.16%
+     - ``signoff run signoff/zsic.toml --record`` at 9d89b82
    * - Static IR drop, ``VSS``
      - 2% in the top (3% with the partitions)
-     - 1.52%
+     - 1.74%
      - as above
    * - Static IR drop, ``VDDA``
      - 2%
@@ -422,16 +424,16 @@ power and drop figures below are estimates.
      - as above
    * - Static IR drop inside a partition
      - 1%
-     - basis unit 0.26%, lane 0.29%
-     - ``signoff run`` of each partition, sixth pass
+     - basis unit 0.267%, lane 0.387%
+     - ``signoff run --record`` of each partition at 9d89b82
    * - Power, whole block, workload at TT
      - none
-     - 175.6 mW
-     - ``signoff run signoff/zsic.toml --record``, eighth pass
+     - 200.8 mW
+     - ``signoff run signoff/zsic.toml --record`` at 9d89b82
    * - Power of the partitions, counted in the whole block's figure
      - none
-     - basis unit 28.6 mW, each lane 27.05 mW
-     - ``signoff run`` of each partition, sixth pass
+     - basis unit 34.68 mW, each lane 31.02 mW
+     - ``signoff run --record`` of each partition at 9d89b82
    * - Power of the PLL from ``VDDA``, counted in the whole block's figure
      - none
      - 6 mW, the constant figure of the PLL views

@@ -750,3 +750,23 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - not run
      - 265 hold cells, 48 swaps, 10 slew repeaters
      - third_build
+   * - Clean clone of cadd290 on a new machine: ``make`` partitions (7 threads each), then ``signoff run --record`` of each partition at 9d89b82, memory power counted
+     - partitions
+     - views and GDS; SIGNOFF PASS at both (27 passed; lock read in the work area)
+     - basis +21.7 ps, lane +6.5 ps
+     - 0
+     - +6.5 ps, +6.9 ps
+     - --
+     - pass
+     - 34.68 mW and 31.02 mW, IR drop 0.267% and 0.387%
+     - memory_power
+   * - Same clone: ``make gds-zsic``, then ``signoff run signoff/zsic.toml --record`` at 9d89b82
+     - top
+     - GDS; SIGNOFF FAIL only on the stale parasitics row (every net annotated), slack and clocks open under their rows
+     - +7.7 ps
+     - 0
+     - -0.80 ps at FF in shift, -0.16 ps in func
+     - 104 at global route (one net)
+     - pass
+     - 200.8 mW, IR drop VDD 1.16%, VSS 1.74%; clock pin slew 66.3 ps at TT
+     - memory_power

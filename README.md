@@ -29,8 +29,13 @@ from the tree stage on and the clock set again on the routed parasitics in the E
 checks read setup +7.1 ps, hold -0.78 ps at FF and clock pin slew 66.3 ps at TT, with electrical
 met and three new clock nets left open by the ECO; flat timing has 1 of 25 partition budget groups
 short, and clock insertion is within its limits but fails on the open nets (runs/third_build.rst,
-signoff/pending). No whole sign-off run of that top has been made. No release build of 1.1 has been made, so the verdicts and the table
-below are still release 1.0's. The picture is of the previous build's routed top. Release 1.0
+signoff/pending). Every level was then built again from a clean clone at 9d89b82, and the whole
+sign-off runs of that build, with the specification's memory power now counted at every level,
+give SIGNOFF PASS at both partitions and, at the top, 27 checks passed with every net annotated
+and slack (hold -0.16 ps and -0.80 ps at FF) and clock pin slew (66.3 ps at TT) open under their
+pending rows (runs/memory_power.rst); flat timing and clock insertion were not run on it. No
+release build of 1.1 has been made, so the verdicts and the table below are still release 1.0's,
+but for the power and IR drop rows. The picture is of the previous build's routed top. Release 1.0
 stays buildable from its tag: `git checkout v1.0`, then the commands under Use.
 
 The last release is 1.0 (doc/release.rst). The design is **not signed off**. Both partitions give
@@ -54,7 +59,9 @@ and skew from the PLL pin. The hand-off views build and read back, and the integ
 | `zsic` | SIGNOFF OPEN (slack, clocks and electrical, each on the pending list) | SIGNOFF FAIL (slack, clocks, electrical) |
 
 Every figure below comes from the release build: a clean checkout of commit 61d82b4 built and
-judged with `make signoff`, `make handoff` and `make release` (times under Use). Its databases are
+judged with `make signoff`, `make handoff` and `make release` (times under Use), except the power
+and IR drop rows, which come from the sign-off runs of main's rebuilt levels at 9d89b82 with the
+specification's memory power counted at every level (runs/memory_power.rst). Its databases are
 identical to those of the eighth pass (runs/closure_eighth_pass.rst): the netlists, DEF and SPEF of
 every level compare equal and the GDS compare equal in KLayout, so that pass's records hold the
 same figures. Later commits change only documents and records, and the release is tagged `v1.0`.
@@ -76,10 +83,10 @@ runs, runs/release_1_0.rst the release build's).
 | Skew inside a partition | within 100 ps through the hierarchy | basis 35.3 ps, lane 25.0 ps | same |
 | SLVT share | at most 25% of cells | basis 11.3%, lane 18.6%, top 14.6%, all levels 16.6% | `make check-layout-<level>` |
 | Starting utilization | 53% in both partitions | basis 52.3%, lane 53.4% at the floorplan | floorplan stage of each partition |
-| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.26%, lane 0.29% | partitions' `signoff run` |
-| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.01%, VSS 1.52%, VDDA 0.38%, VSSA 0.44% | top's `signoff run` |
-| Power, whole design (workload, TT) | none | 175.6 mW | top's `signoff run` |
-| Power, partitions (workload, TT) | none | basis 28.6 mW, lane 27.05 mW | partitions' `signoff run` |
+| Static IR drop, partitions | 1% of the core rails' 3% | basis 0.267%, lane 0.387%, with the specification's memory power | partitions' `signoff run --record` at 9d89b82 (runs/memory_power.rst) |
+| Static IR drop, top and PLL | 2% top, 2% PLL supply | VDD 1.16%, VSS 1.74%, VDDA 0.38%, VSSA 0.44%, with the specification's memory power | top's `signoff run --record` at 9d89b82 (runs/memory_power.rst) |
+| Power, whole design (workload, TT) | none | 200.8 mW, the memories at the specification's 4, 1.5 and 1.0 mW | same |
+| Power, partitions (workload, TT) | none | basis 34.68 mW, lane 31.02 mW, the same way | partitions' `signoff run --record` at 9d89b82 |
 | Outline | about 1.5:1, wide side north; goals top 120,000 um2, basis 15,800, lane 11,250 | 411.264 x 289.440 um (119,036 um2), 1.421:1; basis 15,736 um2; lane 10,973 um2 | `signoff run` (goals) at every level |
 | Channels between partitions | at most 12 um | 10.368 um at the widest | `make check-layout-zsic` |
 | Reserved M6 bands | no partition shape on them | none on either partition | `make check-layout-<partition>` |
