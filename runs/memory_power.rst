@@ -104,3 +104,8 @@ partition together, is then at most 1.74% + 0.39% = 2.13% against the 3% per cor
 The pending rows are now keyed on the items they name (``zsic:slack:hold/func/FF``,
 ``zsic:slack:hold/shift/FF``, ``zsic:clocks:slew/func/TT``, ``zsic:clocks:slew/shift/TT``), so that
 a new miss in another item of those checks fails the run instead of reading as open.
+
+``signoff run signoff/zsic.toml --only parasitics,slack,clocks -j 15`` at 481e07d on the same
+database, with those rows (runs/signoff/zsic_pending_items.txt, 630.8 s): SIGNOFF PARTIAL, with
+parasitics passing (3 of 3) and slack (34 of 36) and clocks (11 of 13) open, each failing item under
+its own row and no row left without a miss.
