@@ -752,7 +752,7 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - third_build
    * - Clean clone of cadd290 on a new machine: ``make`` partitions (7 threads each), then ``signoff run --record`` of each partition at 9d89b82, memory power counted
      - partitions
-     - views and GDS; SIGNOFF PASS at both (27 passed; lock read in the work area)
+     - views and GDS; SIGNOFF PASS at both (27 passed; lock not applicable in the clone, ``signoff lock`` in the work area passes)
      - basis +21.7 ps, lane +6.5 ps
      - 0
      - +6.5 ps, +6.9 ps

@@ -31,9 +31,10 @@ met and three new clock nets left open by the ECO; flat timing has 1 of 25 parti
 short, and clock insertion is within its limits but fails on the open nets (runs/third_build.rst,
 signoff/pending). Every level was then built again from a clean clone at 9d89b82, and the whole
 sign-off runs of that build, with the specification's memory power now counted at every level,
-give SIGNOFF PASS at both partitions and, at the top, 27 checks passed with every net annotated
-and slack (hold -0.16 ps and -0.80 ps at FF) and clock pin slew (66.3 ps at TT) open under their
-pending rows (runs/memory_power.rst); flat timing and clock insertion were not run on it. No
+give SIGNOFF PASS at both partitions and SIGNOFF FAIL at the top: 27 checks passed, every net is
+annotated, parasitics failed only on its pending row, since removed, and slack (hold -0.16 ps and
+-0.80 ps at FF) and clock pin slew (66.3 ps at TT) are open under their pending rows
+(runs/memory_power.rst); flat timing and clock insertion were not run on it. No
 release build of 1.1 has been made, so the verdicts and the table below are still release 1.0's,
 but for the power and IR drop rows. The picture is of the previous build's routed top. Release 1.0
 stays buildable from its tag: `git checkout v1.0`, then the commands under Use.
