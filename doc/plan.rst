@@ -620,6 +620,12 @@ forward solve of the delayed terms rounds at 2^4. Their coefficients must still 
 a few units in any product of that forward solve gives them values near full scale, and the applied
 symbols show this because their delayed terms are independent there.
 
+The pivot run (``+test=pivot``) solves with no diagonal load and has three failing groups. Group
+5 has every term zero, so its block exponent finds no peak and its reads stop there. Group 12 has
+term 0 zero and fails at the first pivot, while its lane reads are still arriving. Group 20 has
+term 3 zero and fails at the last pivot. Each must leave zero coefficients and count one pivot
+error, and every later group must be solved as before.
+
 Schedule
 ~~~~~~~~
 
@@ -629,9 +635,10 @@ once per part) and normalized one part per cycle, followed by 32 lane reads (eac
 times per part, one lane and part per read). The factorization starts once the covariance entries
 are in place, and the lane reads complete during the first reciprocal. Coefficient word 1
 ({c2, c3}) is written once c2 is known for every antenna, and word 0 at the end of the group. A
-failing group writes both words as zero and pulses ``pivot_error`` once, after the second write.
-The multiply pipeline issues one real product per cycle. A group takes at most 583 cycles,
-against the budget of ``SOLVE_GROUP_CYCLES`` = 600.
+failing group waits until all of its reads have been issued and returned, then writes both words
+as zero and pulses ``pivot_error`` once, after the second write. A group whose first pivot fails
+is still receiving its lane reads at that point. The multiply pipeline issues one real product
+per cycle. A group takes at most 583 cycles, against the budget of ``SOLVE_GROUP_CYCLES`` = 600.
 
 Sequencing
 ----------

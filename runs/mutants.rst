@@ -63,3 +63,45 @@ solver run's abandoned slot now starts its first symbol 5 in the group where the
 ended, which makes 31; on the mutant the solved slot's last tone then waits for a credit that never
 comes (``BENCH FAIL watchdog at 200001.0 ns in test solver``). The mutants run at commit 9e7bf29
 catches 30 of 30, and 19 of 20 in control, with #99 the one survivor.
+
+Pivot failure during the lane reads
+-----------------------------------
+
+A one-line fault in the exit condition of ``OP_FAIL`` in ``zsic_solver.sv`` (line 821) passed all
+twelve runs at commit 6d58e89::
+
+    if (pipe_empty && read_empty && !write_word && !lsv_write) begin    design
+    if (pipe_empty || read_empty && !write_word && !lsv_write) begin    fault
+
+The pipeline is always empty in ``OP_FAIL``, so the fault moves a failing group on without waiting
+for its reads. The pivot run's two failing groups never had reads in flight: group 5, with every
+term zero, stops reading at the block exponent, and group 20 fails at the last pivot, long after
+its lane reads. A group whose first pivot fails is still receiving its lane reads. The pivot run
+now gives group 12 a zero term 0 on every tone (``tb/gen_vectors.py``, ``pivot``), so it fails at
+the first pivot, and its third pivot error is read back from ``PIVOT_ERRORS``.
+
+Each build ran ``signoff run signoff/zsic.toml --only bench`` (all twelve runs), the fault in a copy
+of the repository outside it:
+
+==================  ==========================  ==========================================
+Build               Vectors of 6d58e89          New pivot run
+==================  ==========================  ==========================================
+Design              PASS (landing CI)           PASS, 17 of 17 items, 23 s
+Fault               PASS, 17 of 17 items        FAIL, ``+test=pivot`` only
+==================  ==========================  ==========================================
+
+::
+
+    ERROR at 108681.1 ns, core cycle 108616: no cleaned tone for 40000 cycles
+    BENCH FAIL watchdog at 200001.0 ns in test pivot: 21505 of 28672 tones received, 21504 cleaned
+
+A further copy of the faulty build with display statements in the solver showed group 12 entering
+``OP_FAIL`` with the read state in ``READ_XCORR`` and all six read tags valid, and ``OP_NEXT`` two
+cycles later. No later group finished and ``done`` never rose. Read from the RTL, the read state
+reaches ``READ_DONE`` after that ``OP_NEXT`` and waits there for the next one, so group 13 waits
+for covariance that is never read. Why the stream itself stops at tone 21,504 was not traced.
+
+Dropping only ``!write_word && !lsv_write`` from the same condition was also built, and passes
+all twelve runs with the new pivot run. The two zero words of a failing group are then written in
+consecutive cycles, and the group ends two cycles earlier. It was neither shown to be observable at
+the ports nor proved unobservable, and stays listed as a weakness of the tests.

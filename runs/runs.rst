@@ -770,3 +770,13 @@ hold at both corners. Routed figures are on extracted parasitics, and sign-off f
      - pass
      - 200.8 mW, IR drop VDD 1.16%, VSS 1.74%; clock pin slew 66.3 ps at TT
      - memory_power
+   * - ``signoff run signoff/zsic.toml --only bench``, design and a solver fault (``OP_FAIL`` exit condition), before and after the pivot run's group 12
+     - top RTL
+     - function; the fault passed every run before and fails ``+test=pivot`` after; the design passes all twelve runs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants

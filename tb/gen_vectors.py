@@ -458,7 +458,7 @@ def out_of_order(tones):
 
 
 def pivot():
-    # groups 5 and 20 singular with no diagonal load, symbol 3 without basis vectors, CANCEL off for one symbol
+    # groups 5, 12 and 20 singular with no diagonal load, symbol 3 without basis vectors, CANCEL off for one symbol
     numbers = SLOT + SLOT
     scenario = zm.leakage_scenario(3, numbers=numbers)
     rng = random.Random(7)
@@ -467,13 +467,19 @@ def pivot():
         vectors = list(symbol.vectors)
         for tone in range(5 * zm.GROUP_TONES, 6 * zm.GROUP_TONES):
             vectors[tone] = 0
+
+        # group 12 fails at the first pivot while its lane reads are still in flight, and group 20
+        # at the last pivot, after them
+        for tone in range(12 * zm.GROUP_TONES, 13 * zm.GROUP_TONES):
+            parts = zm.unpack_pb(vectors[tone])
+            vectors[tone] = zm.pack_pb([(0, 0)] + parts[1:])
         for tone in range(20 * zm.GROUP_TONES, 21 * zm.GROUP_TONES):
             parts = zm.unpack_pb(vectors[tone])
             vectors[tone] = zm.pack_pb(parts[:3] + [(0, 0)])
         rx = []
         for tone, word in zip(symbol.tones, symbol.rx):
             group = tone // zm.GROUP_TONES
-            if group in (5, 20):
+            if group in (5, 12, 20):
                 parts = []
                 for antenna in range(zm.ANTENNAS):
                     e_i, e_q = zm.estimate(scenario.c_true[group][antenna], zm.unpack_pb(vectors[tone]))
@@ -507,7 +513,7 @@ def pivot():
         cleaned += model.symbol(symbol.number, symbol.tones, symbol.rx, None if n == skipped else symbol.vectors)
     position = len(cleaned)
     script.counters(position, model)
-    assert model.read(zm.REG_PIVOT_ERRORS) == 2 and model.read(zm.REG_UNMATCHED) == 1
+    assert model.read(zm.REG_PIVOT_ERRORS) == 3 and model.read(zm.REG_UNMATCHED) == 1
     script.write(position, model, zm.REG_PIVOT_ERRORS, 0, note="clear PIVOT_ERRORS")
     script.read(position, model, zm.REG_PIVOT_ERRORS)
     script.write(position, model, zm.REG_UNMATCHED, 0x0000FFFF, note="any write clears UNMATCHED")
