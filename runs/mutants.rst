@@ -73,12 +73,14 @@ twelve runs at commit 6d58e89::
     if (pipe_empty && read_empty && !write_word && !lsv_write) begin    design
     if (pipe_empty || read_empty && !write_word && !lsv_write) begin    fault
 
-The pipeline is always empty in ``OP_FAIL``, so the fault moves a failing group on without waiting
-for its reads. The pivot run's two failing groups never had reads in flight: group 5, with every
-term zero, stops reading at the block exponent, and group 20 fails at the last pivot, long after
-its lane reads. A group whose first pivot fails is still receiving its lane reads. The pivot run
-now gives group 12 a zero term 0 on every tone (``tb/gen_vectors.py``, ``pivot``), so it fails at
-the first pivot, and its third pivot error is read back from ``PIVOT_ERRORS``.
+The multiply pipeline is empty throughout ``OP_FAIL`` (no product issues there or in ``OP_LOAD``,
+and ``OP_PIVOT_WAIT`` waits for the pipeline before it fails a group), so the fault moves a failing
+group on without waiting for its reads. The pivot run's two failing groups had no reads in flight
+when they failed: group 5, with every term zero, stops reading at the block exponent, and group 20
+fails at the last pivot, long after its lane reads. A group whose first pivot fails is still
+receiving its lane reads. The pivot run now gives group 12 a zero term 0 on every tone
+(``tb/gen_vectors.py``, ``pivot``), so it fails at the first pivot, and its third pivot error is
+read back from ``PIVOT_ERRORS``.
 
 Each build ran ``signoff run signoff/zsic.toml --only bench`` (all twelve runs), the fault in a copy
 of the repository outside it:
