@@ -470,12 +470,11 @@ def pivot():
 
         # group 12 fails at the first pivot while its lane reads are still in flight, and group 20
         # at the last pivot, after them
-        for tone in range(12 * zm.GROUP_TONES, 13 * zm.GROUP_TONES):
-            parts = zm.unpack_pb(vectors[tone])
-            vectors[tone] = zm.pack_pb([(0, 0)] + parts[1:])
-        for tone in range(20 * zm.GROUP_TONES, 21 * zm.GROUP_TONES):
-            parts = zm.unpack_pb(vectors[tone])
-            vectors[tone] = zm.pack_pb(parts[:3] + [(0, 0)])
+        for group, term in ((12, 0), (20, 3)):
+            for tone in range(group * zm.GROUP_TONES, (group + 1) * zm.GROUP_TONES):
+                parts = zm.unpack_pb(vectors[tone])
+                parts[term] = (0, 0)
+                vectors[tone] = zm.pack_pb(parts)
         rx = []
         for tone, word in zip(symbol.tones, symbol.rx):
             group = tone // zm.GROUP_TONES
